@@ -190,4 +190,5 @@ Design review of the specification
        3D kernels over rows of up to 64 columns; a wider channel count is
        split over jobs by input channel, whose weights are disjoint. The
        specification states the limit.
-     - open: no bench run starts such a job yet
+     - bench run ``ring_access`` starts a 1x1x1 job with 32 input quads
+       and expects ``CONFIG_ERROR``

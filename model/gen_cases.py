@@ -292,6 +292,7 @@ BAD_CONFIGS = [
     ("H_out below 1", Job(W=8, H=1, T=1, Kh=3)),
     ("items above 32", Job(W=8, H=4, T=2, Kt=2, Kh=2, Kw=3, Ph=1, NQ=3)),
     ("row ring too small", Job(W=8, H=8, T=2, Kt=2, Kh=3, Dh=2, NQ=2)),
+    ("pointwise kernel with 32 input quads", Job(W=8, H=2, T=1, NQ=32)),
 ]
 
 
