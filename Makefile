@@ -68,15 +68,23 @@ top-route:
 top-final:
 	$(TOP) finish
 
-# one repair round on the routed database with sign-off's parasitics
-# the routed tile's last setup misses, repaired on sign-off's parasitics; the repaired database
-# replaces the fill stage's, and the final reports, GDS and views are made from it
+# the routed tile's last setup misses, repaired on sign-off's parasitics in two passes: threshold-voltage
+# swaps alone, which keep every wire, then every repair move with the signal nets routed again from their
+# guides; each pass's database replaces the fill stage's, and the final reports, GDS and views are made
+# from the last
 ECO_SPEF = $(CURDIR)/build/eco_spef
+ECO_FROM ?= build/signoff/wge_tile
+ECO_ARGS = ECO_SPEF_SLOW=build/eco_spef/SS.spef ECO_SPEF_FAST=build/eco_spef/FF.spef
+# the buffer of op_load, 87 loads on a net whose wire alone took 130 ps at SS in sign-off
+ECO_SPLIT ?= place1114
 .PHONY: tile-eco-final
 tile-eco-final:
 	mkdir -p $(ECO_SPEF)
-	cp build/signoff/wge_tile/parasitics/SS.spef build/signoff/wge_tile/parasitics/FF.spef $(ECO_SPEF)/
-	$(MAKE) tile-eco ECO_SPEF_SLOW=build/eco_spef/SS.spef ECO_SPEF_FAST=build/eco_spef/FF.spef
+	cp $(ECO_FROM)/parasitics/SS.spef $(ECO_FROM)/parasitics/FF.spef $(ECO_SPEF)/
+	$(MAKE) tile-eco $(ECO_ARGS) ECO_MOVES=vt
+	cp $(TILE_RESULTS)/6_1_eco.odb $(TILE_RESULTS)/6_1_fill.odb
+	$(TILE) do-6_report
+	$(MAKE) tile-eco $(ECO_ARGS) ECO_MOVES=all ECO_REROUTE=all ECO_SPLIT_DRIVERS='$(ECO_SPLIT)'
 	cp $(TILE_RESULTS)/6_1_eco.odb $(TILE_RESULTS)/6_1_fill.odb
 	$(TILE) do-6_report do-gds
 	$(TILE) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow VIEW_SOURCE=6_final CORNERS=slow

@@ -12,6 +12,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 set block [ord::get_db_block]
+set dbu_per_um [$block getDbUnitsPerMicron]
 set before {}
 foreach inst [$block getInsts] {
   set nets {}
@@ -23,10 +24,117 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
 }
 
+# ECO_MOVES = vt: threshold-voltage swaps alone. The flavours of a cell share its layout, so no wire
+# changes and the routed database needs only a new GDS; a change of anything else stops the stage.
+# ECO_MOVES = all: every move of the repair, with legalisation and the reroute of the touched nets.
+set moves [expr {[info exists ::env(ECO_MOVES)] ? $::env(ECO_MOVES) : "all"}]
+# setup alone: sign-off's hold slack is positive, and a hold margin above it only adds buffers
+# whose nets must all be routed again (runs/tile_eco.rst); ECO_SETUP_MARGIN is in ps
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
+
+# the cell's name without its flavour suffix (_ASAP7_75t_L, _SL or _R)
+proc footprint {master} {
+  regsub {_ASAP7_75t_[A-Z]+$} $master {} base
+  return $base
+}
+
+if {$moves eq "vt"} {
+  # the router only tracks the swapped cells' nets here (the swap calls back into it); no net is routed
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      error "eco: the repair added $name"
+    }
+    lassign [dict get $before $name] master location
+    set now [[$inst getMaster] getName]
+    if {[$inst getLocation] ne $location || [footprint $now] ne [footprint $master]} {
+      error "eco: $name changed from $master at $location to $now at [$inst getLocation]"
+    }
+    if {$now ne $master} {
+      puts "eco: $name $master -> $now"
+      incr swapped
+    }
+  }
+  if {[dict size $before] != [llength [$block getInsts]]} {
+    error "eco: the repair removed cells"
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+  puts "eco: $swapped cells swapped to another flavour, no net to route again"
+  orfs_write_db $::env(RESULTS_DIR)/6_1_eco.odb
+  exit
+}
+
 remove_fillers
 global_route -start_incremental
-repair_timing_helper
+
+# ECO_SPLIT_DRIVERS: instances whose output net is split into four quadrant groups of loads, each behind a
+# buffer at its group's centre. The repair's own moves cannot see such a net's wire delay: a net whose pins
+# change is estimated again from placement, which showed +10 ps where the routed net read -37.6 ps
+# (runs/tile_eco.rst)
+if {[info exists ::env(ECO_SPLIT_DRIVERS)]} {
+  foreach driver $::env(ECO_SPLIT_DRIVERS) {
+    set output [get_pins $driver/Y]
+    set net [get_nets -of_objects $output]
+    set loads {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      lappend loads [list $pin $x $y]
+    }
+    set count [llength $loads]
+    set halves {}
+    set by_x [lsort -integer -index 1 $loads]
+    set half [expr {$count / 2}]
+    foreach side [list [lrange $by_x 0 [expr {$half - 1}]] [lrange $by_x $half end]] {
+      set by_y [lsort -integer -index 2 $side]
+      set quarter [expr {[llength $by_y] / 2}]
+      lappend halves [lrange $by_y 0 [expr {$quarter - 1}]] [lrange $by_y $quarter end]
+    }
+    set index 0
+    foreach group $halves {
+      set pins {}
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        lassign $load pin x y
+        lappend pins $pin
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set x [expr {$sum_x / double([llength $group]) / $dbu_per_um}]
+      set y [expr {$sum_y / double([llength $group]) / $dbu_per_um}]
+      insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -net $net -load_pins $pins -location [list $x $y] \
+        -buffer_name eco_split_${driver}_$index -net_name eco_split_${driver}_net_$index
+      puts [format "eco: %s split, %d of %d loads behind a buffer at %.2f %.2f um" $driver [llength $group] $count $x $y]
+      incr index
+    }
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+}
+repair_timing -setup -setup_margin $setup_margin
+
+# cells that the repair left as they were are locked, so that legalisation moves only new and
+# resized ones and their neighbours' wires stay
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "eco: [llength $locked] cells held in place"
 
 # every net of a new, resized, moved or removed cell loses its wires, so the router takes it again
 set touched {}
@@ -58,9 +166,29 @@ foreach name [dict keys $touched] {
 report_worst_slack -max
 report_worst_slack -min
 puts "eco: [dict size $touched] nets to route again"
-
 global_route -end_incremental
+
+# ECO_REROUTE = all: every signal net loses its wires and keeps its guides. Rerouting only the touched
+# nets stopped with DRT-1231 (no access point) on an untouched flop beside a moved cell (runs/tile_eco.rst).
+if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "eco: wires of all $cleared signal nets cleared, guides kept"
+}
+
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt
+# antenna repair as the flow's routing stage does it, a few rounds at most
+set rounds 0
+while {[repair_antennas] && $rounds < 3} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt
+  incr rounds
+}
+check_antennas
 filler_placement $::env(FILL_CELLS)
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/6_1_eco.odb

@@ -47,3 +47,6 @@ export PRE_CTS_TCL = $(BLOCK_DIR)/clock_sinks.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
+
+# final report: keep the notch's system obstruction
+export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final.tcl
