@@ -520,9 +520,15 @@ Mutants caught, all         26 of 30      29 of 30
 Mutants caught, control     14 of 20      20 of 20
 ==========================  ============  =================================
 
-The coverage figures are from a sign-off run of the bench before the ingest
-and drain gained their pin registers; coverage joins CI at RTL freeze. The
-one surviving mutant inverts the clock at the clock gate of the compute
+The figures are those of the top's whole sign-off run on the RTL of commit
+``de8464c`` (record ``top_route``); coverage joins CI at RTL freeze. The
+tile's own sign-off run catches all of its mutants and 95% of its control
+mutants; its survivor (control mutant 109) holds
+``lane[0].datapath.adder.reset`` at 0 in the term ``write | reset`` of the
+enable of ``lane[3].datapath.entry[2].gate``. No test catches it yet; it is
+a listed weakness of the bench, which needs a run that checks an
+accumulator entry cleared by reset without a write. The top's one surviving
+mutant inverts the clock at the clock gate of the compute
 side's configuration copy (``u_ring.u_copy_gate``). The copy then loads on
 the falling edge of ``clk`` from registers that the start handshake holds
 stable for several cycles around it, so no port shows a difference, and no
@@ -536,9 +542,22 @@ routed netlist and parasitics, in one OpenSTA session a corner
 (``scripts/flat_timing.tcl``): setup at SS, hold at FF, and for every tile
 the clock arrival at its pair's feed register (E3) and at its own operand
 register (E4), read from the clock-expanded hold path through the tile's
-``op_load`` pin. It fails on negative slack, on an E3 to E4 skew of more
-than 30 ps at either corner, on a tile count other than twelve, and on any
-path it cannot read. It reads the netlists and parasitics that the sign-off
-runs of both levels leave under ``build/signoff``. No routed top exists yet,
-so the script has not run, and its failing case has not been shown; it is
-listed in ``signoff/pending``.
+``op_load`` pin, once as timed (with the SDC's derates) for the hold slack
+and once without derates for the skew. It fails on negative slack, on an E3
+to E4 skew of more than 30 ps at either corner, on a tile count other than
+twelve, and on any path it cannot read. It reads the netlists and parasitics
+that the sign-off runs of both levels leave under ``build/signoff``.
+
+Run on the tile's sign-off after its ECO and the top's first sign-off run
+(``runs/top_flat_timing.txt``), it fails 15 ways: setup -193.2 ps at SS
+(``scan_in[4]`` into tile 11, 499 ps through the tile's scan input buffer),
+hold -17.9 ps at FF, and E3 to E4 skew from -64.9 to +78.5 ps at SS and
+-68.9 to +68.5 ps at FF, over 30 ps at seven tiles; tile 9 misses hold on E3
+to E4 by 2.2 ps at FF. The clock-tree estimate had read -12.5 to +9.6 ps.
+The items stand in ``signoff/pending``.
+
+Failure case: ``tests/flat_probe/slow_tile_clock.py`` copies the tile's
+sign-off netlist and parasitics with eight times the capacitance on every
+clock net. On that input the E4 arrivals rise by about 160 ps at SS, the
+skew reaches 231.2 ps (tile 6) and hold at E4 goes to -110.2 ps (tile 4), and the
+script fails on every tile.

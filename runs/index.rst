@@ -10,26 +10,31 @@ router's total, DRC the markers that sign-off judges, and cell area the
 standard cells without macros. A dash means the figure does not exist at
 that stage. The record named in the last column gives the cause and the fix.
 
-=====  ===============  =======================  ========  ========  =========  ========  ===  ==========  ===================
-Level  Variant          Stage reached            WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Area (um2)  Record
-=====  ===============  =======================  ========  ========  =========  ========  ===  ==========  ===================
-tile   lanes3           synthesis                --        --        --         --        --   1,599       ``tile_lanes``
-tile   lanes4           synthesis                --        --        --         --        --   2,078       ``tile_lanes``
-tile   lanes5           synthesis                --        --        --         --        --   2,549       ``tile_lanes``
-tile   base (first)     global placement         -139      -34.8     --         --        --   2,045       ``tile_abc_area``
-tile   abc_area         global placement         -38       -3.0      --         --        --   2,357       ``tile_abc_area``
-tile   rerun            clock tree               +1.05     0         +9.9       --        --   2,334       ``tile_scan_order``
-tile   base             GDS, sign-off            -39.0     -0.725    +6.6       0         0    2,874.5     ``tile_base``
-tile   route2           GDS, sign-off (part)     -39.8     -0.564    --         0         --   --          ``tile_base``
-tile   base (ECO)       ECO estimate, stopped    +0.19     --        +10.0      --        --   --          ``tile_eco``
-top    base (first)     detailed placement       -145.9    -5.98     -12        --        --   5,620       ``top_first_place``
-top    base (first)     global route, failed     --        --        --         GRT-0229  --   --          ``top_grt_0229``
-top    base (3rd tree)  clock tree               -96.8     --        -11.9      --        --   --          ``top_clock``
-top    base             clock tree               -52.0     -0.064    +5.0       --        --   --          ``top_clock``
-top    base             global route             -22.9     -0.023    +5.0       0         --   --          ``top_base``
-top    base             detailed route, stopped  --        --        --         0         --   --          ``top_base``
-=====  ===============  =======================  ========  ========  =========  ========  ===  ==========  ===================
+=====  ===============  =======================  ========  ========  =========  ========  ======  ==========  ===================
+Level  Variant          Stage reached            WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC     Area (um2)  Record
+=====  ===============  =======================  ========  ========  =========  ========  ======  ==========  ===================
+tile   lanes3           synthesis                --        --        --         --        --      1,599       ``tile_lanes``
+tile   lanes4           synthesis                --        --        --         --        --      2,078       ``tile_lanes``
+tile   lanes5           synthesis                --        --        --         --        --      2,549       ``tile_lanes``
+tile   base (first)     global placement         -139      -34.8     --         --        --      2,045       ``tile_abc_area``
+tile   abc_area         global placement         -38       -3.0      --         --        --      2,357       ``tile_abc_area``
+tile   rerun            clock tree               +1.05     0         +9.9       --        --      2,334       ``tile_scan_order``
+tile   base             GDS, sign-off            -39.0     -0.725    +6.6       0         0       2,874.5     ``tile_base``
+tile   route2           GDS, sign-off (part)     -39.8     -0.564    --         0         --      --          ``tile_base``
+tile   base (ECO)       ECO estimate, stopped    +0.19     --        +10.0      --        --      --          ``tile_eco``
+tile   eco1             GDS, sign-off            -37.6     -0.738    +7.0       0         --      2,874.7     ``tile_eco``
+tile   base (ECO 2)     GDS, sign-off PASS       +6.2      0         +6.8       0         0       2,875.1     ``tile_eco``
+top    base (first)     detailed placement       -145.9    -5.98     -12        --        --      5,620       ``top_first_place``
+top    base (first)     global route, failed     --        --        --         GRT-0229  --      --          ``top_grt_0229``
+top    base (3rd tree)  clock tree               -96.8     --        -11.9      --        --      --          ``top_clock``
+top    base             clock tree               -52.0     -0.064    +5.0       --        --      --          ``top_clock``
+top    base             global route             -22.9     -0.023    +5.0       0         --      --          ``top_base``
+top    base             detailed route, stopped  --        --        --         0         --      --          ``top_base``
+top    base (2nd)       global route             -1.7      -0.002    +5.0       0         --      --          ``top_route``
+top    base (2nd)       GDS, sign-off            -63.2     -0.234    -12.5      0         32,975  7,005.7     ``top_route``
+=====  ===============  =======================  ========  ========  =========  ========  ======  ==========  ===================
 
 The stopped detailed route of the top left 13,629 router violations after
-its first iteration. Area after routing is sign-off's cell area without
+its first iteration. The DRC count of the second top run is the markers of
+four rules of its power grid. Area after routing is sign-off's cell area without
 macros, and before it the synthesized or placed area given in the record.

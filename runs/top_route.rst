@@ -35,36 +35,42 @@ Own checks on ``6_final.odb``: scan shift passes on all 17 chains
 Sign-off
 ========
 
-The whole ``signoff run signoff/wge_top.toml`` on this layout ended SIGNOFF
-FAIL after 1,331 s of DRC: 18 checks passed (lock, size, placement,
-structure, design, grid, bench, macros, power, constrained, exceptions, sdc,
-routing, mutants, goals and more), and these failed:
+The first whole ``signoff run signoff/wge_top.toml`` on this layout ended
+SIGNOFF FAIL after 1,331 s of DRC. Besides the items below, its GDS held the
+tile of an ECO attempt that was later dropped (``runs/tile_eco.rst``), so
+LVS and DRC failed on ``gds/cells``, and ``levels`` and ``record`` failed
+because the tile had no passing run and no top row was recorded. The GDS was
+merged again with the signed-off tile, and the second whole run, with
+``--record``, ended with 19 checks passed, ``levels`` failing only on its
+stale pending row (since removed) and these open:
 
 ================  ====================================================
-Check             Figure
+Check             Figure (second run)
 ================  ====================================================
-slack             setup -61.6 ps at SS (scan_in[4] into tile 11's scan
-                  input, 22 endpoints); hold -13.3 ps at FF (feed 4's
-                  op_x[98] into tile 9, 116 endpoints), -10.5 ps at SS
-                  and -6.5 ps at TT on scan SI paths
+slack             setup -63.2 ps at SS (scan_in[4] into tile 11's scan
+                  input, 22 endpoints, 0.23 ns); hold -12.5 ps at FF
+                  (feed 4's op_x[98] into tile 9, 114 endpoints),
+                  -10.5 ps at SS and -6.5 ps at TT on scan SI paths
 clocks            clock-pin slew 120.4 ps at TT on 53 pins (limit 60),
                   behind the shuffle's word clock gates
 electrical        slew to 508.7 ps at SS on 103 pins (limit 320), one
-                  output at 93.1 fF (limit 92.16)
-ir                9.65% on VDD, 6.32% on VSS (limit 2%)
+                  output at 93.2 fF (limit 92.16)
+ir                9.65% on VDD, 6.34% on VSS (limit 2%)
 drc               M6.W.2 241, M7.W.2 109, V6.S.1-2-3 16,000,
-                  V8.S.1-2 16,625 markers in the top's grid; the GDS
-                  held an older tile (gds/cells)
-lvs               the GDS held an older tile (gds/cells)
+                  V8.S.1-2 16,625 markers in the top's grid
 equiv, rtl        48 tile scan inputs differ from synthesis and RTL
 crossings         138 clk/ring_clk crossings without an entry
 gatesim           tile assertions fire in seeded runs of both netlists
-levels, record    the tile had no passing run; no top row in
-                  runs/signoff.csv
 ================  ====================================================
 
-The items stand in ``signoff/pending`` with their figures. Hold at the top is
-not helped by the 224 ps spread of the register tree: with 5% derates
-early and late on about 450 ps of insertion at SS, short paths need the
-15,088 hold buffers that the clock-tree repair added. The DRC and IR misses
-both come from ``flow/wge_top/pdn.tcl`` and need a new floorplan.
+LVS passes. The items stand in ``signoff/pending`` with their figures, and
+runs/signoff.csv holds the second run's figures. Hold at the top is not
+helped by the 224 ps spread of the register tree: with 5% derates early
+and late on about 450 ps of insertion at SS, short paths need the 15,088
+hold buffers that the clock-tree repair added. The DRC and IR misses both
+come from ``flow/wge_top/pdn.tcl`` and need a new floorplan.
+
+Flat timing with all twelve tiles (``runs/top_flat_timing.txt``) fails:
+E3 to E4 skew without derates from -64.9 to +78.5 ps at SS, over 30 ps at
+seven tiles, where the clock-tree step had estimated -12.5 to +9.6 ps; the
+flow balanced each tile's lead on the tile's views and placement parasitics.

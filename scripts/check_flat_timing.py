@@ -35,17 +35,25 @@ def parse(text, corner):
             sys.exit(f"FLAT FAIL: no {name} line at {corner}")
         figures[name] = float(match.group(1))
     tiles = {}
-    sections = re.split(r"^flat e3_e4 (\S+)$", text, flags=re.M)
-    for tile, body in zip(sections[1::2], sections[2::2]):
-        latencies = re.findall(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+clock network delay \(propagated\)", body, re.M)
-        slack = re.search(r"^\s*(-?[\d.]+)\s+slack", body, re.M)
-        if len(latencies) != 2 or not slack:
-            sys.exit(f"FLAT FAIL: cannot read the E3 to E4 path of {tile} at {corner}")
-        launch = float(latencies[0][0])
-        capture = float(latencies[1][0])
-        tiles[tile] = (launch, capture, capture - launch, float(slack.group(1)))
-    if len(tiles) != 12:
-        sys.exit(f"FLAT FAIL: {len(tiles)} tiles found at {corner}, expected 12")
+    clock_pin = re.compile(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+\^ \S+/CLK \(", re.M)
+    for kind in ("e3_e4", "e3_e4_nominal"):
+        sections = re.split(rf"^flat {kind} (\S+)$", text, flags=re.M)
+        for tile, body in zip(sections[1::2], sections[2::2]):
+            body = re.split(r"^flat ", body, flags=re.M)[0]
+            arrivals = clock_pin.findall(body)
+            slack = re.search(r"^\s*(-?[\d.]+)\s+slack", body, re.M)
+            if len(arrivals) != 2 or not slack:
+                sys.exit(f"FLAT FAIL: cannot read the {kind} path of {tile} at {corner}")
+            launch = float(arrivals[0][1])
+            capture = float(arrivals[1][1])
+            if kind == "e3_e4":
+                tiles[tile] = [launch, capture, None, float(slack.group(1))]
+            elif tile in tiles:
+                tiles[tile][2] = capture - launch
+            else:
+                sys.exit(f"FLAT FAIL: {tile} has a nominal path but no timed one at {corner}")
+    if len(tiles) != 12 or any(entry[2] is None for entry in tiles.values()):
+        sys.exit(f"FLAT FAIL: {len(tiles)} tiles with both paths at {corner}, expected 12")
     return figures, tiles
 
 
@@ -68,9 +76,9 @@ def main():
             failures.append(f"setup {figures['setup_wns']:.1f} ps at SS")
         if corner == "FF" and figures["hold_wns"] < 0:
             failures.append(f"hold {figures['hold_wns']:.1f} ps at FF")
-        print("  tile                 E3 clock  E4 clock   skew  hold slack")
+        print("  tile                 E3 clock  E4 clock  skew (no derate)  hold slack")
         for tile, (launch, capture, skew, slack) in sorted(tiles.items()):
-            print(f"  {tile:20s} {launch:8.1f}  {capture:8.1f}  {skew:5.1f}  {slack:10.1f}")
+            print(f"  {tile:20s} {launch:8.1f}  {capture:8.1f}  {skew:16.1f}  {slack:10.1f}")
             if abs(skew) > SKEW_LIMIT_PS:
                 failures.append(f"{tile} E3 to E4 skew {skew:.1f} ps at {corner}")
             if slack < 0:

@@ -22,8 +22,12 @@ foreach tile [get_cells -hierarchical -filter "ref_name == wge_tile"] {
   read_spef -path [get_full_name $tile] $signoff_dir/wge_tile/parasitics/$corner.spef
 }
 
+# as sign-off reads the SDC: after the tree, so that port budgets count from the mean clock arrival
 set ::env(SIGNOFF_MODE) func
 set ::env(SIGNOFF_CORNER) $corner
+set ::env(SIGNOFF_ROLE) [expr {$corner eq "SS" ? "slow" : "fast"}]
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
 read_sdc constraints/wge_top_func.sdc
 set_propagated_clock [all_clocks]
 
@@ -33,9 +37,19 @@ report_checks -path_delay min -group_path_count 1 -digits 1
 puts "flat setup_wns [format %.1f [worst_slack -max]]"
 puts "flat hold_wns [format %.1f [worst_slack -min]]"
 
-# operand edge E3 to E4 at every tile, read from the clock-expanded hold path
-foreach tile [lsort [get_full_name [get_cells -hierarchical -filter "ref_name == wge_tile"]]] {
+# operand edge E3 to E4 at every tile, read from the clock-expanded hold path through the tile's op_load
+# pin: once as timed (with the SDC's derates) for the slack, once without derates for the clock skew
+set tiles {}
+foreach cell [get_cells -hierarchical -filter "ref_name == wge_tile"] {
+  lappend tiles [get_full_name $cell]
+}
+foreach tile [lsort $tiles] {
   puts "flat e3_e4 $tile"
+  report_checks -path_delay min -through [get_pins $tile/op_load] -format full_clock_expanded -digits 1
+}
+unset_timing_derate
+foreach tile [lsort $tiles] {
+  puts "flat e3_e4_nominal $tile"
   report_checks -path_delay min -through [get_pins $tile/op_load] -format full_clock_expanded -digits 1
 }
 exit

@@ -9,57 +9,61 @@ accumulators each) sit under an L-shaped top level (`wge_top`) with ten line
 and dY buffers and four accumulator banks, on ASAP7 at 1.125 GHz (889 ps).
 Every result matches the bit-exact reference model.
 
-![Top level after global route, with the routed tiles](doc/images/wge_top.png)
+![Top level routed to GDS, with the twelve routed tiles](doc/images/wge_top.png)
 
-The tile's figures come from its whole sign-off run on the RTL of commit `de16641` (the tile's RTL is unchanged since), the top's from its run on the RTL of commit `d320cab`, and the bench and check figures from commit `de8464c`. Figures marked as flow estimates were read before sign-off's extraction.
+The figures below come from commit `9399cb9` (RTL unchanged since `de8464c`): the tile's whole sign-off run after its ECO (`runs/tile_eco.rst`), the top's whole sign-off run on its routed layout, recorded in `runs/signoff.csv` (`runs/top_route.rst`), and the bench and check figures of the same commit. The tile is signed off; the top is not.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Tile setup WNS, SS 0.63 V 100 C, 5% OCV, 889 ps | >= 0 | -39.0 ps (28 endpoints) | tile sign-off, `runs/tile_base.rst` |
-| Tile hold WNS, FF | >= 0 | +6.6 ps | tile sign-off |
-| Tile port skew / clock skew | <= 44.4 ps | 7.6 / 17 ps | tile sign-off |
-| Top setup WNS, SS | >= 0 | -22.9 ps after global-route repair (flow estimate) | `runs/top_base.rst` |
-| Top hold WNS, FF | >= 0 | +5.0 ps after global-route repair (flow estimate) | `runs/top_base.rst` |
-| E3 to E4 clock skew, every tile | <= 30 ps | -9.7 to +9.3 ps SS, -8.4 to +17.5 ps FF (clock-tree estimate) | `runs/top_clock.rst` |
+| Tile sign-off | SIGNOFF PASS | **PASS**, 26 checks | tile sign-off after ECO, `runs/tile_eco.rst` |
+| Tile setup WNS, SS 0.63 V 100 C, 5% OCV, 889 ps | >= 0 | +6.2 ps | tile sign-off |
+| Tile hold WNS, FF | >= 0 | +6.8 ps | tile sign-off |
+| Tile port skew / clock skew | <= 44.4 ps | 7.1 / 17.5 ps | tile sign-off |
+| Top sign-off | SIGNOFF PASS | not passed: 19 checks pass, 9 open (each in `signoff/pending`) | top sign-off, `runs/top_route.rst` |
+| Top setup WNS, SS | >= 0 | -63.2 ps (22 endpoints, scan input into tile 11) | top sign-off |
+| Top hold WNS, FF | >= 0 | -12.5 ps (114 endpoints) | top sign-off |
+| E3 to E4 clock skew, every tile | <= 30 ps | -64.9 to +78.5 ps SS, -68.9 to +68.5 ps FF; over 30 ps at 7 tiles | flat timing, `runs/top_flat_timing.txt` |
+| Flat timing of the top with all twelve tiles | setup, hold >= 0 | setup -193.2 ps SS, hold -17.9 ps FF | flat timing |
 | Throughput, sustained workload | >= 90% of 48 MACs a cycle | 92.2% | bench run `workload` |
 | Operand latency, every tile | <= 4 cycles, equal at all tiles | 4 at all twelve | `scripts/check_latency.py` |
-| SLVT share, tile / top | <= 35% | 11.0% / 3.5% (top at global route) | `scripts/check_vt_share.py` |
-| Tile cells | about 27,000 (ceiling 54,000) | 18,150 synthesized, 20,921 placed | tile sign-off |
-| Top cells, tiles excluded | about 18,500 (ceiling 37,000) | 30,882 synthesized | `runs/top_base.rst` |
+| SLVT share, tile / top | <= 35% | 4.0% / 3.1% of the routed cells | `scripts/check_vt_share.py` |
+| Tile cells | about 27,000 (ceiling 54,000) | 18,150 synthesized, 20,925 placed | tile sign-off |
+| Top cells, tiles excluded | about 18,500 (ceiling 37,000) | 31,060 synthesized, 53,355 placed (16,836 hold buffers) | top sign-off |
 | Tile outline, starting utilization | square, 60% | 66.96 um, 61.6% | tile floorplan |
 | Channels between tiles | <= 12 um | 11.86 to 11.93 um | top floorplan check |
-| Static IR drop, tile / top | 1% / 2% | 0.14% / not measured | tile sign-off |
-| DRC, LVS (tile) | clean | 0 markers, LVS pass | tile sign-off |
+| Static IR drop, tile / top / sum | 1% / 2% / 3% | 0.14% / 9.65% VDD, 6.34% VSS / 9.79% | sign-off of each level |
+| DRC, LVS | clean | tile clean; top LVS pass, DRC: 4 rules of its grid broken (V6 and V8 via spacing, M6 and M7 strap width) | sign-off of each level |
+| Scan shift, every chain | all chains shift | tile 4 chains, top 16 + 1 ring chain: pass | `scripts/check_scan.py` |
 | Coverage, lines / branches | >= 90% | 99.8% / 99.5% (top), 100% / 100% (tile) | sign-off coverage |
-| Mutants caught, all / control | >= 85% / 70% | 29 of 30 / 20 of 20 (top) | sign-off mutants |
+| Mutants caught, all / control | >= 85% / 70% | 29 of 30 / 20 of 20 (top), 100% / 95% (tile) | sign-off mutants |
 
 ## Status
 
-Nothing is signed off yet.
+The tile is signed off (`SIGNOFF PASS`); the top is not.
 
 * **Closed:** the specification, interface and review table; the bit-exact
   reference model; the RTL of every unit at full size; the testbench, whose
   nine runs pass bit for bit with 92.2% MAC utilization on the sustained
   workload, with coverage and mutants above their bars; the operand latency of
-  four edges at all twelve tiles; CI (`make ci`: 18 steps, 0 failed, about 20
-  minutes on four cores).
-* **Tile:** routed to GDS with no router violation. Its whole sign-off run is
-  OPEN with 25 checks passing, DRC, LVS, IR, gate simulation, equivalence
-  and crossings among them. Setup at SS misses by 39.0 ps on 28 endpoints
-  behind the 87-load buffer of `op_load`. The scripted ECO on sign-off's
-  parasitics (`make tile-eco-final`) repairs it to +0.19 ps in the estimate,
-  but its reroute was stopped unfinished (`runs/tile_eco.rst`), so the
-  signed figures are those of the routed tile without it.
-* **Top:** synthesized, placed on the L-shaped outline, given its clock tree
-  (each tile's clock leads its feed registers by the tile's insertion delay)
-  and globally routed with no overflow. The detailed route was stopped in its
-  second iteration because it could not finish in the time left, so the top
-  has no GDS and no sign-off run. The RTL fix for its last setup miss at
-  global route (-22.9 ps) landed after that run.
-* **Open items** stand in `signoff/pending` with their figures, and the
-  project's own checks that wait for a routed top (flat timing, the top's
-  scan shift, the summed IR drop) are listed there too. RTL freeze is not
-  declared.
+  four edges at all twelve tiles; CI (`make ci`).
+* **Tile:** routed to GDS and signed off. The routed tile missed setup by
+  39 ps behind the 87-load buffer of `op_load`; the scripted ECO
+  (`make tile-eco-final`) swaps threshold voltages, splits that net into four
+  buffered groups and routes the signal nets again from their guides, and its
+  whole sign-off run is `SIGNOFF PASS` (setup +6.2 ps, hold +6.8 ps).
+* **Top:** routed to GDS with no router violation, and given its first whole
+  sign-off run; LVS passes. Open, each with its figure in `signoff/pending`:
+  setup (-63.2 ps, scan input into tile 11) and hold (-12.5 ps FF);
+  clock-pin and data slew behind the shuffle's clock gates; static IR drop
+  (9.65%) and four DRC rules of the top's power grid, which need a new grid
+  and floorplan; 138 clock-domain crossings without an entry; the tiles' scan
+  inputs, which equivalence and RTL comparison see as changed; and seeded
+  gate simulations in which tile assertions fire. Flat timing with all twelve
+  tiles fails: E3 to E4 skew reaches 78.5 ps (limit 30), against about 10 ps
+  in the clock-tree estimate. The feed register of pair 3 still sits about
+  145 um from its pins.
+* **RTL freeze** is not declared: the top's gate-simulation failures are not
+  yet explained, and may call for an RTL change.
 
 Only `SIGNOFF PASS` at both levels, with the project's own checks passing,
 signs the design off.
