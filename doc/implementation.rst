@@ -270,9 +270,16 @@ that time, so the platform's setting stands.
 Sign-off's extracted parasitics read the ``op_load`` tree (one input buffer
 and one ``BUFx16f`` to about 180 enabled operand registers) 40 ps slower than
 the flow's estimate, which still shows positive slack there. A 40 ps setup
-margin in the flow's repair therefore left the path as it was. The tree has to
-be split by a fanout limit on that net or by a repair round on sign-off's
-parasitics (``make tile-eco``).
+margin in the flow's repair therefore left the path as it was. The scripted
+ECO (``make tile-eco-final``, ``flow/eco.tcl``) repairs it on sign-off's SS
+and FF parasitics in two passes: threshold-voltage swaps alone, which keep
+every wire, then the ``BUFx16f``'s net split into four quadrant groups of
+21 to 22 loads, each behind a ``BUFx6f`` at its group's centre, the
+remaining repair moves, and all signal wires routed again from their guides
+(rerouting only the touched nets stopped with DRT-1231 on a neighbouring
+flop's pin). The repair's own moves cannot fix the path: a net whose pins
+change is estimated again from placement, which hides its routed delay.
+The routed tile after the ECO is signed off (record ``tile_eco``).
 
 Top floorplan
 =============

@@ -63,8 +63,10 @@ crossings         138 clk/ring_clk crossings without an entry
 gatesim           tile assertions fire in seeded runs of both netlists
 ================  ====================================================
 
-LVS passes. The items stand in ``signoff/pending`` with their figures, and
-runs/signoff.csv holds the second run's figures. Hold at the top is not
+LVS passes. A third whole run, after the stale row was removed, ended
+``SIGNOFF OPEN``: 21 checks passed and the nine above are open, each standing
+in ``signoff/pending`` with its figure; runs/signoff.csv holds the second
+run's figures. Hold at the top is not
 helped by the 224 ps spread of the register tree: with 5% derates early
 and late on about 450 ps of insertion at SS, short paths need the 15,088
 hold buffers that the clock-tree repair added. The DRC and IR misses both

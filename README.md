@@ -11,7 +11,7 @@ Every result matches the bit-exact reference model.
 
 ![Top level routed to GDS, with the twelve routed tiles](doc/images/wge_top.png)
 
-The figures below come from commit `9399cb9` (RTL unchanged since `de8464c`): the tile's whole sign-off run after its ECO (`runs/tile_eco.rst`), the top's whole sign-off run on its routed layout, recorded in `runs/signoff.csv` (`runs/top_route.rst`), and the bench and check figures of the same commit. The tile is signed off; the top is not.
+The figures below come from the layouts and runs of commit `e81143d` (RTL unchanged since `de8464c`): the tile's whole sign-off run after its ECO (`runs/tile_eco.rst`), the top's whole sign-off run on its routed layout, recorded in `runs/signoff.csv` (`runs/top_route.rst`), and the bench and check figures of the same commit. The tile is signed off; the top is not.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -19,7 +19,7 @@ The figures below come from commit `9399cb9` (RTL unchanged since `de8464c`): th
 | Tile setup WNS, SS 0.63 V 100 C, 5% OCV, 889 ps | >= 0 | +6.2 ps | tile sign-off |
 | Tile hold WNS, FF | >= 0 | +6.8 ps | tile sign-off |
 | Tile port skew / clock skew | <= 44.4 ps | 7.1 / 17.5 ps | tile sign-off |
-| Top sign-off | SIGNOFF PASS | not passed: 19 checks pass, 9 open (each in `signoff/pending`) | top sign-off, `runs/top_route.rst` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass, 9 open (each in `signoff/pending`) | top sign-off, `runs/top_route.rst` |
 | Top setup WNS, SS | >= 0 | -63.2 ps (22 endpoints, scan input into tile 11) | top sign-off |
 | Top hold WNS, FF | >= 0 | -12.5 ps (114 endpoints) | top sign-off |
 | E3 to E4 clock skew, every tile | <= 30 ps | -64.9 to +78.5 ps SS, -68.9 to +68.5 ps FF; over 30 ps at 7 tiles | flat timing, `runs/top_flat_timing.txt` |
@@ -45,14 +45,16 @@ The tile is signed off (`SIGNOFF PASS`); the top is not.
   reference model; the RTL of every unit at full size; the testbench, whose
   nine runs pass bit for bit with 92.2% MAC utilization on the sustained
   workload, with coverage and mutants above their bars; the operand latency of
-  four edges at all twelve tiles; CI (`make ci`).
+  four edges at all twelve tiles; CI (`make ci`: 18 steps, 0 failed, about
+  14 minutes on eight cores, in a fresh clone).
 * **Tile:** routed to GDS and signed off. The routed tile missed setup by
   39 ps behind the 87-load buffer of `op_load`; the scripted ECO
   (`make tile-eco-final`) swaps threshold voltages, splits that net into four
   buffered groups and routes the signal nets again from their guides, and its
   whole sign-off run is `SIGNOFF PASS` (setup +6.2 ps, hold +6.8 ps).
-* **Top:** routed to GDS with no router violation, and given its first whole
-  sign-off run; LVS passes. Open, each with its figure in `signoff/pending`:
+* **Top:** routed to GDS with no router violation. Its whole sign-off run is
+  `SIGNOFF OPEN` with 21 checks passing, LVS among them. Open, each with its
+  figure in `signoff/pending`:
   setup (-63.2 ps, scan input into tile 11) and hold (-12.5 ps FF);
   clock-pin and data slew behind the shuffle's clock gates; static IR drop
   (9.65%) and four DRC rules of the top's power grid, which need a new grid
