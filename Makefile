@@ -98,23 +98,29 @@ tile-eco-final:
 # DRT-1231 (runs/top_grid.rst, runs/top_rebuild.rst). The database replaces the fill stage's, and the final
 # reports and GDS are made from it
 TOP_ECO_FROM ?= build/signoff/wge_top
+# useful skew (flow/eco.tcl, ECO_LEAD): the X banks and the lane select registers 100 ps earlier, since the
+# gated leaves of u_shuffle that capture their paths arrive 100 to 150 ps before the register tree; the
+# clk pins of tiles 7, 8 and 10 30 ps earlier, whose E4 read 41.7 to 46.4 ps after E3 in flat timing
+# (runs/top_rebuild.rst). The database writes brackets in names escaped, so the patterns step over them
+TOP_ECO_LEAD = ECO_LEAD=g_xbank*u_sram:100 u_shuffle.lane_?_select_e1*:100 g_tile*7*.u_tile:30 g_tile*8*.u_tile:30 g_tile*10*.u_tile:30
 TOP_ECO_SPEF = $(CURDIR)/build/eco_spef/top
 .PHONY: top-eco-final
 top-eco-final:
 	mkdir -p $(TOP_ECO_SPEF)
 	cp $(TOP_ECO_FROM)/parasitics/SS.spef $(TOP_ECO_FROM)/parasitics/FF.spef $(TOP_ECO_SPEF)/
 	$(MAKE) top-eco ECO_SPEF_SLOW=build/eco_spef/top/SS.spef ECO_SPEF_FAST=build/eco_spef/top/FF.spef \
-	  ECO_MOVES=all ECO_HOLD_MARGIN=5 ECO_REROUTE=all ECO_CLOCK_SLEW_PS=60 \
-	  ECO_RECLOCK_PS=40 'ECO_RECLOCK_PATTERN=g_feed*' ECO_SHIFT=clock_memory_10:3:0
+	  ECO_MOVES=all ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=15 ECO_REROUTE=all ECO_CLOCK_SLEW_PS=60 \
+	  ECO_RECLOCK_PS=40 'ECO_RECLOCK_PATTERN=g_feed*' ECO_SHIFT=clock_memory_10:3:0 '$(TOP_ECO_LEAD)' $(ECO_EXTRA)
 	cp $(TOP_RESULTS)/6_1_eco.odb $(TOP_RESULTS)/6_1_fill.odb
 	$(TOP) do-6_report do-gds
 
 .PHONY: tile-eco top-eco
+ECO_LOG ?= 6_1_eco
 tile-eco:
 	$(TILE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_1_eco \
 	  ECO_SPEF_SLOW=$(CURDIR)/$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(CURDIR)/$(ECO_SPEF_FAST)
 top-eco:
-	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_1_eco \
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(ECO_LOG) \
 	  ECO_SPEF_SLOW=$(CURDIR)/$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(CURDIR)/$(ECO_SPEF_FAST)
 
 .PHONY: check-floorplan-tile check-floorplan-top

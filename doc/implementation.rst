@@ -505,6 +505,21 @@ ECO
 The routed top's last misses are repaired by ``make top-eco-final``
 (``flow/eco.tcl``) on sign-off's SS and FF parasitics, in one round:
 
+* the repair may use only the cells that the flow allows (``DONT_USE_CELLS``):
+  a first round without that line buffered long memory read nets with
+  ``HB1xp67``, and sign-off read 526 ps of slew behind them;
+* useful skew (``ECO_LEAD``): the eight X banks and the six lane select
+  registers of ``u_shuffle`` are clocked 100 ps earlier, and the ``clk`` pins
+  of tiles 7, 8 and 10 30 ps earlier. The tree builder hangs the clock gates on
+  the branch that reaches the tiles, so the gated leaves of ``u_shuffle``
+  arrive 100 to 150 ps before the register tree that clocks the memories and
+  the select registers, whose paths those leaves capture; flat timing read E4
+  41.7 to 46.4 ps after E3 at the three tiles. Each clock pin (for a memory or
+  a tile, the input of the buffer that alone drives its clock pin) moves to
+  the nearest ungated net of the ``clk`` tree whose driver's output arrives
+  within 15 ps of the earlier time. The memories' own inputs keep at least
+  246 ps of setup slack and the select registers' inputs 546 ps, at SS, on the
+  base layout;
 * clock leaves whose slowest register pin reads over 60 ps of slew at SS
   (``ECO_CLOCK_SLEW_PS``) are split into up to four groups, each behind a
   ``BUFx12`` at its group's centre; these are gated leaves of 7 to 18
@@ -516,12 +531,20 @@ The routed top's last misses are repaired by ``make top-eco-final``
 * ``clock_memory_10``, the clock buffer of an accumulator bank, moves 3 um
   off the row end beside the bank's halo, where sign-off read the worst drop
   of the top (``ECO_SHIFT``);
-* ``repair_design``, setup repair with a 10 ps margin and hold repair with a
-  5 ps margin, legalization of the new and changed cells with one site of
-  padding while every other cell is locked;
-* every signal net routed again from its guides. Rerouting only the touched
-  nets stopped with DRT-1231 three times, each on the SE pin of a flop that
-  the ECO had not touched, after up to 45 minutes.
+* the nets whose pins the steps above changed lose sign-off's parasitics
+  (``flow/spef_drop_nets.py``) and are estimated from placement, like every
+  net that the repair then changes; without an estimate they fell back to
+  wire-load models with no wire, and the first round's repair read +10 ps
+  where sign-off read -201.5 ps;
+* ``repair_design``, setup repair with a 25 ps margin that keeps the slew
+  buffers, ``repair_design`` again, hold repair with a 15 ps margin, and
+  legalization of the new and changed cells with one site of padding while
+  every other cell is locked;
+* the global router marks and routes the touched nets only after the repair
+  (running beside it, with the placement estimate, it stopped with GRT-0703),
+  and every signal net is then routed again in detail from its guides.
+  Rerouting only the touched nets stopped with DRT-1231 three times, each on
+  the SE pin of a flop that the ECO had not touched, after up to 45 minutes.
 
 Scan
 ====

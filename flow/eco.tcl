@@ -1,8 +1,15 @@
 # make tile-eco or top-eco; ECO_SPEF_SLOW and ECO_SPEF_FAST name sign-off's files
 
+set eco_dir [file dirname [file normalize [info script]]]
+if {![file exists $eco_dir/spef_drop_nets.py]} {
+  error "eco: no spef_drop_nets.py beside the script ($eco_dir)"
+}
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 
+# the flow's cell list: the repair must not pick the weak cells that the flow bars (a first ECO without
+# this line buffered long memory read nets with HB1xp67, 526 ps of slew at sign-off; runs/top_rebuild.rst)
+set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_sdc $::env(WGE_SDC)
 unset_case_analysis [get_ports scan_en]
@@ -70,7 +77,6 @@ if {$moves eq "vt"} {
 }
 
 remove_fillers
-global_route -start_incremental
 
 # ECO_RECLOCK_PS: registers on port paths named by ECO_RECLOCK_PATTERN, on an ungated branch of clk, whose clock arrives at
 # the slow corner more than this many ps after the mean over all registers move to a nearby ungated leaf net
@@ -193,6 +199,11 @@ if {[info exists ::env(ECO_RECLOCK_PS)]} {
     if {$best eq ""} continue
     $clock_pin disconnect
     $clock_pin connect [$block findNet $best]
+    foreach changed [list $old [$block findNet $best]] {
+      if {[$changed getWire] ne "NULL"} {
+        odb::dbWire_destroy [$changed getWire]
+      }
+    }
     dict set leaves $best [lreplace [dict get $leaves $best] 3 3 [expr {[lindex [dict get $leaves $best] 3] + 1}]]
     dict set reclocked_nets [$old getName] 1
     dict set reclocked_nets $best 1
@@ -200,6 +211,126 @@ if {[info exists ::env(ECO_RECLOCK_PS)]} {
     incr moved
   }
   puts "eco: $moved registers moved to an earlier leaf"
+}
+
+# ECO_LEAD: useful skew, as a list of PATTERN:PS. Each cell whose name matches PATTERN is clocked PS
+# earlier at the slow corner: a register's clock pin, or the input of the buffer that alone drives a
+# block's clock pin (a memory's or a tile's), moves to the ungated net of the clk tree nearest to it whose
+# driver's output arrives within 15 ps of the earlier time. At the top, the memories and the lane select
+# registers sit on the register tree, 100 to 150 ps after the gated leaves of u_shuffle that capture their
+# paths, and three tiles' operands reach E4 over 40 ps after E3 in flat timing (runs/top_rebuild.rst)
+set leads {}
+if {[info exists ::env(ECO_LEAD)]} {
+  proc eco_lead_root {net} {
+    while {[llength [$net getBTerms]] == 0} {
+      set source ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set source [$iterm getInst]
+        }
+      }
+      if {$source eq "" || ![string match BUF* [[$source getMaster] getName]]} {
+        return ""
+      }
+      set net [[$source findITerm A] getNet]
+    }
+    return [[lindex [$net getBTerms] 0] getName]
+  }
+  proc eco_pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  # candidate nets: driven by a buffer, on a clock tree with no gate between it and the clk port
+  set candidates {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [eco_lead_root $net] ne "clk"} continue
+    set driver ""
+    set points {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend points [list $x $y]
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set arrival [get_property [get_pins [eco_pin_name $driver]] arrival_max_rise]
+    lappend candidates [list $net $arrival $points]
+  }
+  puts "eco: [llength $candidates] ungated clock nets of clk to choose from"
+  foreach spec $::env(ECO_LEAD) {
+    lassign [split $spec :] pattern lead
+    set matched 0
+    foreach inst [$block getInsts] {
+      if {![string match $pattern [$inst getName]]} continue
+      set master [$inst getMaster]
+      set pins {}
+      if {[$master isBlock]} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" && [$iterm isInputSignal]
+              && [eco_lead_root [$iterm getNet]] eq "clk"} {
+            set driver ""
+            foreach other [[$iterm getNet] getITerms] {
+              if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+              }
+            }
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+              error "eco: the clock pin [eco_pin_name $iterm] has no buffer of its own"
+            }
+            lappend pins [$driver findITerm A]
+          }
+        }
+      } elseif {[string match SDFH* [$master getName]] && [eco_lead_root [[$inst findITerm CLK] getNet]] eq "clk"} {
+        lappend pins [$inst findITerm CLK]
+      } else {
+        continue
+      }
+      foreach pin [lsort -unique $pins] {
+        set now [get_property [get_pins [eco_pin_name $pin]] arrival_max_rise]
+        set target [expr {$now - $lead}]
+        lassign [$pin getAvgXY] found px py
+        set best ""
+        set best_distance 1e18
+        foreach candidate $candidates {
+          lassign $candidate net arrival points
+          if {abs($arrival - $target) > 15 || $net eq [$pin getNet]} continue
+          foreach point $points {
+            lassign $point x y
+            set distance [expr {abs($x - $px) + abs($y - $py)}]
+            if {$distance < $best_distance} {
+              set best $candidate
+              set best_distance $distance
+            }
+          }
+        }
+        if {$best eq ""} {
+          error "eco: no clock net arrives near [format %.1f $target] ps for [eco_pin_name $pin]"
+        }
+        lassign $best net arrival
+        set old [$pin getNet]
+        $pin disconnect
+        $pin connect $net
+        dict set leads [$old getName] 1
+        dict set leads [$net getName] 1
+        # the old wires no longer reach the pins; the incremental router stopped on them (GRT-0703)
+        foreach changed [list $old $net] {
+          if {[$changed getWire] ne "NULL"} {
+            odb::dbWire_destroy [$changed getWire]
+          }
+        }
+        puts [format "eco: %s, %s from %s (%.1f ps) to %s (%.1f ps), %.1f um away" [$inst getName] [eco_pin_name $pin] \
+          [$old getName] $now [$net getName] $arrival [expr {$best_distance / double($dbu_per_um)}]]
+        incr matched
+      }
+    }
+    if {$matched == 0} {
+      error "eco: no clock pin matches $pattern"
+    }
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+  report_checks -path_delay min -group_path_count 8 -format end
+  report_checks -path_delay max -group_path_count 8 -format end
 }
 
 # ECO_SPLIT_DRIVERS: instances whose output net is split into four quadrant groups of loads, each behind a
@@ -236,6 +367,40 @@ if {[info exists ::env(ECO_SHIFT)]} {
     puts "eco: $name moved by $dx, $dy um"
   }
 }
+# nets that the repair changes lose sign-off's parasitics and are estimated again; with no estimate made
+# they fell back to wire-load models with no wire (EST-0027), and a repair judged so read +10 ps where
+# sign-off read -201 ps. So the placement estimate is made for every net, once the clock edits above are
+# done (the estimator refuses edits made behind its back, EST-0104), and sign-off's parasitics replace it
+# on every net whose pins stayed as they were
+set edited [concat [dict keys $reclocked_nets] [dict keys $leads]]
+if {[info exists ::env(ECO_SHIFT)]} {
+  foreach spec $::env(ECO_SHIFT) {
+    foreach iterm [[$block findInst [lindex [split $spec :] 0]] getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        lappend edited [[$iterm getNet] getName]
+      }
+    }
+  }
+}
+estimate_parasitics -placement
+if {[llength $edited]} {
+  set listing $::env(RESULTS_DIR)/eco_edited_nets.txt
+  set file [open $listing w]
+  puts $file [join [lsort -unique $edited] \n]
+  close $file
+  foreach corner {slow fast} variable {ECO_SPEF_SLOW ECO_SPEF_FAST} {
+    set kept $::env(RESULTS_DIR)/eco_kept_$corner.spef
+    exec python3 $eco_dir/spef_drop_nets.py $::env($variable) $kept $listing >@ stdout
+    read_spef -corner $corner $kept
+    file delete $kept
+  }
+} else {
+  read_spef -corner slow $::env(ECO_SPEF_SLOW)
+  read_spef -corner fast $::env(ECO_SPEF_FAST)
+}
+report_worst_slack -max
+report_worst_slack -min
+
 set split_nets {}
 foreach driver $split_drivers {
   lappend split_nets [list $driver [get_nets -of_objects [get_pins $driver/Y]] BUFx6f_ASAP7_75t_SL 0]
@@ -305,7 +470,10 @@ if {[llength $split_nets]} {
 
 # slew and capacitance first, since sign-off's limits are the Liberty ones
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin
+# the setup repair keeps the buffers that repair_design has just put in: in a dry run it took out all 12 of
+# them again, and seven pins went back over the slew limit (up to 374 ps)
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+repair_design -slew_margin 10 -cap_margin 10
 
 # ECO_HOLD_MARGIN (ps): hold repair as well, for a level whose sign-off reads hold misses
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
@@ -400,7 +568,7 @@ if {$neighbour > 0} {
   }
   puts "eco: nets of $neighbours cells beside the changed ones routed again too"
 }
-foreach name [dict keys $reclocked_nets] {
+foreach name [concat [dict keys $reclocked_nets] [dict keys $leads]] {
   dict set touched $name 1
 }
 dict for {name record} $before {
@@ -418,8 +586,42 @@ foreach name [dict keys $touched] {
 }
 report_worst_slack -max
 report_worst_slack -min
+if {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN)} {
+  puts "eco: dry run; unchanged nets on sign-off's parasitics, changed ones on the placement estimate"
+  report_tns
+  report_check_types -max_slew -max_capacitance -violators
+  report_checks -path_delay max -group_path_count 10 -format end
+  report_checks -path_delay min -group_path_count 10 -format end
+}
 puts "eco: [dict size $touched] nets to route again"
+# the incremental global router starts only now: running beside the repair, with the placement estimate as
+# the parasitics' source, it stopped in repair_timing with GRT-0703. Each touched net is marked for it by
+# taking one pin off and on again, and it routes those nets and writes their guides
+global_route -start_incremental
+set marked 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+    incr marked
+  } elseif {[llength [$net getBTerms]] == 0} {
+    error "eco: touched net $name has no pin"
+  }
+}
+puts "eco: $marked nets marked for the global router"
 global_route -end_incremental
+
+# ECO_DRY_RUN = 1: the edits and the repair are judged on the legalized placement and the global route of the
+# touched nets, and nothing is routed in detail or written
+set dry_run [expr {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN)}]
+if {$dry_run} {
+  puts "eco: dry run ends after the global route"
+  exit
+}
+
 
 # ECO_REROUTE = all: every signal net loses its wires and keeps its guides. Rerouting only the touched
 # nets stopped with DRT-1231 (no access point) on an untouched flop beside a moved cell (runs/tile_eco.rst).
