@@ -308,6 +308,7 @@ if {[info exists ::env(ECO_LEAD)]} {
         }
         lassign $best net arrival
         set old [$pin getNet]
+        set old_name [$old getName]
         $pin disconnect
         $pin connect $net
         dict set leads [$old getName] 1
@@ -318,8 +319,24 @@ if {[info exists ::env(ECO_LEAD)]} {
             odb::dbWire_destroy [$changed getWire]
           }
         }
+        # a buffer left driving nothing goes, or the detailed router stops on its output pin (DRT-0222):
+        # the lead buffer in front of tile 10 was the only load of the buffer before it
+        if {[llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
+          set orphan [[lindex [$old getITerms] 0] getInst]
+          if {![string match BUF* [[$orphan getMaster] getName]]} {
+            error "eco: [$orphan getName] is left driving nothing"
+          }
+          set upstream [[$orphan findITerm A] getNet]
+          dict set leads [$upstream getName] 1
+          if {[$upstream getWire] ne "NULL"} {
+            odb::dbWire_destroy [$upstream getWire]
+          }
+          puts "eco: [$orphan getName] removed, it drove nothing else"
+          odb::dbInst_destroy $orphan
+          odb::dbNet_destroy $old
+        }
         puts [format "eco: %s, %s from %s (%.1f ps) to %s (%.1f ps), %.1f um away" [$inst getName] [eco_pin_name $pin] \
-          [$old getName] $now [$net getName] $arrival [expr {$best_distance / double($dbu_per_um)}]]
+          $old_name $now [$net getName] $arrival [expr {$best_distance / double($dbu_per_um)}]]
         incr matched
       }
     }
