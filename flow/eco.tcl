@@ -76,6 +76,27 @@ if {$moves eq "vt"} {
   exit
 }
 
+# ECO_VT_FIRST = 1: before any cell moves, setup is repaired by threshold-voltage swaps alone, judged on
+# sign-off's parasitics of the unchanged wires. The second round's repair, whose changed nets were
+# judged on the placement estimate, read +11.1 ps where sign-off read -34.8 ps on the same u_drain paths
+# (runs/top_rebuild.rst)
+if {[info exists ::env(ECO_VT_FIRST)] && $::env(ECO_VT_FIRST)} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
+  global_route -end_incremental
+  set swapped 0
+  foreach inst [$block getInsts] {
+    lassign [dict get $before [$inst getName]] master location
+    if {[[$inst getMaster] getName] ne $master} {
+      incr swapped
+    }
+  }
+  puts "eco: $swapped cells swapped to another flavour before the repair"
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
 remove_fillers
 
 # ECO_RECLOCK_PS: registers on port paths named by ECO_RECLOCK_PATTERN, on an ungated branch of clk, whose clock arrives at
