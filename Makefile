@@ -115,17 +115,17 @@ top-eco-final:
 	$(TOP) do-6_report do-gds
 
 # a second round on the layout of the first and its sign-off: setup by threshold-voltage swaps on sign-off's
-# parasitics first, then slew and hold repair, every net routed again (runs/top_rebuild.rst)
+# parasitics first, then slew and hold repair, every net routed again (runs/top_rebuild.rst); twelve threads
 TOP_ECO2_FROM ?= build/signoff/wge_top
 TOP_ECO2_SPEF = $(CURDIR)/build/eco_spef/top2
 .PHONY: top-eco2-final
 top-eco2-final:
 	mkdir -p $(TOP_ECO2_SPEF)
 	cp $(TOP_ECO2_FROM)/parasitics/SS.spef $(TOP_ECO2_FROM)/parasitics/FF.spef $(TOP_ECO2_SPEF)/
-	$(MAKE) top-eco ECO_SPEF_SLOW=build/eco_spef/top2/SS.spef ECO_SPEF_FAST=build/eco_spef/top2/FF.spef \
+	$(MAKE) top-eco NUM_CORES=12 ECO_SPEF_SLOW=build/eco_spef/top2/SS.spef ECO_SPEF_FAST=build/eco_spef/top2/FF.spef \
 	  ECO_MOVES=all ECO_VT_FIRST=1 ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=15 ECO_REROUTE=all $(ECO_EXTRA)
 	cp $(TOP_RESULTS)/6_1_eco.odb $(TOP_RESULTS)/6_1_fill.odb
-	$(TOP) do-6_report do-gds
+	$(TOP) NUM_CORES=12 do-6_report do-gds
 
 .PHONY: tile-eco top-eco
 ECO_LOG ?= 6_1_eco

@@ -632,25 +632,32 @@ if {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN)} {
   report_checks -path_delay min -group_path_count 10 -format end
 }
 puts "eco: [dict size $touched] nets to route again"
-# the incremental global router starts only now: running beside the repair, with the placement estimate as
-# the parasitics' source, it stopped in repair_timing with GRT-0703. Each touched net is marked for it by
-# taking one pin off and on again, and it routes those nets and writes their guides
-global_route -start_incremental
-set marked 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-    incr marked
-  } elseif {[llength [$net getBTerms]] == 0} {
-    error "eco: touched net $name has no pin"
+# every signal net loses its wires and is routed again, globally and then in detail. The incremental global
+# router cannot serve here: started beside the repair, with the placement estimate as the parasitics'
+# source, it stopped in repair_timing with GRT-0703; started after the repair, it routed none of the nets
+# that the repair had made, and the second round's layout came out with 5,259 nets open, each with
+# neither guide nor wire (runs/top_rebuild.rst). Rerouting only the touched nets in detail stopped with
+# DRT-1231 (no access point) on untouched flops (runs/tile_eco.rst, runs/top_rebuild.rst)
+if {![info exists ::env(ECO_REROUTE)] || $::env(ECO_REROUTE) ne "all"} {
+  error "eco: ECO_MOVES=all needs ECO_REROUTE=all, every net routed again"
+}
+set cleared 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
   }
 }
-puts "eco: $marked nets marked for the global router"
-global_route -end_incremental
+puts "eco: wires of all $cleared signal nets cleared"
+# the global route as the flow's own stage sets it up (floorplan.tcl and global_route.tcl of the flow)
+if {[info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) ne ""} {
+  source $::env(FASTROUTE_TCL)
+} else {
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 # ECO_DRY_RUN = 1: the edits and the repair are judged on the legalized placement and the global route of the
 # touched nets, and nothing is routed in detail or written
@@ -660,19 +667,6 @@ if {$dry_run} {
   exit
 }
 
-
-# ECO_REROUTE = all: every signal net loses its wires and keeps its guides. Rerouting only the touched
-# nets stopped with DRT-1231 (no access point) on an untouched flop beside a moved cell (runs/tile_eco.rst).
-if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"} {
-  set cleared 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-  puts "eco: wires of all $cleared signal nets cleared, guides kept"
-}
 
 # should the router still find a pin without an access point (DRT-1231), every signal net loses its wires
 # and keeps its guides, and the route starts again; the error's message names no pin, and at the top the
