@@ -44,6 +44,8 @@ top    rebuild          global route             -10.6     -0.018    +5.0       
 top    rebuild          GDS, sign-off            -53.8     -1.352    -12.4      0         0       7,047.0     ``top_rebuild``
 top    rebuild (ECO)    ECO route, stopped       +10.4     --        +5.0       --        --      --          ``top_rebuild``
 top    rebuild (ECO 2)  GDS, sign-off (part)     -201.5    -1.779    -9.9       0         --      7,078.6     ``top_rebuild``
+top    rebuild (ECO 3)  GDS, sign-off, 5,259     -34.8     -0.345    -14.2      --        0       7,439.8     ``top_rebuild``
+                        nets open
 =====  ===============  =======================  ========  ========  =========  ========  ======  ==========  ===================
 
 The stopped detailed route of the top left 13,629 router violations after

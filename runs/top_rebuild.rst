@@ -114,3 +114,76 @@ memory pin drives with no slew limit of its own. The IR sum over both levels
 on the ECO layout is 1.95% on VDD and 1.73% on VSS (``scripts/check_ir_sum.py``,
 pass). The next round should repair on this layout's own parasitics and
 reroute the touched nets alone, which needs a cure for ``DRT-1231`` first.
+
+What the first ECO missed
+=========================
+
+Two faults of ``flow/eco.tcl`` made its repair blind, both read off its log
+and its sign-off: it never applied the flow's list of barred cells, so
+``repair_design`` buffered the long memory read nets with ``HB1xp67``
+(``wire28684`` drove 32 fF at 526 ps of slew); and every net that the repair
+changed lost sign-off's parasitics and fell back to wire-load models with no
+wire (``EST-0027``), so the repair read +10.3 ps where sign-off read
+-201.5 ps. Sign-off's paths also showed the structure behind the misses: the
+tree builder hung the clock gates on the branch that reaches the tiles, so the
+gated leaves of ``u_shuffle`` are clocked at about 305 ps at SS while the
+register tree that clocks the X banks and the lane select registers arrives at
+440 to 460 ps. The read paths of the banks and the select paths into
+``u_shuffle`` thus lose 100 to 150 ps to skew, while the banks' own inputs keep
+246 ps of setup slack or more and the select registers' inputs 546 ps (probe
+sessions on the base sign-off's parasitics).
+
+Second ECO, from the base layout
+================================
+
+The base layout was restored (sign-off's copy of the base ``6_final.odb``) and
+``make top-eco-final`` run again at eight threads from commit ``153ed59``
+(the ``ECO_LEAD`` useful skew, the flow's cell list, the placement estimate for
+changed nets, a 25 ps setup and a 15 ps hold margin). A dry run
+(``ECO_DRY_RUN=1``, four threads) judged it first: +11.1 ps setup and +15.0 ps
+hold after legalization, seven pins still over the slew limit because the
+setup repair had taken out the slew buffers again, whence
+``-skip_buffer_removal``. Two stops on the way: ``EST-0104`` (clock pins moved
+in the database after the estimate; the moves now come first) and
+``DRT-0222`` (the lead buffer of tile 10 left driving nothing; such a buffer
+is now removed).
+
+The round moved the clock pins of the eight X banks 91 to 114 ps earlier (to
+nets 9.7 to 45.5 um away), the six lane select registers 92 to 109 ps earlier,
+and the ``clk`` pins of tiles 7, 8 and 10 41, 32 and 35 ps earlier; repaired
+to +11.1 ps setup and +15.0 ps hold (885 hold buffers, 21 buffers, 38 cells
+resized); legalized 5,297 cells; and routed every signal net in detail from
+its guides in 65 minutes to 0 violations.
+
+Its sign-off (``signoff run signoff/wge_top.toml -j 14 --record``, 21
+minutes) fails on routing, LVS and parasitics: 5,259 nets are open, each with
+neither guide nor wire. The incremental global router, started after the
+repair (started beside it, it had stopped the repair with ``GRT-0703``),
+routed none of the nets that the repair had made, and the detailed router
+passes over a net without guides without a word. Among them are the new
+clock leaves, so the timing that this sign-off read lacks the wires of those
+nets:
+
+==============  =================================================================
+Check           Figure (second ECO, nets without wires read without parasitics)
+==============  =================================================================
+slack           setup -34.8 ps SS, 19 endpoints, ``u_drain.g_stage[4].value[12]``
+                to ``u_drain.word[3]``; hold -14.2 ps FF, 16 endpoints,
+                ``u_addrgen.dybank_write_data[39]`` to ``g_dybank[0]``
+                ``wd_in[39]``; TT hold +2.3 ps
+electrical      slew 362.8 ps SS at ``u_shuffle.g_word[8].word[17]`` D and
+                354.2 ps at ``_35045_/A``; no pin over its capacitance limit
+clocks          pass: port skew 37.7 ps SS, clock-pin slew 55.6 ps TT
+ir              pass: 1.82% VDD, 1.58% VSS; summed over both levels 1.95% and
+                1.73% (``scripts/check_ir_sum.py``)
+drc, macros     pass (DRC on 305 of 1,521 windows)
+routing, lvs,   fail: 5,259 open nets
+parasitics
+==============  =================================================================
+
+Flat timing on these parasitics (``scripts/check_flat_timing.py``) puts E3 to
+E4 within -16.4 to +26.9 ps at SS and -17.9 to +23.4 ps at FF at all twelve
+tiles, so the tile leads did what they were meant to; setup -34.8 ps and hold
+-14.2 ps as above. Scan (17 chains) and the SLVT share (2.7% of 59,002
+cells) pass. The ECO now routes every net again globally, as the flow's
+own stage sets the router up, before the detailed route.
