@@ -77,10 +77,12 @@ Plan review
        insertion delay, E3 and E4 within 30 ps at both corners.
      - the top's clock script gives each tile's ``clk`` pin a driver of its
        own and leads it by the tile's insertion delay (E3 to E4 at -11.9 to
-       +11.1 ps SS and -9.5 to +15.5 ps FF in the clock-tree estimate); open:
-       flat timing of the routed top (``scripts/check_flat_timing.py``,
-       record ``top_grid``) reads -17.8 to +55.4 ps SS and -31.2 to +42.2 ps
-       FF, over 30 ps at seven tiles
+       +11.1 ps SS and -9.5 to +15.5 ps FF in the clock-tree estimate), and
+       the ECO leads the ``clk`` pins of tiles 7, 8 and 10; open: flat timing
+       of the top of record (``scripts/check_flat_timing.py``, record
+       ``top_rebuild``) reads -20.6 to +29.1 ps SS and -19.6 to +26.0 ps FF
+       at eleven tiles, and +57.5 ps SS, +61.2 ps FF at tile 7, whose pin the
+       ECO fed from a net 78.8 um away
    * - R9
      - The dY banks (42 um, 46 um with halo) do not fit a 45 um bar.
      - medium

@@ -540,11 +540,23 @@ The routed top's last misses are repaired by ``make top-eco-final``
   buffers, ``repair_design`` again, hold repair with a 15 ps margin, and
   legalization of the new and changed cells with one site of padding while
   every other cell is locked;
-* the global router marks and routes the touched nets only after the repair
-  (running beside it, with the placement estimate, it stopped with GRT-0703),
-  and every signal net is then routed again in detail from its guides.
-  Rerouting only the touched nets stopped with DRT-1231 three times, each on
-  the SE pin of a flop that the ECO had not touched, after up to 45 minutes.
+* every signal net is then routed again, globally (set up as the flow's own
+  stage sets the router up) and in detail. The incremental global router did
+  not serve: started beside the repair it stopped with GRT-0703, and started
+  after it, it routed none of the nets that the repair had made (5,259 nets
+  came out open). Rerouting only the touched nets in detail stopped with
+  DRT-1231 three times, each on the SE pin of a flop that the ECO had not
+  touched, after up to 45 minutes.
+
+A second round (``make top-eco2-final``) runs on the first round's layout and
+its sign-off parasitics: setup is repaired first by threshold-voltage swaps
+alone, judged on sign-off's parasitics of wires that do not change
+(``ECO_VT_FIRST``), then slew, setup on the estimate and hold with a 15 ps
+margin, and every net is routed again. Its result is the top of record
+(runs record ``top_rebuild``): setup -1.7 ps at one endpoint, hold -20.9 ps
+at FF on 104 endpoints, 15 pins over the slew limit. The tile 7 lead of the
+first round took a net 78.8 um away and left that tile's E4 57.5 ps after E3
+in flat timing.
 
 Scan
 ====

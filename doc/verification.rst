@@ -566,14 +566,15 @@ to E4 skew of more than 30 ps at either corner, on a tile count other than
 twelve, and on any path it cannot read. It reads the netlists and parasitics
 that the sign-off runs of both levels leave under ``build/signoff``.
 
-Run on the tile's sign-off after its ECO (record ``tile_rebuild``) and the
-top's sign-off run before its ECO (record ``top_grid``,
-``runs/top_flat_timing.txt``), it fails 15 ways: setup -232.9 ps at SS
-(``scan_in[4]`` into tile 11, 580.7 ps of unbuffered wire from the top's
-``scan_in_4_buffer`` to the tile's input buffer), hold -11.2 ps at FF, and
-E3 to E4 skew from -17.8 to +55.4 ps at SS and -31.2 to +42.2 ps at FF, over
-30 ps at seven tiles. The clock-tree estimate had read -11.9 to +11.1 ps.
-The items stand in ``signoff/pending``.
+Run on the tile's sign-off (record ``tile_rebuild``) and the sign-off of the
+top of record, after the second round of its ECO (record ``top_rebuild``,
+``runs/top_flat_timing.txt``), it fails four ways: setup -33.0 ps at SS (the
+feed register of pair 3 into tile 6, through four buffers), hold -23.3 ps at
+FF, and E3 to E4 skew at tile 7, +57.5 ps at SS and +61.2 ps at FF; the eleven
+other tiles lie within -20.6 to +29.1 ps at SS and -19.6 to +26.0 ps at FF.
+On the top's sign-off before its ECO (record ``top_grid``) it had read E3 to
+E4 from -17.8 to +55.4 ps at SS, over 30 ps at seven tiles. The items stand
+in ``signoff/pending``.
 
 Failure case: ``tests/flat_probe/slow_tile_clock.py`` copies the tile's
 sign-off netlist and parasitics with eight times the capacitance on every

@@ -46,6 +46,7 @@ top    rebuild (ECO)    ECO route, stopped       +10.4     --        +5.0       
 top    rebuild (ECO 2)  GDS, sign-off (part)     -201.5    -1.779    -9.9       0         --      7,078.6     ``top_rebuild``
 top    rebuild (ECO 3)  GDS, sign-off, 5,259     -34.8     -0.345    -14.2      --        0       7,439.8     ``top_rebuild``
                         nets open
+top    rebuild (ECO 4)  GDS, sign-off OPEN       -1.7      -0.002    -20.9      0         0       7,492.2     ``top_rebuild``
 =====  ===============  =======================  ========  ========  =========  ========  ======  ==========  ===================
 
 The stopped detailed route of the top left 13,629 router violations after

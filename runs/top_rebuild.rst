@@ -133,11 +133,11 @@ register tree that clocks the X banks and the lane select registers arrives at
 246 ps of setup slack or more and the select registers' inputs 546 ps (probe
 sessions on the base sign-off's parasitics).
 
-Second ECO, from the base layout
-================================
+ECO of record, first round
+==========================
 
 The base layout was restored (sign-off's copy of the base ``6_final.odb``) and
-``make top-eco-final`` run again at eight threads from commit ``153ed59``
+``make top-eco-final`` run again at eight threads with the script of commit ``250ad90``
 (the ``ECO_LEAD`` useful skew, the flow's cell list, the placement estimate for
 changed nets, a 25 ps setup and a 15 ps hold margin). A dry run
 (``ECO_DRY_RUN=1``, four threads) judged it first: +11.1 ps setup and +15.0 ps
@@ -187,3 +187,56 @@ tiles, so the tile leads did what they were meant to; setup -34.8 ps and hold
 -14.2 ps as above. Scan (17 chains) and the SLVT share (2.7% of 59,002
 cells) pass. The ECO now routes every net again globally, as the flow's
 own stage sets the router up, before the detailed route.
+
+ECO of record, second round
+===========================
+
+``make top-eco2-final`` at twelve threads from commit ``da4413c`` ran on the
+first round's layout and its sign-off parasitics (in which the 5,259 open nets
+had none). Setup was repaired first by threshold-voltage swaps alone on
+sign-off's parasitics (27 cells, -34.8 to +18.5 ps), then ``repair_design``
+(one buffer), setup repair on the estimate (two buffers, four cells), and hold
+repair to +15.0 ps (114 buffers); 744 cells were legalized. Every net was then
+routed again: globally in 69 seconds, no overflow; in detail in 53 minutes
+to 0 violations.
+
+Sign-off (``signoff run signoff/wge_top.toml -j 14 --record``, 22 minutes; excerpt in ``runs/top_signoff_excerpt.txt``):
+``SIGNOFF OPEN``, 27 checks pass, among them DRC (305 windows), LVS, routing,
+parasitics, macros, clocks, IR drop, gate simulation, the RTL comparison and
+the mutants. Open, each with its row in ``signoff/pending``:
+
+=================  ==========================================================
+Check              Figure
+=================  ==========================================================
+slack              setup -1.7 ps SS, one endpoint, ``g_feed[3]``
+                   ``op_dy[101]`` to tile 6; hold -20.9 ps FF, 104 endpoints
+                   (0.80 ns in all), worst ``u_shuffle.g_word[5].word[47]`` to
+                   ``g_word[7].word[50]`` SI and ``g_feed[3]`` to tile 7
+                   (-16.0 ps); hold -4.0 ps TT, two endpoints
+electrical         slew 395.3 ps SS at ``place9957/A``, 15 pins over 320 ps
+                   (8 at TT and FF); no pin over its capacitance limit
+=================  ==========================================================
+
+Passing figures: port skew 34.1 ps SS (limit 44.45), clock-pin slew 57.6 ps
+TT (limit 60), IR drop 1.82% VDD and 1.57% VSS, 59,717 placed cells,
+7,492.2 um2 of cells, 210.7 mW. The IR drop summed over both levels is 1.95%
+on VDD and 1.72% on VSS (``scripts/check_ir_sum.py``, pass).
+
+Flat timing (``scripts/check_flat_timing.py``, output in
+``runs/top_flat_timing.txt``) fails four items: setup -33.0 ps SS on the same
+feed path into tile 6, read through the tile's own netlist and wires, where the
+tile's view gives -1.7 ps; hold -23.3 ps FF; and E3 to E4 at tile 7, +57.5 ps
+at SS and +61.2 ps at FF. The first round fed tile 7's ``clk`` pin from a net
+78.8 um away; on the first round's parasitics, which lacked that net's new
+wire, the tile read +17.7 ps, and with the wire routed the tile is clocked
+about 45 ps later than before the lead. The eleven other tiles lie within
+-20.6 to +29.1 ps at SS and -19.6 to +26.0 ps at FF. The lead of tile 7 should
+take a net within a few microns, as those of tiles 8 and 10 did (7.8 and
+0.9 um).
+
+What the rounds show: a repair whose changed nets are judged on the placement
+estimate, followed by a full reroute, leaves tens of picoseconds of new misses
+elsewhere each time (hold -20.9 ps where the repair read +15.0 ps). The last
+misses want small repairs on the routed wires with the touched nets alone
+rerouted, which needs the DRT-1231 stop cured, or threshold-voltage swaps
+alone, which need no new wire.

@@ -11,7 +11,7 @@ Every result matches the bit-exact reference model.
 
 ![Top level routed to GDS, with the twelve routed tiles](doc/images/wge_top.png)
 
-The figures below come from the runs of this landing, made from an empty build folder on commits `1f2f709` to `c2647e0` (RTL frozen at `77ff3c8`): the tile's whole sign-off on its base layout (`runs/tile_rebuild.rst`), the top's whole sign-off on its routed layout before its ECO, and the sign-off of timing, layout, LVS, macros, equivalence, structure and crossings on the layout after its ECO (`runs/top_rebuild.rst`). The picture is the top after its ECO. The tile is signed off; the top is not.
+The figures below come from the runs of this landing on commits `1f2f709` to `da4413c` (RTL frozen at `77ff3c8`): the tile's whole sign-off on its base layout (`runs/tile_rebuild.rst`), the top's whole sign-off on its base layout, and its whole sign-off after the second round of its ECO, the top of record (`runs/top_rebuild.rst`). The picture is the top of record. The tile is signed off; the top is not (`SIGNOFF OPEN`: slack and electrical).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -19,29 +19,31 @@ The figures below come from the runs of this landing, made from an empty build f
 | Tile setup WNS, SS 0.63 V 100 C, 5% OCV, 889 ps | >= 0 | +1.5 ps | tile sign-off |
 | Tile hold WNS, FF | >= 0 | +6.2 ps | tile sign-off |
 | Tile port skew / clock skew | <= 44.4 ps | 13.8 / 31.4 ps | tile sign-off |
-| Top sign-off | SIGNOFF PASS | open: slack and electrical (in `signoff/pending`); the base layout's whole run passed 24 checks, DRC among them | top sign-off before and after ECO, `runs/top_rebuild.rst` |
-| Top setup WNS, SS | >= 0 | -53.8 ps before the ECO, -201.5 ps after it (34 endpoints, memory read pins to `u_shuffle`) | top sign-off |
-| Top hold WNS, FF | >= 0 | -12.4 ps before, -9.9 ps after (8 endpoints) | top sign-off |
-| Top port skew / clock-pin slew at TT | <= 44.45 ps / 60 ps | 36.6 ps / 54.3 ps after the ECO (73.6 / 119.0 before) | top sign-off after ECO |
-| E3 to E4 clock skew, every tile | <= 30 ps | -15.2 to +43.2 ps SS, -17.3 to +37.0 ps FF after the ECO; over 30 ps at 3 tiles | flat timing, `runs/top_flat_timing.txt` |
-| Flat timing of the top with all twelve tiles | setup, hold >= 0 | as the top's own sign-off: setup -201.5 ps SS after the ECO | flat timing |
+| Top sign-off | SIGNOFF PASS | **OPEN**: 27 checks pass, DRC, LVS, routing, clocks and IR among them; slack and electrical open (`signoff/pending`) | top sign-off after ECO round 2, `runs/top_rebuild.rst` |
+| Top setup WNS, SS | >= 0 | -1.7 ps, 1 endpoint (-53.8 ps on 65 before the ECO) | top sign-off |
+| Top hold WNS, FF / TT | >= 0 | -20.9 ps on 104 endpoints / -4.0 ps on 2 (-12.4 / -4.2 before) | top sign-off |
+| Top data slew, SS | <= 320 ps | 395.3 ps, 15 pins over (621.1 ps on 17 before) | top sign-off |
+| Top port skew / clock-pin slew at TT | <= 44.45 ps / 60 ps | 34.1 ps / 57.6 ps (73.6 / 119.0 before) | top sign-off |
+| E3 to E4 clock skew, every tile | <= 30 ps | -20.6 to +29.1 ps SS at eleven tiles; tile 7 +57.5 ps SS, +61.2 ps FF | flat timing, `runs/top_flat_timing.txt` |
+| Flat timing of the top with all twelve tiles | setup, hold >= 0 | setup -33.0 ps SS (feed of pair 3 into tile 6), hold -23.3 ps FF | flat timing |
 | Throughput, sustained workload | >= 90% of 48 MACs a cycle | 92.2% | bench run `workload` |
 | Operand latency, every tile | <= 4 cycles, equal at all tiles | 4 at all twelve | `scripts/check_latency.py` |
-| SLVT share, tile / top | <= 35% | 3.0% / 3.0% of the routed cells | `scripts/check_vt_share.py` |
+| SLVT share, tile / top | <= 35% | 3.0% / 2.7% of the routed cells | `scripts/check_vt_share.py` |
 | Tile cells | about 27,000 (ceiling 54,000) | 18,039 synthesized, 20,602 placed | tile sign-off |
-| Top cells, tiles excluded | about 18,500 (ceiling 37,000) | 31,060 synthesized, 54,003 placed (16,609 hold buffers before the ECO) | top sign-off |
+| Top cells, tiles excluded | about 18,500 (ceiling 37,000) | 31,060 synthesized, 59,717 placed (16,609 hold buffers before the ECO, 999 more in its two rounds) | top sign-off |
 | Tile outline, starting utilization | square, 60% | 66.96 um, 61.1% | tile floorplan |
 | Channels between tiles | <= 12 um | 11.86 to 11.93 um | top floorplan check |
-| Static IR drop, tile / top / sum | 1% / 2% / 3% | 0.15% / 1.82% VDD, 1.58% VSS / 1.95% VDD, 1.73% VSS | sign-off of each level, `scripts/check_ir_sum.py` |
-| DRC, LVS | clean | tile clean; top DRC clean before the ECO (not run after it), LVS clean after it | sign-off of each level |
+| Static IR drop, tile / top / sum | 1% / 2% / 3% | 0.15% / 1.82% VDD, 1.57% VSS / 1.95% VDD, 1.72% VSS | sign-off of each level, `scripts/check_ir_sum.py` |
+| DRC, LVS | clean | clean at both levels (top DRC on 305 of 1,521 windows) | sign-off of each level |
 | Scan shift, every chain | all chains shift | tile 4 chains, top 16 + 1 ring chain: pass | `scripts/check_scan.py` |
 | Coverage, lines / branches | >= 90% | 99.8% / 99.5% (top), 100% / 100% (tile) | sign-off coverage |
 | Mutants caught, all / control | >= 85% / 70% | 96.7% / 100% (top), 100% / 95% (tile) | sign-off mutants |
 
 ## Status
 
-The tile is signed off (`SIGNOFF PASS`); the top is not. The RTL is frozen
-from commit `77ff3c8` (specification, "RTL freeze"), and CI measures coverage.
+The tile is signed off (`SIGNOFF PASS`); the top is not (`SIGNOFF OPEN`).
+The RTL is frozen from commit `77ff3c8` (specification, "RTL freeze"), and CI
+measures coverage.
 
 * **Closed:** the specification, interface and review table; the bit-exact
   reference model; the RTL of every unit at full size; the testbench, whose
@@ -49,25 +51,25 @@ from commit `77ff3c8` (specification, "RTL freeze"), and CI measures coverage.
   workload, with coverage and mutants above their bars; the operand latency of
   four edges at all twelve tiles; the tile, rebuilt from an empty folder and
   signed off on its base layout; CI (`make ci`: 18 steps, 0 failed, about
-  13 minutes in a fresh clone of `982bcc4` with an empty HOME).
-* **Top, closed in this pass:** the wires into the tiles' pins, which the
-  tiles' views left without a slew limit (up to 1,680 ps at placement), now
-  held to 320 ps by both top SDCs; the static IR drop (the grid has M8 straps
-  at a 5 um pitch and M6 and M7 straps over the memories: 1.82% against 3.06%);
-  clock-pin slew and port skew, by the scripted ECO; DRC of the new grid (before
-  the ECO); LVS and the macro check after the ECO.
-* **Top, open,** each with its figure in `signoff/pending`: setup (-201.5 ps
-  after the ECO, from the X banks' read pins into `u_shuffle`; -53.8 ps
-  before it) and hold (-9.9 ps FF); data slew on 30 pins (753.7 ps) and
-  capacitance on 7 ECO buffers. The ECO routed every net again from its
-  guides after repairing on the old wires, and the memory read nets came out
-  slower; rerouting only the touched nets stopped three times with DRT-1231
-  on an untouched flop's SE pin (`runs/top_rebuild.rst`). Flat timing still
-  reads E3 to E4 skew over 30 ps at three tiles; part of it is the 15 ps by
-  which sign-off's extraction puts the tile's tree later than the flow's. DRC,
-  gate simulation, the RTL comparison and the mutants were not run again on
-  the ECO layout. The feed register of pair 3 still sits about 145 um from its
-  pins.
+  17 minutes in a fresh clone of `d5c9c11` with an empty HOME; later commits
+  change records and documents only).
+* **Top, closed:** DRC, LVS, routing, parasitics, macros, clocks (port skew,
+  clock-pin slew), static IR drop at the top and summed over both levels, gate
+  simulation, the RTL comparison and the mutants, all on the top of record;
+  the 320 ps slew limit on the tiles' input wires; the memory and select paths
+  into `u_shuffle`, by useful skew in the ECO (the tree builder clocks the
+  gated leaves there 100 to 150 ps before the register tree).
+* **Top, open,** each with its figure in `signoff/pending`: setup -1.7 ps at
+  one endpoint, hold -20.9 ps at FF on 104 endpoints, slew on 15 pins (up to
+  395.3 ps). Each ECO round repaired on partly estimated wires and then routed
+  every net again, which left new misses of tens of picoseconds; rerouting only
+  the touched nets stopped with DRT-1231 on untouched flops' SE pins, and the
+  incremental global router left the repair's new nets unrouted
+  (`runs/top_rebuild.rst`). Flat timing reads setup -33.0 ps into tile 6 from
+  the feed register of pair 3, which still sits about 145 um from its pins, and
+  E4 57.5 ps after E3 at tile 7, whose `clk` pin the ECO fed from a net
+  78.8 um away; part of the flat figures is the 15 ps by which sign-off's
+  extraction puts the tile's tree later than the tile's views.
 
 Only `SIGNOFF PASS` at both levels, with the project's own checks passing,
 signs the design off.
