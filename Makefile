@@ -127,6 +127,34 @@ top-eco2-final:
 	cp $(TOP_RESULTS)/6_1_eco.odb $(TOP_RESULTS)/6_1_fill.odb
 	$(TOP) NUM_CORES=12 do-6_report do-gds
 
+# a third round on the layout of the second and its sign-off, whose misses were small: setup by
+# threshold-voltage swaps to a 35 ps margin first (flat timing read the feed path into tile 6 31 ps below
+# sign-off); tile 7's clock buffer moved 30 um toward its source, whose 83 um input wire left that tile's E4
+# 57.5 ps after E3 in flat timing; slew and hold repair, the touched nets routed again globally from the
+# routed database's guides (flow/eco.tcl, ECO_REROUTE=touched). The detailed route (flow/eco_route.tcl)
+# routes every net again along its guide (ECO3_ROUTE = all): with the touched nets alone (touched) it stopped
+# with DRT-1231 on an untouched flop's SE pin (runs/top_rebuild.rst). Four threads for the repair and
+# twelve for the route, as the round of record ran
+TOP_ECO3_FROM ?= build/signoff/wge_top
+TOP_ECO3_SPEF = $(CURDIR)/build/eco_spef/top3
+ECO3_ROUTE ?= all
+ECO3_THREADS ?= 4
+ECO3_ROUTE_THREADS ?= 12
+.PHONY: top-eco3 top-eco3-route top-eco3-final
+top-eco3:
+	mkdir -p $(TOP_ECO3_SPEF)
+	cp $(TOP_ECO3_FROM)/parasitics/SS.spef $(TOP_ECO3_FROM)/parasitics/FF.spef $(TOP_ECO3_SPEF)/
+	$(MAKE) top-eco NUM_CORES=$(ECO3_THREADS) ECO_LOG=6_1_eco3 \
+	  ECO_SPEF_SLOW=build/eco_spef/top3/SS.spef ECO_SPEF_FAST=build/eco_spef/top3/FF.spef \
+	  ECO_MOVES=all ECO_VT_FIRST=1 ECO_VT_MARGIN=35 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=12 ECO_REROUTE=touched \
+	  ECO_SHIFT=clock_tile_drive_911687:0:-30 $(ECO_EXTRA)
+top-eco3-route:
+	$(TOP) NUM_CORES=$(ECO3_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_1_eco3_route \
+	  ECO_ROUTE=$(ECO3_ROUTE)
+top-eco3-final: top-eco3 top-eco3-route
+	cp $(TOP_RESULTS)/6_1_eco.odb $(TOP_RESULTS)/6_1_fill.odb
+	$(TOP) NUM_CORES=$(ECO3_ROUTE_THREADS) do-6_report do-gds
+
 .PHONY: tile-eco top-eco
 ECO_LOG ?= 6_1_eco
 tile-eco:
@@ -168,6 +196,8 @@ signoff:
 	$(MAKE) top-eco-final
 	-signoff run signoff/wge_top.toml
 	$(MAKE) top-eco2-final
+	-signoff run signoff/wge_top.toml
+	$(MAKE) top-eco3-final
 	-signoff run signoff/wge_top.toml
 	python3 scripts/check_latency.py
 	python3 scripts/check_reset_x.py

@@ -31,6 +31,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
 }
 
+set nets_before {}
+foreach net [$block getNets] {
+  dict set nets_before [$net getName] 1
+}
+
 # ECO_MOVES = vt: threshold-voltage swaps alone. The flavours of a cell share its layout, so no wire
 # changes and the routed database needs only a new GDS; a change of anything else stops the stage.
 # ECO_MOVES = all: every move of the repair, with legalisation and the reroute of the touched nets.
@@ -38,6 +43,15 @@ set moves [expr {[info exists ::env(ECO_MOVES)] ? $::env(ECO_MOVES) : "all"}]
 # setup alone: sign-off's hold slack is positive, and a hold margin above it only adds buffers
 # whose nets must all be routed again (runs/tile_eco.rst); ECO_SETUP_MARGIN is in ps
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
+# ECO_VT_MARGIN (ps) for the threshold-voltage swaps made before any cell moves; by default the setup margin.
+# A swap keeps every wire, so a wider margin there costs leakage only: the feed path into tile 6 read
+# -1.7 ps at sign-off and -33.0 ps in flat timing through the tile's own netlist (runs/top_rebuild.rst)
+set vt_margin [expr {[info exists ::env(ECO_VT_MARGIN)] ? $::env(ECO_VT_MARGIN) : $setup_margin}]
+# ECO_REROUTE = touched: only the nets that the ECO touches lose their wires. The global router starts from
+# the guides that the database keeps and routes again only the nets that change from here on (incremental);
+# the changed nets are judged on their global routes and every other net on sign-off's parasitics. The stage
+# ends at the global route with 6_1_eco_grt.odb, which flow/eco_route.tcl routes in detail
+set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : ""}]
 
 # the cell's name without its flavour suffix (_ASAP7_75t_L, _SL or _R)
 proc footprint {master} {
@@ -82,7 +96,7 @@ if {$moves eq "vt"} {
 # (runs/top_rebuild.rst)
 if {[info exists ::env(ECO_VT_FIRST)] && $::env(ECO_VT_FIRST)} {
   global_route -start_incremental
-  repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+  repair_timing -setup -setup_margin $vt_margin -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
     -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
   global_route -end_incremental
   set swapped 0
@@ -98,6 +112,52 @@ if {[info exists ::env(ECO_VT_FIRST)] && $::env(ECO_VT_FIRST)} {
 }
 
 remove_fillers
+
+proc eco_global_route_setup {} {
+  if {[info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) ne ""} {
+    source $::env(FASTROUTE_TCL)
+  } else {
+    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  }
+}
+# nets without guides before any edit (the database's nets that the router leaves alone); after the
+# incremental route, any other net without a guide stops the stage
+proc eco_unguided {block} {
+  set names {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getGuides]] == 0} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+# the estimate of each named net alone, from its global route, after a SPEF file has been read
+proc eco_estimate_nets {names} {
+  est::set_parasitics_src global_routing
+  set count 0
+  foreach name $names {
+    set net [get_nets -quiet $name]
+    if {$net eq ""} {
+      # a net that the repair removed again
+      continue
+    }
+    est::estimate_parasitic_net $net
+    incr count
+  }
+  puts "eco: $count nets estimated again from their global routes"
+}
+if {$reroute eq "touched"} {
+  eco_global_route_setup
+  set unguided_before [eco_unguided $block]
+  # the router's routes are read from the database's guides (no net is routed here); the estimate from
+  # them is replaced by sign-off's parasitics below
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  read_spef -corner slow $::env(ECO_SPEF_SLOW)
+  read_spef -corner fast $::env(ECO_SPEF_FAST)
+  puts "eco: incremental global route started from the database's guides, [llength $unguided_before] nets without guides"
+}
 
 # ECO_RECLOCK_PS: registers on port paths named by ECO_RECLOCK_PATTERN, on an ungated branch of clk, whose clock arrives at
 # the slow corner more than this many ps after the mean over all registers move to a nearby ungated leaf net
@@ -420,7 +480,13 @@ if {[info exists ::env(ECO_SHIFT)]} {
     }
   }
 }
-estimate_parasitics -placement
+if {$reroute eq "touched"} {
+  # the edited nets are routed again globally and estimated from their routes
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 if {[llength $edited]} {
   set listing $::env(RESULTS_DIR)/eco_edited_nets.txt
   set file [open $listing w]
@@ -432,12 +498,22 @@ if {[llength $edited]} {
     read_spef -corner $corner $kept
     file delete $kept
   }
+  # reading a SPEF file leaves every net that it lacks without parasitics, the estimate made above too
+  # (seen in the third round: the edited clock nets read 0 fF of wire after it, where their global
+  # routes give 28 fF), so each edited net is estimated again on its own. The first two rounds ran without
+  # this line, and their edited clock nets were judged without wire (runs/top_rebuild.rst)
+  if {$reroute eq "touched"} {
+    eco_estimate_nets [lsort -unique $edited]
+  }
 } else {
   read_spef -corner slow $::env(ECO_SPEF_SLOW)
   read_spef -corner fast $::env(ECO_SPEF_FAST)
 }
 report_worst_slack -max
 report_worst_slack -min
+if {$reroute eq "touched"} {
+  global_route -start_incremental
+}
 
 set split_nets {}
 foreach driver $split_drivers {
@@ -518,13 +594,23 @@ if {[info exists ::env(ECO_HOLD_MARGIN)]} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
 }
 
+# a cell is the same as before at the same place with the same layout: another flavour of the same cell
+# shares its layout, so a threshold-voltage swap keeps its wires
+# (with ECO_REROUTE = touched; the rounds that route every net again compare the cell's name, as they were run)
+proc eco_same_cell {record inst} {
+  lassign $record master location
+  set now [[$inst getMaster] getName]
+  if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "touched"} {
+    return [expr {$location eq [$inst getLocation] && [footprint $master] eq [footprint $now]}]
+  }
+  return [expr {$location eq [$inst getLocation] && $master eq $now}]
+}
 # cells that the repair left as they were are locked, so that legalisation moves only new and
 # resized ones and their neighbours' wires stay
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name]
-      && [lrange [dict get $before $name] 0 1] eq [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $before $name] && [eco_same_cell [dict get $before $name] $inst]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -557,11 +643,40 @@ puts "eco: [llength $locked] cells held in place, [llength $movable] legalized w
 # router still stopped with DRT-1231 on the same untouched pin, so wires were not the cause there
 set neighbour [expr {[info exists ::env(ECO_NEIGHBOUR_UM)] ? round($::env(ECO_NEIGHBOUR_UM) * $dbu_per_um) : 0}]
 set touched {}
+set rewired 0
 set changed_boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $before $name] && [lrange [dict get $before $name] 0 1] eq $now} {
+  if {[dict exists $before $name] && [eco_same_cell [dict get $before $name] $inst]} {
+    # a cell in place whose pins changed nets, as a pin swap leaves it: its old and new nets are routed again
+    # (with ECO_REROUTE = touched; the earlier rounds routed every net again)
+    if {$reroute eq "touched"} {
+      set nets {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          lappend nets [[$iterm getNet] getName]
+        }
+      }
+      set old_nets [lindex [dict get $before $name] 2]
+      if {$nets ne $old_nets} {
+        # only the nets that changed: a load moved behind a new buffer keeps its other nets, its clock's too
+        if {[llength $nets] == [llength $old_nets]} {
+          foreach net $nets old_net $old_nets {
+            if {$net ne $old_net} {
+              dict set touched $net 1
+              dict set touched $old_net 1
+            }
+          }
+        } else {
+          foreach net [concat $nets $old_nets] {
+            if {[lsearch -exact $nets $net] < 0 || [lsearch -exact $old_nets $net] < 0} {
+              dict set touched $net 1
+            }
+          }
+        }
+        incr rewired
+      }
+    }
     continue
   }
   set box [$inst getBBox]
@@ -631,7 +746,49 @@ if {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN)} {
   report_checks -path_delay max -group_path_count 10 -format end
   report_checks -path_delay min -group_path_count 10 -format end
 }
-puts "eco: [dict size $touched] nets to route again"
+puts "eco: [dict size $touched] nets to route again ($rewired cells in place with pins on other nets)"
+if {$reroute eq "touched"} {
+  # the changed nets get their global routes; every net but the database's unguided ones must have guides
+  global_route -end_incremental
+  set missing {}
+  set known [lsort $unguided_before]
+  foreach name [eco_unguided $block] {
+    if {[lsearch -sorted $known $name] < 0} {
+      lappend missing $name
+    }
+  }
+  if {[llength $missing]} {
+    error "eco: [llength $missing] nets without guides after the incremental route, such as [lrange $missing 0 4]"
+  }
+  # the forecast: changed nets on their global routes, all others on sign-off's parasitics
+  estimate_parasitics -global_routing
+  # sign-off's files hold the nets that were there before the ECO; the new ones are on their routes anyway
+  set listing $::env(RESULTS_DIR)/eco_touched_nets.txt
+  set file [open $listing w]
+  foreach name [lsort [dict keys $touched]] {
+    if {[dict exists $nets_before $name]} {
+      puts $file $name
+    }
+  }
+  close $file
+  foreach corner {slow fast} variable {ECO_SPEF_SLOW ECO_SPEF_FAST} {
+    set kept $::env(RESULTS_DIR)/eco_kept_$corner.spef
+    exec python3 $eco_dir/spef_drop_nets.py $::env($variable) $kept $listing >@ stdout
+    read_spef -corner $corner $kept
+    file delete $kept
+  }
+  eco_estimate_nets [dict keys $touched]
+  puts "eco: forecast on global routes of the touched nets and sign-off's parasitics of the rest"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -violators
+  report_checks -path_delay max -group_path_count 10 -format end
+  report_checks -path_delay min -group_path_count 10 -format end
+  orfs_write_db $::env(RESULTS_DIR)/6_1_eco_grt.odb
+  puts "eco: 6_1_eco_grt.odb written; flow/eco_route.tcl routes the touched nets in detail"
+  exit
+}
 # every signal net loses its wires and is routed again, globally and then in detail. The incremental global
 # router cannot serve here: started beside the repair, with the placement estimate as the parasitics'
 # source, it stopped in repair_timing with GRT-0703; started after the repair, it routed none of the nets
