@@ -148,10 +148,32 @@ top-eco3:
 	  ECO_SPEF_SLOW=build/eco_spef/top3/SS.spef ECO_SPEF_FAST=build/eco_spef/top3/FF.spef \
 	  ECO_MOVES=all ECO_VT_FIRST=1 ECO_VT_MARGIN=35 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=12 ECO_REROUTE=touched \
 	  ECO_SHIFT=clock_tile_drive_911687:0:-30 $(ECO_EXTRA)
+ECO_ROUTE_LOG ?= 6_1_eco3_route
 top-eco3-route:
-	$(TOP) NUM_CORES=$(ECO3_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_1_eco3_route \
+	$(TOP) NUM_CORES=$(ECO3_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=$(ECO_ROUTE_LOG) \
 	  ECO_ROUTE=$(ECO3_ROUTE)
 top-eco3-final: top-eco3 top-eco3-route
+	cp $(TOP_RESULTS)/6_1_eco.odb $(TOP_RESULTS)/6_1_fill.odb
+	$(TOP) NUM_CORES=$(ECO3_ROUTE_THREADS) do-6_report do-gds
+
+# a fourth round on the layout of the third and its sign-off (not in the chain of 'make signoff': its route
+# has not finished in a landing yet): hold alone, whose 64 misses are the short
+# operand paths from the feed registers of pair 3 into tile 7 (-17.7 ps at FF), with a 12 ps margin, since
+# the next misses stood within 2 to 9 ps and every net is routed again. 122 nets of that layout keep guides
+# that miss a pin, on which the incremental router's mode stopped (RSZ-0074, EST-0104), so the repair is
+# judged on the placement estimate and the touched nets alone get new guides (ECO_REROUTE=guides);
+# repair_design is left out, as slew and capacitance pass there (runs/top_rebuild.rst)
+TOP_ECO4_FROM ?= build/signoff/wge_top
+TOP_ECO4_SPEF = $(CURDIR)/build/eco_spef/top4
+.PHONY: top-eco4 top-eco4-final
+top-eco4:
+	mkdir -p $(TOP_ECO4_SPEF)
+	cp $(TOP_ECO4_FROM)/parasitics/SS.spef $(TOP_ECO4_FROM)/parasitics/FF.spef $(TOP_ECO4_SPEF)/
+	$(MAKE) top-eco NUM_CORES=$(ECO3_THREADS) ECO_LOG=6_1_eco4 \
+	  ECO_SPEF_SLOW=build/eco_spef/top4/SS.spef ECO_SPEF_FAST=build/eco_spef/top4/FF.spef \
+	  ECO_MOVES=all ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=12 ECO_REROUTE=guides ECO_SKIP_REPAIR_DESIGN=1 $(ECO_EXTRA)
+top-eco4-final: top-eco4
+	$(MAKE) top-eco3-route ECO_ROUTE_LOG=6_1_eco4_route
 	cp $(TOP_RESULTS)/6_1_eco.odb $(TOP_RESULTS)/6_1_fill.odb
 	$(TOP) NUM_CORES=$(ECO3_ROUTE_THREADS) do-6_report do-gds
 

@@ -80,9 +80,10 @@ Plan review
        +11.1 ps SS and -9.5 to +15.5 ps FF in the clock-tree estimate), and
        the ECO leads the ``clk`` pins of tiles 7, 8 and 10; open: flat timing
        of the top of record (``scripts/check_flat_timing.py``, record
-       ``top_rebuild``) reads -20.6 to +29.1 ps SS and -19.6 to +26.0 ps FF
-       at eleven tiles, and +57.5 ps SS, +61.2 ps FF at tile 7, whose pin the
-       ECO fed from a net 78.8 um away
+       ``top_rebuild``, third ECO round) reads -20.3 to +29.7 ps SS and
+       -19.8 to +26.3 ps FF at eleven tiles, and +60.4 ps SS, +62.3 ps FF at
+       tile 7, whose clock buffer takes its clock over a 76 um wire from the
+       net that the first ECO round chose
    * - R9
      - The dY banks (42 um, 46 um with halo) do not fit a 45 um bar.
      - medium

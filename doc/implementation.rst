@@ -552,11 +552,31 @@ A second round (``make top-eco2-final``) runs on the first round's layout and
 its sign-off parasitics: setup is repaired first by threshold-voltage swaps
 alone, judged on sign-off's parasitics of wires that do not change
 (``ECO_VT_FIRST``), then slew, setup on the estimate and hold with a 15 ps
-margin, and every net is routed again. Its result is the top of record
-(runs record ``top_rebuild``): setup -1.7 ps at one endpoint, hold -20.9 ps
-at FF on 104 endpoints, 15 pins over the slew limit. The tile 7 lead of the
-first round took a net 78.8 um away and left that tile's E4 57.5 ps after E3
-in flat timing.
+margin, and every net is routed again: setup -1.7 ps at one endpoint, hold
+-20.9 ps at FF on 104 endpoints, 15 pins over the slew limit. The tile 7 lead
+of the first round took a net 78.8 um away and left that tile's E4 57.5 ps
+after E3 in flat timing.
+
+A third round (``make top-eco3-final``) runs on the second round's layout
+and its sign-off parasitics with the global router in its incremental mode
+(``ECO_REROUTE=touched``): the router starts from the guides that the routed
+database keeps and routes again only the nets that change, and the changed
+nets are judged on those global routes, every other net on sign-off's
+parasitics. Reading a SPEF file leaves every net that the file lacks without
+parasitics, so the nets that the round edits are estimated again, one by one,
+after the read; the first two rounds judged their edited clock nets without
+wire. Setup is repaired by threshold-voltage swaps to a 35 ps margin
+(``ECO_VT_MARGIN``), tile 7's clock buffer is moved toward its source, and
+slew, setup and hold are repaired. The detailed route (``flow/eco_route.tcl``)
+routes every net again along its guide, the untouched nets along the guides of
+the route before: with the touched nets alone it stopped with DRT-1231 on an
+untouched flop's SE pin, as every earlier try had. Its result is the top of
+record (runs record ``top_rebuild``): setup +24.8 ps, slew and capacitance
+within their limits, hold -17.7 ps at FF on 64 short operand paths from the
+feed registers of pair 3 into tile 7. A fourth round for those paths
+(``make top-eco4-final``, ``ECO_REROUTE=guides``: repair on the placement
+estimate, new guides for the touched nets alone) is scripted; its repair
+stage has run, its route has not finished in this landing.
 
 Scan
 ====

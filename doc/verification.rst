@@ -567,11 +567,12 @@ twelve, and on any path it cannot read. It reads the netlists and parasitics
 that the sign-off runs of both levels leave under ``build/signoff``.
 
 Run on the tile's sign-off (record ``tile_rebuild``) and the sign-off of the
-top of record, after the second round of its ECO (record ``top_rebuild``,
-``runs/top_flat_timing.txt``), it fails four ways: setup -33.0 ps at SS (the
-feed register of pair 3 into tile 6, through four buffers), hold -23.3 ps at
-FF, and E3 to E4 skew at tile 7, +57.5 ps at SS and +61.2 ps at FF; the eleven
-other tiles lie within -20.6 to +29.1 ps at SS and -19.6 to +26.0 ps at FF.
+top of record, after the third round of its ECO (record ``top_rebuild``,
+``runs/top_flat_timing.txt``), it fails four ways: setup -3.2 ps at SS (-33.0
+ps after the second round, on the feed register of pair 3 into tile 6), hold
+-25.3 ps at FF, and E3 to E4 skew at tile 7, +60.4 ps at SS and +62.3 ps at
+FF; the eleven other tiles lie within -20.3 to +29.7 ps at SS and -19.8 to
++26.3 ps at FF.
 On the top's sign-off before its ECO (record ``top_grid``) it had read E3 to
 E4 from -17.8 to +55.4 ps at SS, over 30 ps at seven tiles. The items stand
 in ``signoff/pending``.

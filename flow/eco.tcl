@@ -133,6 +133,9 @@ proc eco_unguided {block} {
   return $names
 }
 # the estimate of each named net alone, from its global route, after a SPEF file has been read
+proc eco_estimate_global {} {
+  estimate_parasitics -global_routing
+}
 proc eco_estimate_nets {names} {
   est::set_parasitics_src global_routing
   set count 0
@@ -152,11 +155,57 @@ if {$reroute eq "touched"} {
   set unguided_before [eco_unguided $block]
   # the router's routes are read from the database's guides (no net is routed here); the estimate from
   # them is replaced by sign-off's parasitics below
+  # the estimate names each net whose guides miss one of its pins (EST-0026): the third round's layout
+  # had 122, named only once the incremental router had run, and repair_design stopped on one of them
+  # (RSZ-0074). The global router passes over a net that has wires (a full global route of that layout
+  # routed 0 nets), so each such net loses its wires and is taken off a pin and put back while the
+  # incremental route runs, and the router routes it again; a net still named after that stops the stage
   estimate_parasitics -global_routing
+  set partial {}
+  for {set pass 1} {1} {incr pass} {
+    global_route -start_incremental
+    foreach name [dict keys $partial] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+        error "eco: no net $name to route again, named by the estimate"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      set iterm [lindex [$net getITerms] 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    global_route -end_incremental
+    set capture $::env(REPORTS_DIR)/eco_guides_$pass.log
+    tee -file $capture -quiet eco_estimate_global
+    set file [open $capture]
+    set text [read $file]
+    close $file
+    set named {}
+    foreach {whole name} [regexp -all -inline {Missing route to pin \S+ in net (\S+)\.} $text] {
+      dict set named $name 1
+    }
+    puts "eco: pass $pass, [dict size $named] nets with guides that miss a pin"
+    if {![dict size $named]} {
+      break
+    }
+    if {$pass >= 2} {
+      # the fourth round's 122 nets stayed named after their wires went and they were routed again;
+      # with ECO_PARTIAL_GUIDES_OK = 1 the stage goes on, and ECO_SKIP_REPAIR_DESIGN keeps
+      # repair_design, which stopped on one of them, out
+      if {![info exists ::env(ECO_PARTIAL_GUIDES_OK)] || !$::env(ECO_PARTIAL_GUIDES_OK)} {
+        error "eco: [dict size $named] nets keep guides that miss a pin, such as [lrange [dict keys $named] 0 4]"
+      }
+      puts "eco: [dict size $named] nets keep guides that miss a pin (estimated so), such as [lrange [dict keys $named] 0 4]"
+      break
+    }
+    set partial $named
+  }
   global_route -start_incremental
   read_spef -corner slow $::env(ECO_SPEF_SLOW)
   read_spef -corner fast $::env(ECO_SPEF_FAST)
-  puts "eco: incremental global route started from the database's guides, [llength $unguided_before] nets without guides"
+  puts "eco: incremental global route started from the database's guides, [llength $unguided_before] nets without guides, [dict size $partial] routed again for guides that missed a pin"
 }
 
 # ECO_RECLOCK_PS: registers on port paths named by ECO_RECLOCK_PATTERN, on an ungated branch of clk, whose clock arrives at
@@ -582,12 +631,18 @@ if {[llength $split_nets]} {
   report_worst_slack -min
 }
 
-# slew and capacitance first, since sign-off's limits are the Liberty ones
-repair_design -slew_margin 10 -cap_margin 10
+# slew and capacitance first, since sign-off's limits are the Liberty ones; ECO_SKIP_REPAIR_DESIGN = 1
+# leaves it out for a layout whose sign-off passes both (the fourth round: slew 311.4 ps at most)
+set design_repair [expr {![info exists ::env(ECO_SKIP_REPAIR_DESIGN)] || !$::env(ECO_SKIP_REPAIR_DESIGN)}]
+if {$design_repair} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 # the setup repair keeps the buffers that repair_design has just put in: in a dry run it took out all 12 of
 # them again, and seven pins went back over the slew limit (up to 374 ps)
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
-repair_design -slew_margin 10 -cap_margin 10
+if {$design_repair} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 
 # ECO_HOLD_MARGIN (ps): hold repair as well, for a level whose sign-off reads hold misses
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
@@ -600,7 +655,7 @@ if {[info exists ::env(ECO_HOLD_MARGIN)]} {
 proc eco_same_cell {record inst} {
   lassign $record master location
   set now [[$inst getMaster] getName]
-  if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "touched"} {
+  if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) in {touched guides}} {
     return [expr {$location eq [$inst getLocation] && [footprint $master] eq [footprint $now]}]
   }
   return [expr {$location eq [$inst getLocation] && $master eq $now}]
@@ -650,7 +705,7 @@ foreach inst [$block getInsts] {
   if {[dict exists $before $name] && [eco_same_cell [dict get $before $name] $inst]} {
     # a cell in place whose pins changed nets, as a pin swap leaves it: its old and new nets are routed again
     # (with ECO_REROUTE = touched; the earlier rounds routed every net again)
-    if {$reroute eq "touched"} {
+    if {$reroute in {touched guides}} {
       set nets {}
       foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
@@ -747,6 +802,33 @@ if {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN)} {
   report_checks -path_delay min -group_path_count 10 -format end
 }
 puts "eco: [dict size $touched] nets to route again ($rewired cells in place with pins on other nets)"
+# ECO_REROUTE = guides: the repair is judged on the placement estimate, as in the first two rounds; the
+# global router then routes the nets without wires, which are the touched ones, since it passes over a net
+# that has wires, and every other net keeps the guide of the routed database. The fourth round, whose
+# starting layout had 122 nets with guides that missed a pin, stopped the incremental router's mode with
+# EST-0104 in hold repair (runs/top_rebuild.rst)
+if {$reroute eq "guides"} {
+  eco_global_route_setup
+  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  set missing 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getGuides]] == 0
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr missing
+    }
+  }
+  if {$missing} {
+    error "eco: $missing nets to route have no guide after the global route"
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -violators
+  report_checks -path_delay min -group_path_count 10 -format end
+  orfs_write_db $::env(RESULTS_DIR)/6_1_eco_grt.odb
+  puts "eco: 6_1_eco_grt.odb written; flow/eco_route.tcl routes every net along its guide"
+  exit
+}
 if {$reroute eq "touched"} {
   # the changed nets get their global routes; every net but the database's unguided ones must have guides
   global_route -end_incremental

@@ -47,6 +47,8 @@ top    rebuild (ECO 2)  GDS, sign-off (part)     -201.5    -1.779    -9.9       
 top    rebuild (ECO 3)  GDS, sign-off, 5,259     -34.8     -0.345    -14.2      --        0       7,439.8     ``top_rebuild``
                         nets open
 top    rebuild (ECO 4)  GDS, sign-off OPEN       -1.7      -0.002    -20.9      0         0       7,492.2     ``top_rebuild``
+top    rebuild (ECO 5)  ECO route, stopped       +9.9      --        -36.9      --        --      --          ``top_rebuild``
+top    rebuild (ECO 6)  GDS, sign-off OPEN       +24.8     0         -17.7      --        0       7,521.1     ``top_rebuild``
 =====  ===============  =======================  ========  ========  =========  ========  ======  ==========  ===================
 
 The stopped detailed route of the top left 13,629 router violations after

@@ -236,7 +236,114 @@ take a net within a few microns, as those of tiles 8 and 10 did (7.8 and
 
 What the rounds show: a repair whose changed nets are judged on the placement
 estimate, followed by a full reroute, leaves tens of picoseconds of new misses
-elsewhere each time (hold -20.9 ps where the repair read +15.0 ps). The last
-misses want small repairs on the routed wires with the touched nets alone
-rerouted, which needs the DRT-1231 stop cured, or threshold-voltage swaps
-alone, which need no new wire.
+elsewhere each time (hold -20.9 ps where the repair read +15.0 ps). Part of it
+was a fault found in the third round: the edited nets were read without wire
+(see below).
+
+ECO of record, third round
+==========================
+
+``make top-eco3`` (``flow/eco.tcl`` with ``ECO_REROUTE=touched``, four
+threads) from commit ``0ac6684`` ran on the second round's layout and its
+sign-off parasitics. What it changed from the rounds before:
+
+* the global router starts from the guides that the routed database keeps
+  and routes again, incrementally, only the nets that change from then on;
+  the changed nets are judged on their global routes, every other net on
+  sign-off's parasitics;
+* reading a SPEF file leaves every net that the file lacks without
+  parasitics, an estimate made before it too: in a first try of this round
+  the two clock nets that the round edits read 0 fF of wire after the read,
+  where their global routes give 28 fF, and the forecast read hold -36.9 ps
+  from hold buffers whose nets had no wire either. Each edited net is now
+  estimated again on its own after the read. The first two rounds read their
+  SPEF files the same way, so the clock nets that they edited were judged
+  without wire;
+* a cell that stays in place but whose pins change nets, as a pin swap
+  leaves it, has those nets routed again (the first try missed seven);
+* threshold-voltage swaps before any move work to a margin of their own,
+  35 ps (``ECO_VT_MARGIN``).
+
+The round swapped 128 cells to another flavour on sign-off's parasitics
+(setup -1.7 to +13.9 ps), moved tile 7's clock buffer
+``clock_tile_drive_911687`` toward its source (``ECO_SHIFT``, 30 um asked;
+legalization left it 7.2 um from its old place), and repaired slew (44
+buffers), setup with a 15 ps margin (11 buffers, 23 pin swaps) and hold with a
+12 ps margin (212 buffers); 269 cells were legalized and 574 nets routed again
+globally. The forecast on those global routes and sign-off's parasitics of the
+rest: setup +26.2 ps, hold +6.9 ps, no pin over a slew or capacitance limit.
+
+The detailed route of the touched nets alone (``flow/eco_route.tcl``,
+``ECO_ROUTE=touched``) stopped four minutes into its first iteration with
+``DRT-1231`` on the SE pin of ``u_ingest.dy_port_data[87]``, a flop that the
+round had not touched, with no new cell within 2 um of it in its row or the
+rows beside it. The router's pin access found access points for every pin
+(``#stdCellPinNoAp = 0``, the same as in a full route), so the stop comes from
+the routing of a net that keeps its wires, not from the placement. The route
+of record (``make top-eco3-route ECO3_ROUTE=all``, twelve threads) cleared
+every signal wire and routed each net along its guide, the untouched nets
+along the guides of the second round's route: 46:47 minutes, 0 violations,
+0 antenna violations.
+
+Sign-off (``signoff run signoff/wge_top.toml -j 14 --record``, 21 minutes):
+27 checks pass; ``electrical`` fails only because nothing fails under its
+pending row any more, and ``slack`` is open:
+
+=================  ==========================================================
+Check              Figure (third round)
+=================  ==========================================================
+slack              setup +24.8 ps SS (``u_addrgen.next_rows_needed[15]``);
+                   hold -17.7 ps FF, 64 endpoints (0.57 ns in all), every
+                   one a short ``op_x`` path from ``g_feed[3]`` into tile 7
+                   (register, one inverter, the tile's pin); the next hold
+                   slacks +1.9 to +8.8 ps; TT hold +1.8 ps
+electrical         pass: slew 311.4 ps SS at most (limit 320), capacitance
+                   12.2 fF at most
+clocks, ir         pass: port skew 34.2 ps SS, clock-pin slew 58.1 ps TT;
+                   IR drop 1.82% VDD, 1.57% VSS
+=================  ==========================================================
+
+With the row ``wge_top:electrical`` taken out of ``signoff/pending``, a run of
+those two checks alone (``signoff run signoff/wge_top.toml --only
+electrical,slack -j 4 --out ...``) reads ``electrical`` PASS and ``slack`` OPEN
+with the same figures.
+
+Cell area 7,521 um2, 210.8 mW, 59,984 placed cells, SLVT 3.0%
+(``scripts/check_vt_share.py``), scan 17 chains (``scripts/check_scan.py``),
+IR drop summed over both levels 1.95% VDD and 1.72% VSS
+(``scripts/check_ir_sum.py``), all pass. Flat timing (``scripts/check_flat_timing.py``):
+setup -3.2 ps SS (-33.0 before), hold -25.3 ps FF, and E4 still 60.4 ps
+after E3 at tile 7 at SS (62.3 at FF): the clock buffer did not reach its new
+place, and its input wire from ``clkbuf_leaf_16_clk`` is still 76 um long.
+At tile 7 the feed's operand paths leave a window of about 45 ps at FF
+between the hold misses of ``op_x`` and the setup slack of ``op_dy`` (+63 ps
+at SS), so an earlier tile clock would fit; no net of the tree near the
+buffer arrives early enough (the nearest, ``clknet_leaf_16_clk`` itself, is
+the one in use).
+
+What the third round shows: with the untouched nets routed again along their
+old guides, sign-off's slack moved by a few picoseconds from the forecast away
+from tile 7 (hold +1.9 ps where the forecast read +6.9 ps); at tile 7 the
+forecast's hold was at least 24 ps better than sign-off's, since the moved clock buffer's nets were estimated
+alone (``est::estimate_parasitic_net`` gave ``clknet_leaf_16_clk`` 20.3 fF of
+wire where its global route gives 28.4 fF) and the buffer did not reach the
+place asked.
+
+Fourth round, not finished
+==========================
+
+``make top-eco4`` repairs hold alone on the third round's layout with a 12 ps
+margin. With the incremental router (``ECO_REROUTE=touched``) it stopped
+three times: 122 nets of that layout keep guides that miss a pin (EST-0026,
+named only after the router's first incremental pass), ``repair_design``
+stopped on one of them (RSZ-0074), the global router routes no net that has
+wires (a full global route routed 0 nets), and with ``repair_design`` left
+out hold repair stopped with EST-0104. In its last form
+(``ECO_REROUTE=guides``: repair on the placement estimate and sign-off's
+parasitics, then the global router for the touched nets alone, whose wires
+are cleared) the stage ran in two minutes: 115 hold endpoints, 34 buffers,
+224 cells legalized, 397 nets to route again. The slack it printed after the
+global route (setup +99.6 ps, hold -74.9 ps) does not agree with the repair's
+own figures (+24.8 and +12.0 ps) and has not been traced. Its detailed route
+was started at 11:53 and had not finished when this landing was made, so the
+round has no sign-off and the third round's layout stays the top of record.

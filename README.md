@@ -11,7 +11,7 @@ Every result matches the bit-exact reference model.
 
 ![Top level routed to GDS, with the twelve routed tiles](doc/images/wge_top.png)
 
-The figures below come from the runs of this landing on commits `1f2f709` to `da4413c` (RTL frozen at `77ff3c8`): the tile's whole sign-off on its base layout (`runs/tile_rebuild.rst`), the top's whole sign-off on its base layout, and its whole sign-off after the second round of its ECO, the top of record (`runs/top_rebuild.rst`). The picture is the top of record. The tile is signed off; the top is not (`SIGNOFF OPEN`: slack and electrical).
+The figures below come from the runs on commits `1f2f709` to `0ac6684` (RTL frozen at `77ff3c8`): the tile's whole sign-off on its base layout (`runs/tile_rebuild.rst`), the top's whole sign-off on its base layout, and its whole sign-off after the third round of its ECO, the top of record (`runs/top_rebuild.rst`, run on `0ac6684`). The picture is the top of record. The tile is signed off; the top is not: one check, slack, is open (hold at FF on 64 paths into tile 7).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -19,18 +19,18 @@ The figures below come from the runs of this landing on commits `1f2f709` to `da
 | Tile setup WNS, SS 0.63 V 100 C, 5% OCV, 889 ps | >= 0 | +1.5 ps | tile sign-off |
 | Tile hold WNS, FF | >= 0 | +6.2 ps | tile sign-off |
 | Tile port skew / clock skew | <= 44.4 ps | 13.8 / 31.4 ps | tile sign-off |
-| Top sign-off | SIGNOFF PASS | **OPEN**: 27 checks pass, DRC, LVS, routing, clocks and IR among them; slack and electrical open (`signoff/pending`) | top sign-off after ECO round 2, `runs/top_rebuild.rst` |
-| Top setup WNS, SS | >= 0 | -1.7 ps, 1 endpoint (-53.8 ps on 65 before the ECO) | top sign-off |
-| Top hold WNS, FF / TT | >= 0 | -20.9 ps on 104 endpoints / -4.0 ps on 2 (-12.4 / -4.2 before) | top sign-off |
-| Top data slew, SS | <= 320 ps | 395.3 ps, 15 pins over (621.1 ps on 17 before) | top sign-off |
-| Top port skew / clock-pin slew at TT | <= 44.45 ps / 60 ps | 34.1 ps / 57.6 ps (73.6 / 119.0 before) | top sign-off |
-| E3 to E4 clock skew, every tile | <= 30 ps | -20.6 to +29.1 ps SS at eleven tiles; tile 7 +57.5 ps SS, +61.2 ps FF | flat timing, `runs/top_flat_timing.txt` |
-| Flat timing of the top with all twelve tiles | setup, hold >= 0 | setup -33.0 ps SS (feed of pair 3 into tile 6), hold -23.3 ps FF | flat timing |
+| Top sign-off | SIGNOFF PASS | **OPEN**: 28 checks pass, DRC, LVS, routing, electrical, clocks and IR among them; slack open (`signoff/pending`) | top sign-off after ECO round 3, `runs/top_rebuild.rst` |
+| Top setup WNS, SS | >= 0 | +24.8 ps (-53.8 ps on 65 endpoints before the ECO) | top sign-off |
+| Top hold WNS, FF / TT | >= 0 | -17.7 ps on 64 endpoints, all feed-to-tile-7 `op_x` paths / +1.8 ps (-12.4 / -4.2 before) | top sign-off |
+| Top data slew, SS | <= 320 ps | 311.4 ps, no pin over (621.1 ps on 17 before) | top sign-off |
+| Top port skew / clock-pin slew at TT | <= 44.45 ps / 60 ps | 34.2 ps / 58.1 ps (73.6 / 119.0 before) | top sign-off |
+| E3 to E4 clock skew, every tile | <= 30 ps | -20.3 to +29.7 ps SS at eleven tiles; tile 7 +60.4 ps SS, +62.3 ps FF | flat timing, `runs/top_flat_timing.txt` |
+| Flat timing of the top with all twelve tiles | setup, hold >= 0 | setup -3.2 ps SS, hold -25.3 ps FF | flat timing |
 | Throughput, sustained workload | >= 90% of 48 MACs a cycle | 92.2% | bench run `workload` |
 | Operand latency, every tile | <= 4 cycles, equal at all tiles | 4 at all twelve | `scripts/check_latency.py` |
-| SLVT share, tile / top | <= 35% | 3.0% / 2.7% of the routed cells | `scripts/check_vt_share.py` |
+| SLVT share, tile / top | <= 35% | 3.0% / 3.0% of the routed cells | `scripts/check_vt_share.py` |
 | Tile cells | about 27,000 (ceiling 54,000) | 18,039 synthesized, 20,602 placed | tile sign-off |
-| Top cells, tiles excluded | about 18,500 (ceiling 37,000) | 31,060 synthesized, 59,717 placed (16,609 hold buffers before the ECO, 999 more in its two rounds) | top sign-off |
+| Top cells, tiles excluded | about 18,500 (ceiling 37,000) | 31,060 synthesized, 59,984 placed (16,609 hold buffers before the ECO, 1,211 more in its three rounds) | top sign-off |
 | Tile outline, starting utilization | square, 60% | 66.96 um, 61.1% | tile floorplan |
 | Channels between tiles | <= 12 um | 11.86 to 11.93 um | top floorplan check |
 | Static IR drop, tile / top / sum | 1% / 2% / 3% | 0.15% / 1.82% VDD, 1.57% VSS / 1.95% VDD, 1.72% VSS | sign-off of each level, `scripts/check_ir_sum.py` |
@@ -51,25 +51,30 @@ measures coverage.
   workload, with coverage and mutants above their bars; the operand latency of
   four edges at all twelve tiles; the tile, rebuilt from an empty folder and
   signed off on its base layout; CI (`make ci`: 18 steps, 0 failed, about
-  17 minutes in a fresh clone of `d5c9c11` with an empty HOME; later commits
-  change records and documents only).
-* **Top, closed:** DRC, LVS, routing, parasitics, macros, clocks (port skew,
-  clock-pin slew), static IR drop at the top and summed over both levels, gate
-  simulation, the RTL comparison and the mutants, all on the top of record;
-  the 320 ps slew limit on the tiles' input wires; the memory and select paths
-  into `u_shuffle`, by useful skew in the ECO (the tree builder clocks the
-  gated leaves there 100 to 150 ps before the register tree).
-* **Top, open,** each with its figure in `signoff/pending`: setup -1.7 ps at
-  one endpoint, hold -20.9 ps at FF on 104 endpoints, slew on 15 pins (up to
-  395.3 ps). Each ECO round repaired on partly estimated wires and then routed
-  every net again, which left new misses of tens of picoseconds; rerouting only
-  the touched nets stopped with DRT-1231 on untouched flops' SE pins, and the
-  incremental global router left the repair's new nets unrouted
-  (`runs/top_rebuild.rst`). Flat timing reads setup -33.0 ps into tile 6 from
-  the feed register of pair 3, which still sits about 145 um from its pins, and
-  E4 57.5 ps after E3 at tile 7, whose `clk` pin the ECO fed from a net
-  78.8 um away; part of the flat figures is the 15 ps by which sign-off's
-  extraction puts the tile's tree later than the tile's views.
+  17 minutes in a fresh clone of `d5c9c11` with an empty HOME; the later
+  commits change the ECO scripts, records and documents, none of which CI
+  runs).
+* **Top, closed:** DRC, LVS, routing, parasitics, macros, electrical (slew
+  and capacitance), clocks (port skew, clock-pin slew), static IR drop at the
+  top and summed over both levels, gate simulation, the RTL comparison and the
+  mutants, all on the top of record; setup at every corner; hold at TT and
+  SS; the memory and select paths into `u_shuffle`, by useful skew in the ECO
+  (the tree builder clocks the gated leaves there 100 to 150 ps before the
+  register tree).
+* **Top, open,** each with its figure in `signoff/pending`: hold -17.7 ps at
+  FF on 64 endpoints, all short `op_x` paths from the feed registers of pair 3
+  into tile 7. The third ECO round routed the touched nets globally from the
+  routed database's guides and every net in detail along its guide, and found
+  that the earlier rounds had judged their edited clock nets without wire
+  (`runs/top_rebuild.rst`). Rerouting only the touched nets in detail still
+  stops with DRT-1231 on an untouched flop's SE pin. A fourth round for the
+  64 hold paths (`make top-eco4-final`) is scripted and its repair stage has
+  run; its route had not finished when this landing was made. Flat timing
+  reads setup -3.2 ps at SS, hold -25.3 ps at FF, and E4 60.4 ps after E3 at
+  tile 7, whose clock buffer takes its clock over a 76 um wire; the feed
+  register of pair 3 still sits about 145 um from its pins. Part of the flat
+  figures is the 15 ps by which sign-off's extraction puts the tile's tree
+  later than the tile's views.
 
 Only `SIGNOFF PASS` at both levels, with the project's own checks passing,
 signs the design off.
