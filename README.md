@@ -51,9 +51,8 @@ measures coverage.
   workload, with coverage and mutants above their bars; the operand latency of
   four edges at all twelve tiles; the tile, rebuilt from an empty folder and
   signed off on its base layout; CI (`make ci`: 18 steps, 0 failed, about
-  17 minutes in a fresh clone of `d5c9c11` with an empty HOME; the later
-  commits change the ECO scripts, records and documents, none of which CI
-  runs).
+  14 minutes in a fresh clone of `6cb75b9` with an empty HOME; the later
+  commit changes this line only).
 * **Top, closed:** DRC, LVS, routing, parasitics, macros, electrical (slew
   and capacitance), clocks (port skew, clock-pin slew), static IR drop at the
   top and summed over both levels, gate simulation, the RTL comparison and the
