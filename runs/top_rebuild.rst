@@ -345,5 +345,5 @@ are cleared) the stage ran in two minutes: 115 hold endpoints, 34 buffers,
 224 cells legalized, 397 nets to route again. The slack it printed after the
 global route (setup +99.6 ps, hold -74.9 ps) does not agree with the repair's
 own figures (+24.8 and +12.0 ps) and has not been traced. Its detailed route
-was started at 11:53 and had not finished when this landing was made, so the
-round has no sign-off and the third round's layout stays the top of record.
+(ten threads) was stopped unfinished, in its second iteration, to land this
+session, so the round has no sign-off and the third round's layout stays the top of record.
