@@ -91,91 +91,29 @@ tile-eco-final:
 	$(TILE) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast VIEW_SOURCE=6_final CORNERS=fast
 	$(TILE) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_typical VIEW_SOURCE=6_final CORNERS=typical
 
-# the routed top's last misses, repaired on sign-off's parasitics: setup, hold and slew; clock leaves over the
-# clock-pin slew limit split behind tree buffers; feed registers on port paths clocked more than 40 ps after
-# the mean moved to an earlier leaf; and the memory clock buffer with the worst drop moved off the row end beside its memory.
-# Every signal net is routed again from its guides, since rerouting the touched nets alone stopped twice with
-# DRT-1231 (runs/top_grid.rst, runs/top_rebuild.rst). The database replaces the fill stage's, and the final
-# reports and GDS are made from it
-TOP_ECO_FROM ?= build/signoff/wge_top
-# useful skew (flow/eco.tcl, ECO_LEAD): the X banks and the lane select registers 100 ps earlier, since the
-# gated leaves of u_shuffle that capture their paths arrive 100 to 150 ps before the register tree; the
-# clk pins of tiles 7, 8 and 10 30 ps earlier, whose E4 read 41.7 to 46.4 ps after E3 in flat timing
-# (runs/top_rebuild.rst). The database writes brackets in names escaped, so the patterns step over them
-TOP_ECO_LEAD = ECO_LEAD=g_xbank*u_sram:100 u_shuffle.lane_?_select_e1*:100 g_tile*7*.u_tile:30 g_tile*8*.u_tile:30 g_tile*10*.u_tile:30
+# the routed top's last misses, repaired by one scripted stage on the routed database and the flow's own
+# extraction (6_final.spef, one rules file for both corners, as sign-off extracts): threshold-voltage swaps to
+# a 35 ps setup margin first, then setup, slew and hold repair with margins of 15 and 12 ps; the touched nets
+# are routed again globally from the routed database's guides (flow/eco.tcl, ECO_REROUTE=touched), and the
+# detailed route takes every net again along its guide (flow/eco_route.tcl, ECO_ROUTE=all), since the touched
+# nets alone stopped with DRT-1231 on an untouched flop's SE pin (runs/top_rebuild.rst). Four threads for the
+# repair and twelve for the route
 TOP_ECO_SPEF = $(CURDIR)/build/eco_spef/top
-.PHONY: top-eco-final
+ECO_THREADS ?= 4
+ECO_ROUTE_THREADS ?= 12
+.PHONY: top-eco-final top-eco-route
 top-eco-final:
 	mkdir -p $(TOP_ECO_SPEF)
-	cp $(TOP_ECO_FROM)/parasitics/SS.spef $(TOP_ECO_FROM)/parasitics/FF.spef $(TOP_ECO_SPEF)/
-	$(MAKE) top-eco ECO_SPEF_SLOW=build/eco_spef/top/SS.spef ECO_SPEF_FAST=build/eco_spef/top/FF.spef \
-	  ECO_MOVES=all ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=15 ECO_REROUTE=all ECO_CLOCK_SLEW_PS=60 \
-	  ECO_RECLOCK_PS=40 'ECO_RECLOCK_PATTERN=g_feed*' ECO_SHIFT=clock_memory_10:3:0 '$(TOP_ECO_LEAD)' $(ECO_EXTRA)
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_SPEF)/SS.spef
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_SPEF)/FF.spef
+	$(MAKE) top-eco NUM_CORES=$(ECO_THREADS) ECO_LOG=6_1_eco \
+	  ECO_SPEF_SLOW=build/eco_spef/top/SS.spef ECO_SPEF_FAST=build/eco_spef/top/FF.spef \
+	  ECO_MOVES=all ECO_VT_FIRST=1 ECO_VT_MARGIN=35 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=12 ECO_REROUTE=touched $(ECO_EXTRA)
+	$(MAKE) top-eco-route
 	cp $(TOP_RESULTS)/6_1_eco.odb $(TOP_RESULTS)/6_1_fill.odb
-	$(TOP) do-6_report do-gds
-
-# a second round on the layout of the first and its sign-off: setup by threshold-voltage swaps on sign-off's
-# parasitics first, then slew and hold repair, every net routed again (runs/top_rebuild.rst); twelve threads
-TOP_ECO2_FROM ?= build/signoff/wge_top
-TOP_ECO2_SPEF = $(CURDIR)/build/eco_spef/top2
-.PHONY: top-eco2-final
-top-eco2-final:
-	mkdir -p $(TOP_ECO2_SPEF)
-	cp $(TOP_ECO2_FROM)/parasitics/SS.spef $(TOP_ECO2_FROM)/parasitics/FF.spef $(TOP_ECO2_SPEF)/
-	$(MAKE) top-eco NUM_CORES=12 ECO_SPEF_SLOW=build/eco_spef/top2/SS.spef ECO_SPEF_FAST=build/eco_spef/top2/FF.spef \
-	  ECO_MOVES=all ECO_VT_FIRST=1 ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=15 ECO_REROUTE=all $(ECO_EXTRA)
-	cp $(TOP_RESULTS)/6_1_eco.odb $(TOP_RESULTS)/6_1_fill.odb
-	$(TOP) NUM_CORES=12 do-6_report do-gds
-
-# a third round on the layout of the second and its sign-off, whose misses were small: setup by
-# threshold-voltage swaps to a 35 ps margin first (flat timing read the feed path into tile 6 31 ps below
-# sign-off); tile 7's clock buffer moved 30 um toward its source, whose 83 um input wire left that tile's E4
-# 57.5 ps after E3 in flat timing; slew and hold repair, the touched nets routed again globally from the
-# routed database's guides (flow/eco.tcl, ECO_REROUTE=touched). The detailed route (flow/eco_route.tcl)
-# routes every net again along its guide (ECO3_ROUTE = all): with the touched nets alone (touched) it stopped
-# with DRT-1231 on an untouched flop's SE pin (runs/top_rebuild.rst). Four threads for the repair and
-# twelve for the route, as the round of record ran
-TOP_ECO3_FROM ?= build/signoff/wge_top
-TOP_ECO3_SPEF = $(CURDIR)/build/eco_spef/top3
-ECO3_ROUTE ?= all
-ECO3_THREADS ?= 4
-ECO3_ROUTE_THREADS ?= 12
-.PHONY: top-eco3 top-eco3-route top-eco3-final
-top-eco3:
-	mkdir -p $(TOP_ECO3_SPEF)
-	cp $(TOP_ECO3_FROM)/parasitics/SS.spef $(TOP_ECO3_FROM)/parasitics/FF.spef $(TOP_ECO3_SPEF)/
-	$(MAKE) top-eco NUM_CORES=$(ECO3_THREADS) ECO_LOG=6_1_eco3 \
-	  ECO_SPEF_SLOW=build/eco_spef/top3/SS.spef ECO_SPEF_FAST=build/eco_spef/top3/FF.spef \
-	  ECO_MOVES=all ECO_VT_FIRST=1 ECO_VT_MARGIN=35 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=12 ECO_REROUTE=touched \
-	  ECO_SHIFT=clock_tile_drive_911687:0:-30 $(ECO_EXTRA)
-ECO_ROUTE_LOG ?= 6_1_eco3_route
-top-eco3-route:
-	$(TOP) NUM_CORES=$(ECO3_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=$(ECO_ROUTE_LOG) \
-	  ECO_ROUTE=$(ECO3_ROUTE)
-top-eco3-final: top-eco3 top-eco3-route
-	cp $(TOP_RESULTS)/6_1_eco.odb $(TOP_RESULTS)/6_1_fill.odb
-	$(TOP) NUM_CORES=$(ECO3_ROUTE_THREADS) do-6_report do-gds
-
-# a fourth round on the layout of the third and its sign-off (not in the chain of 'make signoff': its route
-# has not finished in a landing yet): hold alone, whose 64 misses are the short
-# operand paths from the feed registers of pair 3 into tile 7 (-17.7 ps at FF), with a 12 ps margin, since
-# the next misses stood within 2 to 9 ps and every net is routed again. 122 nets of that layout keep guides
-# that miss a pin, on which the incremental router's mode stopped (RSZ-0074, EST-0104), so the repair is
-# judged on the placement estimate and the touched nets alone get new guides (ECO_REROUTE=guides);
-# repair_design is left out, as slew and capacitance pass there (runs/top_rebuild.rst)
-TOP_ECO4_FROM ?= build/signoff/wge_top
-TOP_ECO4_SPEF = $(CURDIR)/build/eco_spef/top4
-.PHONY: top-eco4 top-eco4-final
-top-eco4:
-	mkdir -p $(TOP_ECO4_SPEF)
-	cp $(TOP_ECO4_FROM)/parasitics/SS.spef $(TOP_ECO4_FROM)/parasitics/FF.spef $(TOP_ECO4_SPEF)/
-	$(MAKE) top-eco NUM_CORES=$(ECO3_THREADS) ECO_LOG=6_1_eco4 \
-	  ECO_SPEF_SLOW=build/eco_spef/top4/SS.spef ECO_SPEF_FAST=build/eco_spef/top4/FF.spef \
-	  ECO_MOVES=all ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=12 ECO_REROUTE=guides ECO_SKIP_REPAIR_DESIGN=1 $(ECO_EXTRA)
-top-eco4-final: top-eco4
-	$(MAKE) top-eco3-route ECO_ROUTE_LOG=6_1_eco4_route
-	cp $(TOP_RESULTS)/6_1_eco.odb $(TOP_RESULTS)/6_1_fill.odb
-	$(TOP) NUM_CORES=$(ECO3_ROUTE_THREADS) do-6_report do-gds
+	$(TOP) NUM_CORES=$(ECO_ROUTE_THREADS) do-6_report do-gds
+top-eco-route:
+	$(TOP) NUM_CORES=$(ECO_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_1_eco_route ECO_ROUTE=all
 
 .PHONY: tile-eco top-eco
 ECO_LOG ?= 6_1_eco
@@ -205,37 +143,30 @@ early-top:
 ci:
 	sh scripts/ci.sh
 
-# both levels to GDS, the sign-off command on each, then the project's own checks;
-# takes hours, so it runs outside CI. The tile's base layout passes its sign-off (runs/tile_rebuild.rst),
-# and an ECO of the tile changes its abstract, which the top must then be built on again, so the tile's
-# ECO (make tile-eco-final) is left to a tile whose base layout misses
+# both levels to GDS, each with the ECO it needs, the sign-off command on each, then the project's own
+# checks; takes hours, so it runs outside CI. The tile's base layout passes its sign-off (runs/tile_rebuild.rst),
+# so the tile takes no ECO. Threads are pinned so that every stage repeats exactly
 .PHONY: signoff
 signoff:
-	$(MAKE) tile-abstract
-	-signoff run signoff/wge_tile.toml
-	$(MAKE) top-final
-	-signoff run signoff/wge_top.toml
+	$(MAKE) tile-abstract NUM_CORES=4
+	-signoff run signoff/wge_tile.toml -j 14
+	$(MAKE) top-final NUM_CORES=8
 	$(MAKE) top-eco-final
-	-signoff run signoff/wge_top.toml
-	$(MAKE) top-eco2-final
-	-signoff run signoff/wge_top.toml
-	$(MAKE) top-eco3-final
-	-signoff run signoff/wge_top.toml
-	python3 scripts/check_latency.py
-	python3 scripts/check_reset_x.py
-	python3 scripts/check_scan.py wge_tile --odb $(TILE_RESULTS)/6_final.odb
-	python3 scripts/check_scan.py wge_top --odb $(TOP_RESULTS)/6_final.odb --tile-odb $(TILE_RESULTS)/6_final.odb
-	python3 scripts/check_vt_share.py $(TILE_RESULTS)/6_final.odb
-	python3 scripts/check_vt_share.py $(TOP_RESULTS)/6_final.odb
-	python3 scripts/check_flat_timing.py
-	python3 scripts/check_ir_sum.py
+	-signoff run signoff/wge_top.toml -j 14
+	-python3 scripts/check_latency.py
+	-python3 scripts/check_reset_x.py
+	-python3 scripts/check_scan.py wge_tile --odb $(TILE_RESULTS)/6_final.odb
+	-python3 scripts/check_scan.py wge_top --odb $(TOP_RESULTS)/6_final.odb --tile-odb $(TILE_RESULTS)/6_final.odb
+	-python3 scripts/check_vt_share.py $(TILE_RESULTS)/6_final.odb
+	-python3 scripts/check_vt_share.py $(TOP_RESULTS)/6_final.odb
+	-$(MAKE) check-floorplan-top
+	-python3 scripts/check_flat_timing.py
+	-python3 scripts/check_ir_sum.py
+	-python3 scripts/check_clock_tree.py --odb $(TOP_RESULTS)/6_final.odb \
+	  --spef-ss build/signoff/wge_top/parasitics/SS.spef --spef-ff build/signoff/wge_top/parasitics/FF.spef
 
-# views for the cluster integrator: GDS, LEF, Liberty, netlist, SPEF and SDC of each level
-HANDOFF = $(CURDIR)/build/handoff
-.PHONY: handoff
-handoff: tile-abstract top-final
-	mkdir -p $(HANDOFF)/wge_tile $(HANDOFF)/wge_top
-	cp $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/wge_tile.lef $(TILE_RESULTS)/wge_tile_*.lib \
-	  $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef $(TILE_RESULTS)/6_final.sdc $(HANDOFF)/wge_tile/
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
-	  $(TOP_RESULTS)/6_final.sdc $(HANDOFF)/wge_top/
+.PHONY: check-clock-tree-cts
+check-clock-tree-cts:
+	python3 scripts/check_clock_tree.py --odb $(TOP_RESULTS)/4_1_cts.odb --estimate --work build/clock_report/cts
+
+include flow/handoff.mk

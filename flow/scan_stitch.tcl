@@ -181,6 +181,31 @@ foreach inst $blocks {
   }
 }
 
+# the clock gate in front of a unit's first flop, or none
+proc unit_gate {unit} {
+  set members [lindex $unit 4]
+  if {[string is integer [lindex $members end]]} {
+    return ""
+  }
+  set net [[[lindex $members 0] findITerm CLK] getNet]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set source [driver $net]
+    if {$source eq "NULL"} {
+      return ""
+    }
+    set inst [$source getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst getName]
+    }
+    if {![regexp {^(BUF|INV)} $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
 # serpentine order in bands of 20 rows, cut into chains of equal length
 set band 5.4
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
@@ -195,10 +220,42 @@ foreach spec $::env(SCAN_CHAINS) {
     lassign $unit domain x y
     if {$domain eq $clock} {
       set row [expr {int($y / $band)}]
-      lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $unit]
+      lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $unit [unit_gate $unit]]
     }
   }
   set ordered [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $entry 2 }]
+
+  # with SCAN_GROUP_BY_GATE the flops behind one clock gate follow each other on the chains, and the gates'
+  # groups follow the serpentine of their centres: an SI path between the branches of two gates carries
+  # their skew and the derate of both branches, which cost a hold buffer on most of them
+  if {[info exists ::env(SCAN_GROUP_BY_GATE)] && $::env(SCAN_GROUP_BY_GATE)} {
+    set sums {}
+    foreach entry $keyed {
+      lassign $entry - - unit gate
+      lassign $unit - x y
+      dict lappend sums $gate [list $x $y]
+    }
+    set rank {}
+    dict for {gate points} $sums {
+      set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+      set row [expr {int($y / ($band * 4))}]
+      lappend rank [list $row [expr {$row % 2 ? -$x : $x}] $gate]
+    }
+    set position {}
+    set index 0
+    foreach entry [lsort -integer -index 0 [lsort -real -index 1 $rank]] {
+      dict set position [lindex $entry 2] $index
+      incr index
+    }
+    set ranked {}
+    set index 0
+    foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+      lappend ranked [list [dict get $position [lindex $entry 3]] $index [lindex $entry 2]]
+      incr index
+    }
+    set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $ranked]] { lindex $entry 2 }]
+  }
   if {$count == 0 || [llength $ordered] < $count} {
     error "scan: $count ports named $in_port for [llength $ordered] units on $clock"
   }

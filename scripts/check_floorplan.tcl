@@ -371,8 +371,40 @@ if {$design eq "wge_top"} {
   }
   check pin_edges "pins: stream, clock, ring and scan pins on their edges" [expr {[llength $wrong] == 0}] [lrange $wrong 0 5]
 
-  # feed registers beside their pair: their cells' centre within 60 um of the middle of the pair's pin edges
+  # feed registers beside their pair: their cells' centre within 60 um of the middle of the pair's pin edges.
+  # Synthesis merges the pairs' identical op_dy registers into one set under a single pair's name, which
+  # drives all twelve tiles, so a feed cell that reaches another pair's tiles is counted as shared instead
+  proc driven_tiles {inst} {
+    set tiles {}
+    set front [list $inst]
+    for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+      set next {}
+      foreach cell $front {
+        foreach iterm [$cell getITerms] {
+          if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+          }
+          foreach load [[$iterm getNet] getITerms] {
+            if {![$load isInputSignal]} {
+              continue
+            }
+            set target [$load getInst]
+            set master [[$target getMaster] getName]
+            if {$master eq "wge_tile"} {
+              regexp {g_tile\\?\[(\d+)\\?\]} [$target getName] -> tile
+              dict set tiles $tile 1
+            } elseif {[string match BUF* $master] || [string match INV* $master]} {
+              lappend next $target
+            }
+          }
+        }
+      }
+      set front $next
+    }
+    return [dict keys $tiles]
+  }
   set far {}
+  set shared 0
   for {set pair 0} {$pair < 6} {incr pair} {
     set edge_x 0.0
     set edge_y 0.0
@@ -386,6 +418,11 @@ if {$design eq "wge_top"} {
     set sum_y 0.0
     foreach inst [$block getInsts] {
       if {[string first "g_feed\[$pair\].u_feed." [string map {\\ {}} [$inst getName]]] == 0} {
+        set outside [lmap tile [driven_tiles $inst] {expr {$tile / 2 == $pair ? [continue] : $tile}}]
+        if {[llength $outside]} {
+          incr shared
+          continue
+        }
         set box [$inst getBBox]
         set sum_x [expr {$sum_x + [um [$box xMin]]}]
         set sum_y [expr {$sum_y + [um [$box yMin]]}]
@@ -398,6 +435,7 @@ if {$design eq "wge_top"} {
       lappend far [format "pair %d at %.0f, %.0f for pins at %.0f, %.0f" $pair [expr {$sum_x / $count}] [expr {$sum_y / $count}] $edge_x $edge_y]
     }
   }
+  puts "feeds: $shared cells shared by several pairs left out"
   check feeds "feeds: each feed register within 60 um of its pair's pins" [expr {[llength $far] == 0}] $far
 
   set lengths [lmap chain $chains { llength [lindex $chain 2] }]

@@ -92,17 +92,27 @@ dict for {name pins} $memory_pins {
 }
 global_connect
 
-# each tile's clk pin leads the feed registers of its pair by the tile's own insertion delay, so that E3
-# and E4, and the drain registers on both sides, are clocked together
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set slow [lindex $::env(CORNERS) 0]
+set pad_cell BUFx2_ASAP7_75t_L
+set tree_cell [lindex $::env(CTS_BUF_LIST) 0]
 
-proc mean_arrival {pins} {
+proc sta_pin {iterm} {
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "clock: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return $pin
+}
+
+# mean rise arrival in ps over db pins, by corner
+proc mean_arrival {iterms} {
   sta::worst_slack_cmd max
   set times {}
-  foreach pin $pins {
-    dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+  foreach iterm $iterms {
+    dict for {clock corners} [::clock_arrival::at_vertex [lindex [[sta_pin $iterm] vertices] 0] rise] {
       dict for {corner time} $corners {
         dict lappend times $corner $time
       }
@@ -115,112 +125,358 @@ proc mean_arrival {pins} {
   return $means
 }
 
-proc clock_path {iterm} {
-  set path [list $iterm]
-  while {[llength [[$iterm getNet] getBTerms]] == 0} {
+# the pin that heads a register's part of the tree: its clock gate's CLK, or the first tree buffer below the port
+proc tree_head {iterm} {
+  set head ""
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
     set source ""
-    foreach candidate [[$iterm getNet] getITerms] {
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set source [$candidate getInst]
+      }
+    }
+    if {$source eq ""} {
+      return ""
+    }
+    set master [[$source getMaster] getName]
+    if {[string match ICG* $master]} {
+      set gate [$source findITerm CLK]
+      if {[tree_head $gate] eq ""} {
+        return ""
+      }
+      return $gate
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set head [$source findITerm A]
+    set net [$head getNet]
+  }
+  if {$net eq "NULL" || [[lindex [$net getBTerms] 0] getName] ne "clk"} {
+    return ""
+  }
+  return $head
+}
+
+proc pad {iterm count name} {
+  upvar 1 pad_cell pad_cell dbu dbu
+  set box [[$iterm getInst] getBBox]
+  set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $pad_cell -net [[$iterm getNet] getName] \
+      -load_pins [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] -location $location \
+      -buffer_name ${name}_$index
+  }
+}
+
+# clk registers grouped by the head of their part of the tree
+set groups {}
+foreach pin [sta::all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set master [[[$iterm getInst] getMaster] getName]
+  if {[string match fake* $master] || $master eq "wge_tile"} {
+    continue
+  }
+  set head [tree_head $iterm]
+  if {$head ne ""} {
+    dict lappend groups $head $iterm
+  }
+}
+
+# groups that capture from input ports are clocked early, since the ports' hold budget counts from the
+# registers' mean arrival; memories too, since their views ask 50 ps of hold and give 218 ps clock to output
+proc from_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return 1
+      }
+    }
+    set source ""
+    foreach candidate [$net getITerms] {
       if {[$candidate isOutputSignal]} {
         set source [$candidate getInst]
       }
     }
     if {$source eq "" || ![string match BUF* [[$source getMaster] getName]]} {
-      error "clock: no buffer path from [[$iterm getInst] getName] to the clock port"
+      return 0
     }
-    set iterm [$source findITerm A]
-    set path [linsert $path 0 $iterm]
+    set net [[$source findITerm A] getNet]
   }
-  return $path
+  return 0
+}
+set port_lead 30.0
+set memory_lead 50.0
+set lead {}
+dict for {head iterms} $groups {
+  set ported 0
+  foreach iterm $iterms {
+    incr ported [from_port [[$iterm getInst] findITerm D]]
+  }
+  if {2 * $ported > [llength $iterms]} {
+    dict set lead $head $port_lead
+  }
 }
 
-set feed_pins [get_pins -of_objects [get_cells g_feed* -filter "ref_name =~ SDFH*"] -filter "direction == input && is_clock"]
-set tile_pins [get_pins -of_objects [get_cells g_tile* -filter "ref_name == wge_tile"] -filter "direction == input && is_clock"]
+# each memory's buffer moves two levels up the register tree and is padded back to its lead
+foreach inst [$block getInsts] {
+  if {![string match clock_memory_* [$inst getName]] || [string match *_net [$inst getName]]} {
+    continue
+  }
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  for {set level 0} {$level < 2} {incr level} {
+    set source ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set source [$candidate getInst]
+      }
+    }
+    if {$source eq "" || ![string match BUF* [[$source getMaster] getName]] || [string match ICG* [[$source getMaster] getName]]} {
+      break
+    }
+    set net [[$source findITerm A] getNet]
+    if {[llength [$net getBTerms]]} {
+      break
+    }
+  }
+  $input disconnect
+  $input connect $net
+  set pins {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins $iterm
+    }
+  }
+  dict set groups $input $pins
+  dict set lead $input $memory_lead
+}
+estimate_parasitics -placement
+
+# every group padded at its head up to the latest group's mean at the fast corner, where hold is checked. A
+# pad's delay depends on what it drives, so the first round goes half way and later rounds use the delay each
+# group's pads gave
+set fast [lindex $::env(CORNERS) 1]
+set tolerance 3.0
+set pad_delay 10.0
+set means {}
+dict for {head iterms} $groups {
+  dict set means $head [dict get [mean_arrival $iterms] $fast]
+}
+set target [tcl::mathfunc::max {*}[lmap {head mean} $means {expr {[dict exists $lead $head] ? [continue] : $mean}}]]
+foreach {head mean} [lsort -stride 2 -index 1 -real $means] {
+  set early [expr {[dict exists $lead $head] ? [dict get $lead $head] : 0.0}]
+  puts [format "clock: group under %s/%s, %d pins at %.1f ps, lead %.0f ps" [[$head getInst] getName] [[$head getMTerm] getName] \
+    [llength [dict get $groups $head]] $mean $early]
+}
+set pads {}
+set padded 0
+for {set round 0} {$round < 5} {incr round} {
+  set added 0
+  dict for {head mean} $means {
+    set step $pad_delay
+    if {[dict exists $pads $head]} {
+      lassign [dict get $pads $head] count start
+      set step [expr {max(5.0, ($mean - $start) / $count)}]
+    }
+    set goal [expr {$target - ([dict exists $lead $head] ? [dict get $lead $head] : 0.0)}]
+    set count [expr {int(floor(($goal - $mean) / $step * ($round == 0 ? 0.5 : 1.0) + 0.3))}]
+    if {$goal - $mean > $tolerance && $count > 0} {
+      pad $head $count clock_pad_${round}_$padded
+      incr padded
+      incr added $count
+      if {[dict exists $pads $head]} {
+        dict set pads $head [list [expr {[lindex [dict get $pads $head] 0] + $count}] [lindex [dict get $pads $head] 1]]
+      } else {
+        dict set pads $head [list $count $mean]
+      }
+    }
+  }
+  estimate_parasitics -placement
+  dict for {head iterms} $groups {
+    dict set means $head [dict get [mean_arrival $iterms] $fast]
+  }
+  set errors [lmap {head mean} $means {expr {$mean - $target + ([dict exists $lead $head] ? [dict get $lead $head] : 0.0)}}]
+  puts [format "clock: round %d, %d pads added, groups now %+.1f to %+.1f ps from their goal" $round $added \
+    [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors]]
+  if {$added == 0} {
+    break
+  }
+}
+dict for {head mean} $means {
+  set error [expr {$mean - $target + ([dict exists $lead $head] ? [dict get $lead $head] : 0.0)}]
+  if {abs($error) > 3 * $tolerance} {
+    puts [format "clock: group under %s/%s stays %+.1f ps from its goal" [[$head getInst] getName] [[$head getMTerm] getName] $error]
+  }
+}
+
+# the tiles' branch: a root buffer at the clk port, one buffer toward each tile block, one at each pair's pin
+# edge and a driver beside every tile's clk pin, so no tile takes its edge over a long leaf wire
+source $::env(BLOCK_DIR)/plan.tcl
+set port [$block findBTerm clk]
+set port_box [$port getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set port_y [expr {[$port_box yMin] / double($dbu)}]
+
+proc clock_buffer {name x y input} {
+  upvar 1 block block dbu dbu tree_cell tree_cell
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $tree_cell] $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+set m $plan(margin)
+set b $plan(block)
+set s $plan(side)
+set block_point(sw) [list [expr {$m + $b + 4}] [expr {$m + $b + 4}]]
+set block_point(nw) [list [expr {$m + $b + 4}] [expr {$s - $m - $b - 4}]]
+set block_point(se) [list [expr {$s - $m - $b - 4}] [expr {$m + $b + 4}]]
+set root_net [clock_buffer clock_tile_root $port_x [expr {$port_y - 3}] [$port getNet]]
+foreach name {sw nw se} {
+  set block_net($name) [clock_buffer clock_tile_block_$name {*}$block_point($name) $root_net]
+}
+
+set tile_insts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "wge_tile"} {
+    regexp {g_tile\\?\[(\d+)\\?\]} [$inst getName] -> tile
+    dict set tile_insts $tile $inst
+  }
+}
+for {set pair 0} {$pair < 6} {incr pair} {
+  set edge_x 0.0
+  set edge_y 0.0
+  foreach tile [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+    lassign $plan(tile,$tile) x y orient
+    set edge_x [expr {$edge_x + ($x + $plan(tile) / 2) / 2}]
+    set edge_y [expr {$edge_y + ($orient eq "R0" ? $y + $plan(tile) + 3 : $y - 3) / 2}]
+  }
+  set name $plan(pair,$pair)
+  set input $block_net($name)
+  lassign $block_point($name) from_x from_y
+  if {abs($edge_x - $from_x) + abs($edge_y - $from_y) > 100} {
+    set input [clock_buffer clock_tile_corner_$pair $edge_x $from_y $input]
+  }
+  set pair_net [clock_buffer clock_tile_pair_$pair $edge_x $edge_y $input]
+  foreach tile [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+    set iterm [[dict get $tile_insts $tile] findITerm clk]
+    set box [$iterm getBBox]
+    lassign $plan(tile,$tile) - - orient
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set pin_y [expr {($orient eq "R0" ? [$box yMax] / double($dbu) + 1 : [$box yMin] / double($dbu) - 2)}]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $tree_cell] clock_tile_drive_$tile]
+    $inst setLocation [expr {round($pin_x * $dbu)}] [expr {round($pin_y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $pair_net
+    set net [odb::dbNet_create $block clock_tile_drive_${tile}_net]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    $iterm connect $net
+  }
+}
+global_connect
+estimate_parasitics -placement
+
+# each tile's clk pin leads the feed registers of its pair by the tile's own insertion delay, so that E3
+# and E4, and the drain registers on both sides, are clocked together: a common pad at the branch's root
+# first, then pads in front of each tile's driver
 set tile_latency {}
 foreach corner $::env(CORNERS) {
   set file [open $::env(TILE_RESULTS_DIR)/wge_tile_$corner.latency]
   dict set tile_latency $corner [string trim [read $file]]
   close $file
 }
-
-# the branches part at the first net where a feed register's path and a tile's path take different loads
-set feed_path [clock_path [sta::sta_to_db_pin [lindex $feed_pins 0]]]
-set tile_path [clock_path [sta::sta_to_db_pin [lindex $tile_pins 0]]]
-set level 0
-while {[lindex $feed_path $level] eq [lindex $tile_path $level]} {
-  incr level
-}
-set feed_branch [lindex $feed_path $level]
-set tile_branch [lindex $tile_path $level]
-
-# each tile is held to the feed registers of its own pair
-proc tile_offsets {tile_pins feed_pins tile_latency corner} {
-  set pairs {}
-  foreach pin $feed_pins {
-    regexp {^g_feed\[(\d+)\]} [get_full_name $pin] -> pair
-    dict lappend pairs $pair $pin
+set feed_clocks {}
+foreach inst [$block getInsts] {
+  if {[regexp {^g_feed\\?\[(\d)\\?\]} [$inst getName] -> pair] && [string match SDF* [[$inst getMaster] getName]]} {
+    dict lappend feed_clocks $pair [$inst findITerm CLK]
   }
+}
+proc tile_offsets {corner} {
+  upvar 1 tile_insts tile_insts feed_clocks feed_clocks tile_latency tile_latency
   set offsets {}
-  foreach pin $tile_pins {
-    regexp {^g_tile\[(\d+)\]} [get_full_name $pin] -> tile
-    set feed [dict get [mean_arrival [dict get $pairs [expr {$tile / 2}]]] $corner]
-    set arrival [dict get [mean_arrival [list $pin]] $corner]
+  for {set tile 0} {$tile < 12} {incr tile} {
+    set feed [dict get [mean_arrival [dict get $feed_clocks [expr {$tile / 2}]]] $corner]
+    set arrival [dict get [mean_arrival [list [[dict get $tile_insts $tile] findITerm clk]]] $corner]
     lappend offsets [expr {$arrival + [dict get $tile_latency $corner] - $feed}]
   }
   return $offsets
 }
 
-proc lead_buffer {load name} {
-  upvar 1 buffer buffer dbu dbu
-  set box [$load getBBox]
-  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-  insert_buffer -buffer_cell $buffer -net [[$load getNet] getName] \
-    -load_pins [list [[$load getInst] getName]/[[$load getMTerm] getName]] -location $location -buffer_name $name
+# a tile branch slower than the lead it must give delays the whole register tree instead, by pads in front
+# of the tree builder's roots on the port's net
+set tree_roots {}
+foreach iterm [[$port getNet] getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clock_tile_root"} {
+    lappend tree_roots $iterm
+  }
+}
+for {set round 0} {$round < 6} {incr round} {
+  set late [tcl::mathfunc::max {*}[tile_offsets $fast]]
+  set count [expr {max(1, int(floor($late / $pad_delay * 0.5)))}]
+  if {$late <= $tolerance} {
+    break
+  }
+  puts [format "clock: tile branch %.1f ps late at the latest tile, %d pads at each of %d tree roots" $late $count [llength $tree_roots]]
+  foreach iterm $tree_roots {
+    pad $iterm $count clock_lag_${round}_[[$iterm getInst] getName]
+  }
   estimate_parasitics -placement
 }
 
-# every tile's clk pin gets a driver of its own beside it. The tile's insertion delay was measured with an
-# ideal edge at its pin, and a long leaf wire slows the edge there by tens of picoseconds, which the views
-# do not show but flat timing does
-set buffer [lindex $::env(CTS_BUF_LIST) 0]
-set index 0
-foreach pin $tile_pins {
-  lead_buffer [sta::sta_to_db_pin $pin] clock_tile_drive_$index
-  incr index
-}
-
-# first the branches, until no tile is clocked late, then a buffer at a time in front of each early tile
-set slow [lindex $::env(CORNERS) 0]
-set step 25.0
-for {set added 0} {$added < 24} {incr added} {
-  set late [tcl::mathfunc::max {*}[tile_offsets $tile_pins $feed_pins $tile_latency $slow]]
-  if {$late < $step / 2 && $late > -$step / 2} {
+set root_pin [[$block findInst clock_tile_root] findITerm A]
+for {set round 0} {$round < 6} {incr round} {
+  set early [expr {-[tcl::mathfunc::max {*}[tile_offsets $fast]]}]
+  set count [expr {int(floor($early / $pad_delay * 0.5))}]
+  puts [format "clock: tile branch %.1f ps early at the latest tile, %d pads at its root" $early $count]
+  if {$count <= 0} {
     break
   }
-  lead_buffer [expr {$late > 0 ? $feed_branch : $tile_branch}] clock_lead_$added
+  pad $root_pin $count clock_lead_root_$round
+  estimate_parasitics -placement
 }
-for {set round 0} {$round < 4} {incr round} {
-  set early 0
-  foreach pin $tile_pins offset [tile_offsets $tile_pins $feed_pins $tile_latency $slow] {
-    if {$offset < -$step / 2} {
-      lead_buffer [sta::sta_to_db_pin $pin] clock_tile_${added}
-      incr added
-      incr early
+set tile_pads {}
+for {set round 0} {$round < 5} {incr round} {
+  set added 0
+  foreach offset [tile_offsets $fast] tile [lsort -integer [dict keys $tile_insts]] {
+    set step $pad_delay
+    if {[dict exists $tile_pads $tile]} {
+      lassign [dict get $tile_pads $tile] done start
+      set step [expr {max(5.0, ($offset - $start) / $done)}]
+    }
+    set count [expr {int(floor(-$offset / $step * ($round == 0 ? 0.5 : 1.0) + 0.3))}]
+    if {-$offset > $tolerance && $count > 0} {
+      pad [[$block findInst clock_tile_drive_$tile] findITerm A] $count clock_lead_${round}_$tile
+      incr added $count
+      if {[dict exists $tile_pads $tile]} {
+        lassign [dict get $tile_pads $tile] done start
+        dict set tile_pads $tile [list [expr {$done + $count}] $start]
+      } else {
+        dict set tile_pads $tile [list $count $offset]
+      }
     }
   }
-  if {$early == 0} {
+  estimate_parasitics -placement
+  if {$added == 0} {
     break
   }
 }
 foreach corner $::env(CORNERS) {
-  set offsets [tile_offsets $tile_pins $feed_pins $tile_latency $corner]
+  set offsets [tile_offsets $corner]
   puts [format "clock: %s corner, tile latency %.1f ps, E3 to E4 from %+.1f to %+.1f ps over the twelve tiles" $corner \
     [dict get $tile_latency $corner] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+  puts "clock: $corner offsets [lmap offset $offsets {format %.1f $offset}]"
 }
-puts "clock: $added buffers to balance the tiles"
-foreach pin $tile_pins {
-  if {[catch {puts [format "clock: %s slew %.1f ps" [get_full_name $pin] [get_property $pin slew_max]]}]} {
-    report_net [get_full_name [get_nets -of_objects $pin]]
-  }
+foreach tile [lsort -integer [dict keys $tile_insts]] {
+  set pin [sta_pin [[dict get $tile_insts $tile] findITerm clk]]
+  puts [format "clock: g_tile\[%d\] clk slew %.1f ps" $tile [get_property $pin slew_max]]
 }
 
 # port budgets count from the built tree, so the constraints are read again before repair
@@ -238,8 +494,7 @@ foreach scene $::env(CORNERS) {
   report_clock_latency -scenes $scene -include_internal_latency
 }
 
-# hold repair takes about 15,000 buffers here, more than the default limit of a fifth of the instances
 estimate_parasitics -placement
-repair_timing_helper -max_buffer_percent 40
+repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -17,3 +17,10 @@ foreach inst [$block getInsts] {
   }
 }
 close $detached
+
+# the tiles take their clock from a branch of their own, built after the tree (clock.tcl)
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "wge_tile"} {
+    [$inst findITerm clk] disconnect
+  }
+}

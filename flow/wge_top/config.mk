@@ -37,6 +37,7 @@ export MAX_ROUTING_LAYER = M7
 export SCAN_CHAINS = clk:scan_in:scan_out ring_clk:scan_ring_in:scan_ring_out
 export SCAN_ASYNC_PORTS = rst_n ring_rst_n
 export SCAN_BLOCK_REPORT = $(TILE_REPORTS)/scan_chains.rpt
+export SCAN_GROUP_BY_GATE = 1
 
 # placement
 export PLACE_DENSITY = 0.60
