@@ -197,3 +197,110 @@ Design review of the specification
        specification states the limit.
      - bench run ``ring_access`` starts a 1x1x1 job with 32 input quads
        and expects ``CONFIG_ERROR``
+
+Review of the clock tree
+========================
+
+The clock-tree section of the specification was reviewed against the
+requirements and the specification alone, by working cases through it with
+numbers from the kit's Liberty tables (clock to output, setup and hold of
+``SDFHx1``, ``ICGx1``, ``BUFx2``, ``BUFx12`` and the SRAM views), at SS and
+FF with the 5% derate. The review was made while the first build of the new
+tree was running, so its findings were folded into the specification after
+that build had started. Rows marked open are not covered by a passing run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Two registers in different groups on a direct ``Q`` to ``SI`` path
+       at FF: the derate alone (13.4 ps over five ``BUFx12`` levels and a
+       gate) exceeds the 10 ps direct-path budget, and the 40 ps skew limit
+       allows far more (-35.3 ps).
+     - high
+     - The chains keep each group together, so few ``SI`` paths cross
+       groups, and the flow's hold repair covers those that do. The
+       specification states the repair and its target.
+     - hold buffers by class (``scripts/check_clock_tree.py``, item 4):
+       ``SI`` violators before repair fell from 2,424 to 124 when the chains
+       were grouped (record ``top_clock_tree``)
+   * - C2
+     - The lead is set at FF only; the top's paths and the tile's tree scale
+       differently between corners, which puts E3 to E4 at SS at +27.1 to
+       +37.5 ps against 30 ps.
+     - high
+     - The lead is checked at SS in flat timing; a miss is repaired on the
+       routed database.
+     - ``scripts/check_flat_timing.py`` at SS and FF (record
+       ``top_clock_tree``)
+   * - C3
+     - E3 to E4 has no direction: the tile and the feed registers part at
+       the port, and a tile 30 ps late misses hold by 14.5 ps at FF.
+     - medium
+     - The specification states that a late tile is the worse case. No
+       tighter window has been set.
+     - open: flat timing at FF gives the direction per tile
+   * - C4
+     - Registers that capture from a port, 30 ps early, launch into the next
+       stage early: direct paths out of them miss hold by 25.3 ps at FF.
+     - medium
+     - Covered by hold repair, like C1.
+     - hold buffers by class
+   * - C5
+     - The clock that the port delays refer to is not defined.
+     - medium
+     - The specification states that port budgets count from the registers'
+       mean arrival at each corner.
+     - sign-off port budgets (``at_mean_arrival``)
+   * - C6
+     - The 3 ps rule and the two early kinds of group contradict each other,
+       and no SS lead is given.
+     - medium
+     - The rule holds the groups without a lead; the SS leads are given.
+     - clock script log (groups that stay from their goal are listed)
+   * - C7
+     - A memory clock taken two levels up the register tree is 38.9 to
+       55.6 ps early at FF, and pads cannot add lead.
+     - medium
+     - No change yet. The clock script lists every memory that stays later
+       than its goal.
+     - open: in the first build the memories stayed 9 to 36 ps later than
+       their goal at FF (``4_1_cts.log``), so some memory inputs need hold
+       buffers
+   * - C8
+     - No skew limit inside a group: a 15.9 ps leaf skew is the most a
+       direct path affords at FF (5.9 ps without hold buffers).
+     - medium
+     - No change: the tree builder's leaves are taken as they come, and
+       hold repair covers the paths.
+     - open: register skew at FF, item 1 of the clock-tree check
+   * - C9
+     - ``ICGx1`` into 23 fF takes 61.1 ps at FF and 133.7 ps at SS, so gated
+       groups drift at SS from a balance set at FF.
+     - low
+     - No change; the drift is within the SS skew limit.
+     - register skew at SS, item 1 of the clock-tree check
+   * - C10
+     - Shift mode: nothing states that ``clk`` and ``ring_clk`` stay
+       asynchronous.
+     - low
+     - The specification states it, as the shift constraints have it.
+     - ``constraints/wge_top_shift.sdc``; sign-off timing in ``shift``
+   * - H1
+     - The first top trees needed about 15,000 hold buffers (1.7 a flop) at
+       the tree and 22,731 in the routed top of record, because the tree
+       builder hung the clock gates on the tiles' early branch and the scan
+       chains crossed between the branches.
+     - high
+     - The tree described in the specification (Clock tree): groups padded
+       to one arrival, the tiles on their own branch, chains grouped by
+       gate, hold repair at the tool's default buffer limit.
+     - ``scripts/check_clock_tree.py`` item 4 (at most one hold buffer per
+       flop); 8,339 at the tree in the first build (record
+       ``top_clock_tree``)

@@ -452,3 +452,91 @@ a synchronizer's first stage. Clock gates (``wge_clock_gate``, an ICG with its
 test enable on ``scan_en``) gate every accumulator, every drain-buffer entry
 and every idle unit of the hub, and the synchronized reset is ORed into every
 enable, so gated registers see the reset.
+
+Clock tree
+==========
+
+The top's ``clk`` tree serves 8,536 registers, 96 clock gates, 18 memory
+clock pins and the twelve tile ``clk`` pins. It is built from the data flow
+in three parts: the top's own registers and memories on one balanced tree,
+the tiles on a branch of their own, and the scan chains ordered along the
+tree.
+
+Registers and clock gates
+-------------------------
+
+A register's group is the clock gate in front of it, or the register tree
+for the ungated ones. The tree builder gives the gates a tree of their own
+and the ungated registers another, both fed from the port's net. Every group
+without a stated lead is padded at its head (the gate's ``CLK`` pin, or the
+input of the register tree's root buffer) until its mean arrival at FF lies
+within 3 ps of the latest such group's mean. Pads only add delay, so no
+group can be brought earlier than its natural arrival; a group with a lead
+that arrives later than its goal keeps its natural arrival, and the clock
+script lists it. The budget follows from hold at FF:
+
+==========================================  ==========
+Item at FF                                   Value
+==========================================  ==========
+clock to ``QN`` of ``SDFHx1``                29 to 33 ps
+hold time at ``SI`` and ``D``                -5 to +10 ps
+hold uncertainty                             8 ps
+flow's hold margin                           10 ps
+==========================================  ==========
+
+A direct path from one register to the next (a scan ``SI`` path, a
+shift register) therefore holds only while launch and capture are within
+about 10 ps of each other, derate included. Balancing the groups' means
+keeps the paths between groups within that budget. Each scan chain keeps
+the registers of one group together, and the groups follow a serpentine of
+their centres, so that few ``SI`` paths cross between groups.
+
+Two kinds of group are clocked early on purpose:
+
+* Registers that capture from an input port, 30 ps at FF. The ports' hold
+  budget counts from the registers' mean arrival with a minimum input delay
+  of zero.
+* Memories, 50 ps at FF. The SRAM views ask 50 ps of hold at every input
+  and give 218 ps from clock to output, so an early memory clock costs
+  nothing on its read paths. Each memory's leaf buffer hangs two levels up
+  the register tree and is padded back to its lead.
+
+Port budgets count from the registers' mean clock arrival at each corner
+(``at_mean_arrival`` in the constraints), so a lead is measured against that
+mean. The leads are set at FF. At SS they grow with the ratio of the pads'
+delays, to about 57 ps for the port groups and 96 ps for the memories,
+which the memories' input setup must absorb.
+
+The skew limit of the top's registers is 60 ps at SS and 40 ps at FF over
+all of them, leads included, at the mean of early and late arrival without
+derate. Balancing group means does not bound the skew between leaves inside
+a group. Direct paths that the skew and the 5% derate leave short of hold
+(between groups, out of the port groups, and the ``SI`` paths into and out
+of the tiles' chains) are repaired by the flow's hold repair. The target is
+at most one hold buffer per top flop (8,753).
+
+Tiles
+-----
+
+The tiles take ``clk`` over a branch that leaves the port beside the
+register tree's root: a root buffer at the port, a buffer toward each of
+the three tile blocks, a buffer at the middle of each pair's pin edge (with
+a repeater at the corner of the route where that leg exceeds 100 um) and a
+driver within 3 um of every tile's ``clk`` pin. Each tile's ``clk`` pin
+leads the feed registers of its pair by the tile's own insertion delay,
+162.4 ps at SS and 99.0 ps at FF in the tile's views, so that E3 and E4 are
+clocked together (E3 to E4 within 30 ps at both corners). The lead is set
+at FF by pads at the branch's root and in front of each driver, and is
+checked at SS in flat timing. Because the tile and the feed registers part
+at the port, the derate applies to both whole clock paths, so a tile
+clocked late is worse for hold than one clocked early. Where the
+branch is slower than the lead, the register tree's roots are padded
+instead.
+
+The op_dy register set of the feed stage is the same for all six pairs, and
+synthesis merges the six copies into one. It stands between the dY banks and
+the tile blocks and is timed to every tile like any other register.
+
+In shift mode both clocks run at 10 ns and stay asynchronous, with the same
+889 ps bound on the paths between them as in ``func``. No ``SI`` path
+crosses between ``clk`` and ``ring_clk``.

@@ -1,0 +1,753 @@
+=============================
+Aeolian-WGE integration notes
+=============================
+
+``wge_top`` is delivered to the compute cluster as one hard block. It is an L
+whose missing north-east quarter is filled by the cluster router. The router
+meets the X and dY streams on the notch edge that faces north, where ``clk``
+and ``rst_n`` enter at the inner corner, and the dW stream on the notch edge
+that faces east. The register ring with its clock and reset, and the scan
+ports, enter on the west edge. Inside the L stand twelve hardened
+``wge_tile`` instances, ten ``fakeram_256x64`` line and dY buffers and four
+``fakeregfile_128x64`` accumulator banks. The ports and registers are
+specified in the interface (Interface), and the computation in the
+specification (Aeolian-WGE specification).
+
+The figures in this document are kept in tables so that they can be replaced
+when the top is built again. Each table names its source, one of these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Source
+     - Run
+   * - top of record
+     - The routed top after the third ECO round, read from its database
+       (runs record ``top_rebuild``).
+   * - top sign-off
+     - The sign-off run of the top of record, ``SIGNOFF OPEN`` (runs record
+       ``top_rebuild``, third round).
+   * - top timing sessions
+     - OpenROAD sessions on the top of record with the SS or the FF
+       parasitics of that sign-off run and the functional constraints, one
+       corner a session.
+   * - tile sign-off
+     - The routed tile, base layout, ``SIGNOFF PASS`` (runs record
+       ``tile_rebuild``).
+   * - plan
+     - The floorplan settings of the top's flow, which the database follows.
+
+Coordinates are in micrometres from the south-west corner of the bounding
+box, with the block in its built orientation (R0).
+
+Outline
+=======
+
+The outline, its derivation and the arrangement of tiles, bars and memories
+are given in the specification (RTL freeze) and the implementation (Top
+floorplan). The integrator needs the figures below.
+
+=========================  ==============================================  ===============
+Item                       Value                                           Source
+=========================  ==============================================  ===============
+Bounding box               384.48 um square                                top of record
+Notch                      192.24 um square, from (192.24, 192.24) to      top of record
+                           (384.48, 384.48)
+Die corners                (0, 0), (384.48, 0), (384.48, 192.24),          top of record
+                           (192.24, 192.24), (192.24, 384.48),
+                           (0, 384.48)
+Die area                   147,825 um2                                     top sign-off
+Core                       the die inset by 1.08 um, 146,169 um2           top sign-off
+Tile blocks                145.80 um square, at the south-west,            plan
+                           north-west and south-east corners
+Bars of the hub            45.36 um beside the notch, 90.72 um between     plan
+                           the tile blocks
+=========================  ==============================================  ===============
+
+The block is built in R0 only. Another orientation moves the notch and the
+signal pins to another corner, and the pin map below then no longer faces the
+router.
+
+Pins
+====
+
+Each signal pin is a 0.024 um by 0.084 um shape, four tracks (0.192 um)
+from its neighbour. The pins on the two notch edges lie inside the L and
+reach 0.084 um in from the edge. Bit 0 of a bus is at the low end of its
+range. The positions are those of the top of record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 34 18 18
+
+   * - Edge
+     - Layer
+     - Pins
+     - From (um)
+     - To (um)
+   * - north-facing notch edge, y = 192.24
+     - M5
+     - ``clk``, ``rst_n``
+     - x = 194.268
+     - x = 194.460
+   * -
+     - M5
+     - ``x_data[255:0]``
+     - x = 194.652
+     - x = 243.612
+   * -
+     - M5
+     - ``x_valid``, ``x_ready``
+     - x = 243.804
+     - x = 243.996
+   * -
+     - M5
+     - ``dy_data[255:0]``
+     - x = 244.188
+     - x = 293.148
+   * -
+     - M5
+     - ``dy_valid``, ``dy_ready``
+     - x = 293.340
+     - x = 293.532
+   * - east-facing notch edge, x = 192.24
+     - M4
+     - ``dw_data[127:0]``
+     - y = 196.236
+     - y = 220.620
+   * -
+     - M4
+     - ``dw_valid``, ``dw_ready``
+     - y = 220.812
+     - y = 221.004
+   * - west edge, x = 0
+     - M4
+     - ``ring_in_data[47:0]``
+     - y = 179.100
+     - y = 188.124
+   * -
+     - M4
+     - ``ring_in_valid``, ``ring_in_ready``
+     - y = 188.316
+     - y = 188.508
+   * -
+     - M4
+     - ``ring_out_data[47:0]``
+     - y = 188.700
+     - y = 197.724
+   * -
+     - M4
+     - ``ring_out_valid``, ``ring_out_ready``
+     - y = 197.916
+     - y = 198.108
+   * -
+     - M4
+     - ``ring_clk``, ``ring_rst_n``, ``scan_en``
+     - y = 198.300
+     - y = 198.684
+   * -
+     - M4
+     - ``scan_in[15:0]``
+     - y = 198.876
+     - y = 201.756
+   * -
+     - M4
+     - ``scan_out[15:0]``
+     - y = 201.948
+     - y = 204.828
+   * -
+     - M4
+     - ``scan_ring_in``, ``scan_ring_out``
+     - y = 205.020
+     - y = 205.212
+
+The supply pins are the M9 straps described under `Power`_.
+
+Blockages and routing layers
+============================
+
+The notch is outside the die. The database carries a hard placement blockage
+and a reserved obstruction on all layers up to Pad over the notch, from
+(192.24, 192.24) to (384.48, 384.48), which OpenROAD adds for a polygon die.
+The router fills that square.
+
+Inside the L the only blockages are soft placement blockages over the pin
+channels of the memories (top of record), and each memory keeps a 2 um halo
+free of cells (plan). They matter only to a rebuild of the block.
+
+============================  ======================================
+Pin channel                   Box (um)
+============================  ======================================
+lower bar, six banks          (178.60, 10.88) to (205.88, 144.88)
+left bar, X banks 6 and 7     (70.72, 171.24) to (80.72, 213.24)
+left bar, X banks 4 and 5     (118.16, 171.24) to (128.16, 213.24)
+accumulator banks 0 and 1     (162.56, 194.24) to (176.56, 227.84)
+accumulator banks 2 and 3     (162.56, 231.84) to (176.56, 265.44)
+============================  ======================================
+
+The block routes its signals on M1 to M7 and has no signal wire on M8 or M9
+(top sign-off, wire length by layer). Its supply straps occupy M5 to M9 over
+the whole L. The integrator may route over the block on M9 only, in the
+10.9 um between neighbouring straps, keeping the kit's spacing to the straps.
+
+========  ==============================================  ============================
+Layer     Use inside the L                                Open to the integrator
+========  ==============================================  ============================
+M1 to M6  signals, rails and supply straps                no
+M7        signals across the tiles, supply straps         no
+          0.544 um wide at 10.8 um per rail
+M8        supply straps 1.5 um wide, VDD and VSS          no
+          alternating 2.5 um apart
+M9        supply straps 1.6 um wide, VDD and VSS          between the straps
+          alternating 12.5 um apart
+Pad       not used                                        yes
+========  ==============================================  ============================
+
+Power
+=====
+
+The block has one supply pair, ``VDD`` and ``VSS``, with no power switch.
+Its supply pins are the M9 straps, which run north to south across the L.
+``VDD`` has 15 straps at x = 18.58 + 25k um and ``VSS`` 16 straps at
+x = 6.08 + 25k um, each 1.6 um wide. The straps run from y = 1.07 um to
+y = 383.41 um in the west half and to y = 191.24 um, the core edge below the
+notch, in the east arm (top of record).
+
+Grid
+----
+
+The top's grid is derived in the implementation (Top floorplan, Power
+grid). Each pitch holds one ``VDD`` and one ``VSS`` strap.
+
+=======  ==========  ==========  ==========  =============================================
+Layer    Direction   Width (um)  Pitch (um)  Joins
+=======  ==========  ==========  ==========  =============================================
+M1, M2   horizontal  0.018       0.54        cell rails, on each row
+M5       vertical    0.12        5.4         rails to M6
+M6       horizontal  0.544       10.8        M5 to M7
+M7       vertical    0.544       10.8        M6 to M8, and the tiles' M6 supply pins
+M8       horizontal  1.5         5.0         M7 to M9
+M9       vertical    1.6         25.0        block supply pins
+=======  ==========  ==========  ==========  =============================================
+
+Each memory has local M5 straps at 2.16 um and M6 and M7 straps at 5.4 um
+between its M4 supply pins and the M8 straps. Each tile has M1 and M2 rails,
+M5 straps at 2.16 um and M6 straps (0.288 um at 4.32 um) that are its supply
+pins, 15 to a rail. The top's M7 straps cross the tiles and reach those pins
+through V6 cuts.
+
+Bump sites
+----------
+
+The static drop of the top was analysed with the supply fed at the sites
+below and nowhere else. Each site is a 16 um pad centred over an M9 strap of
+its rail, and sign-off takes it as five ideal sources 4 um apart along the
+strap. No site is in the notch. If the cluster feeds the block at fewer or
+other places, the top's drop must be analysed again, because its 2% share
+holds only for these sites.
+
+====  ==================================  ======================  =====
+Rail  Strap x (um)                        Site y (um)             Sites
+====  ==================================  ======================  =====
+VDD   18.58, 68.58, 118.58, 168.58        25 to 375, step 50      32
+VDD   218.58, 268.58, 318.58, 368.58      25 to 175, step 50      16
+VSS   31.08, 81.08, 131.08, 181.08        50 to 350, step 50      28
+VSS   231.08, 281.08, 331.08, 381.08      50 to 150, step 50      12
+====  ==================================  ======================  =====
+
+The tile's analysis feeds each rail at its 15 M6 pins as ideal sources.
+
+Static IR drop
+--------------
+
+The 3% per rail of the specification (Implementation targets) is shared as 1%
+in the tile and 2% at the top, because the two drops add. Sign-off runs the
+static analysis at the typical corner (0.70 V, 25 C), so the percentages are
+of 0.70 V.
+
+========  =====  ==========================  ==========================  ===========================
+Level     Share  VDD                         VSS                         Source
+========  =====  ==========================  ==========================  ===========================
+tile      1%     0.12% (0.86 mV)             0.15% (1.04 mV)             tile sign-off
+top       2%     1.82% (12.8 mV) at          1.57% (11.0 mV) at          top sign-off
+                 accumulator bank 3          ``clock_memory_12``
+sum       3%     1.95%                       1.72%                       ``scripts/check_ir_sum.py``
+                                                                         on both sign-off runs
+========  =====  ==========================  ==========================  ===========================
+
+Current
+-------
+
+The current per rail below is the sign-off power of the top divided by the
+supply of the corner at which it is computed. Sign-off computes it on the
+final netlist with extracted parasitics and the activity of the sustained
+workload (bench run ``workload``), in functional mode, at the typical corner
+(0.70 V, 25 C), with ``clk`` at 889 ps and ``ring_clk`` at 5 ns. Glitches are
+not counted. The workload power and its split by unit and by mode are given
+in the power document (Aeolian-WGE power). The figures below are from the
+top sign-off.
+
+=====================================  ==========  ====================================
+Part                                   Power (mW)  Basis
+=====================================  ==========  ====================================
+top standard cells                     19.5        workload activity
+twelve tiles                           109.6       9.129 mW each, from the tile
+                                                   sign-off
+fourteen memories, from the models     56.6        clock-pin energy in the kit's memory
+                                                   models (3.17 mW a line or dY bank,
+                                                   6.19 mW an accumulator bank)
+fourteen memories, added               25.2        1.8 mW each, the specification's
+                                                   figure
+total                                  210.8
+current per rail at 0.70 V             301 mA      ``VDD`` in, the same on ``VSS``
+=====================================  ==========  ====================================
+
+Note that the memory models are abstract, so each memory figure here is an
+estimate, and sign-off counts the 1.8 mW in addition to the clock-pin energy
+that the models carry.
+
+Clocks and resets
+=================
+
+``clk`` (889 ps) drives the hub, the tiles and the memories. ``ring_clk``
+(5 ns) drives the ring node, the configuration and status registers and the
+ring side of the crossings. The two are asynchronous, and each crossing
+passes a two-flop synchronizer or is held data qualified by one, so the
+integrator may run them from unrelated sources. ``scan_en`` is the test
+enable of the clock gates and must be held at 0 in functional operation.
+
+Insertion delay
+---------------
+
+The port budgets of the block count from the register nearest the mean
+clock arrival of its clock, so the router side of each stream port is timed
+as if it were clocked at that mean. The cluster's clock tree must therefore
+clock the router's port registers later than the edge at the block's ``clk``
+pin by the mean arrival of all registers in the table below. An offset
+between the two moves slack from one side of the port to the other, and the
+port slack under `Port timing`_ shows what the block side holds.
+
+The table gives the arrival at the register clock pins, midway between early
+and late, with each clock pin driven by a ``BUFx4_ASAP7_75t_L`` as the
+constraints state. The tiles and memories are clocked from the same tree and
+are not counted as registers. A row of port registers holds the registers
+that its ports reach, or that drive its ports, in functional mode. The
+figures are from the top timing sessions. The means of all registers agree with those of the top
+sign-off at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 10 19 19
+
+   * - Clock
+     - Registers
+     - Count
+     - SS (ps), mean and range
+     - FF (ps), mean and range
+   * - ``clk``
+     - all registers
+     - 8,536
+     - 416.4 (316.0 to 494.3)
+     - 255.2 (192.8 to 323.5)
+   * - ``clk``
+     - X inputs (``x_data``, ``x_valid``)
+     - 258
+     - 420.4 (417.3 to 431.2)
+     - 247.2 (243.5 to 268.5)
+   * - ``clk``
+     - dY inputs (``dy_data``, ``dy_valid``)
+     - 258
+     - 419.2 (416.3 to 431.2)
+     - 246.8 (243.8 to 268.4)
+   * - ``clk``
+     - ``dw_ready``
+     - 4
+     - 415.7 (401.1 to 421.5)
+     - 255.7 (244.1 to 262.1)
+   * - ``clk``
+     - ``x_ready``, ``dy_ready``
+     - 2
+     - 427.5 (423.9 to 431.2)
+     - 264.8 (261.3 to 268.4)
+   * - ``clk``
+     - dW outputs (``dw_data``, ``dw_valid``)
+     - 129
+     - 389.0 (382.2 to 421.4)
+     - 236.2 (230.7 to 261.9)
+   * - ``ring_clk``
+     - all registers
+     - 217
+     - 139.9 (130.1 to 143.3)
+     - 82.2 (76.8 to 84.8)
+   * - ``ring_clk``
+     - ring inputs
+     - 158
+     - 139.7 (130.1 to 143.1)
+     - 82.1 (76.8 to 84.8)
+   * - ``ring_clk``
+     - ring outputs
+     - 50
+     - 141.4 (130.5 to 142.9)
+     - 83.2 (77.3 to 84.6)
+
+Sign-off holds each port register within 5% of the period, or 30 ps, of the
+mean, whichever is larger. The figures are from the top sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 12 12 36
+
+   * - Clock
+     - Limit (ps)
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - Worst register
+   * - ``clk``
+     - 44.45
+     - 34.2
+     - 28.1
+     - 24.6
+     - ``u_drain.dw_data[62]``, early
+   * - ``ring_clk``
+     - 250
+     - 9.8
+     - 6.9
+     - 5.4
+     - ``u_ring.stall_request``, early
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk``
+domain. Both are active low and asynchronous at the pin. Each passes a
+two-flop synchronizer in its domain and is timed only by an 889 ps
+maximum delay from the pin to the synchronizer's first stage. Either may be
+asserted alone, in mid-traffic. At power-up both must be asserted, because
+each clears only its own domain. What each does is specified in the
+specification (Clocks and resets) and the interface (Requests that meet). The
+table counts edges as the specification does, edge 1 being the first rising
+edge of the domain's clock that samples the pin at its new level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 30 28
+
+   * - Reset alone
+     - Ports
+     - Logic
+     - After the pin rises
+   * - ``rst_n``
+     - ``x_ready``, ``dy_ready`` and ``dw_valid`` low from ``clk`` edge 3
+       after the fall. A transfer at edges 1 to 3 belongs to the aborted job.
+     - The running job is aborted and sends no further dW beat. The
+       configuration in the ring domain is kept. ``STATUS`` reads ``BUSY`` 0
+       and ``DONE`` 0 once the crossing has settled.
+     - The first transfer can be at ``clk`` edge 4. The X and dY ports then
+       take and discard all beats until a job starts. A ``START`` is
+       acknowledged only after all tiles have left reset.
+   * - ``ring_rst_n``
+     - ``ring_in_ready`` and ``ring_out_valid`` low from ``ring_clk`` edge 3
+       after the fall.
+     - A running job goes on with its copy of the configuration. The
+       node and the start request are cleared, and a packet held in the node
+       is lost. The configuration registers are cleared, unless a start
+       handshake is still open.
+     - The first packet can be taken at ``ring_clk`` edge 4. Status reads
+       show the job as it is.
+
+Port timing
+===========
+
+The constraints of record are the functional and shift files of the top
+(``constraints/wge_top_func.sdc`` and ``constraints/wge_top_shift.sdc``),
+which sign-off reads. Both set 5% derates early and late on cells and nets,
+a setup uncertainty of 27 ps and a hold uncertainty of 8 ps, and a 320 ps
+slew limit on all pins. The memories are derated a further 10% because their
+models are typical only.
+
+Functional mode
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 16 20
+
+   * - Ports
+     - Clock
+     - Input delay (ps)
+     - Output delay (ps)
+     - Driver or load
+   * - ``x_data``, ``x_valid``, ``dy_data``, ``dy_valid``, ``dw_ready``
+     - ``clk``
+     - 360 max, 0 min
+     -
+     - ``BUFx4_ASAP7_75t_L``
+   * - ``x_ready``, ``dy_ready``, ``dw_data``, ``dw_valid``
+     - ``clk``
+     -
+     - 440 max, 0 min
+     - 5 fF
+   * - ``ring_in_data``, ``ring_in_valid``, ``ring_out_ready``
+     - ``ring_clk``
+     - 2,000 max, 0 min
+     -
+     - ``BUFx4_ASAP7_75t_L``
+   * - ``ring_in_ready``, ``ring_out_data``, ``ring_out_valid``
+     - ``ring_clk``
+     -
+     - 2,000 max, 0 min
+     - 10 fF
+   * - ``scan_en``, ``scan_in``
+     - ``clk``
+     - 360 max, 0 min
+     -
+     - ``BUFx4_ASAP7_75t_L``
+   * - ``scan_out``
+     - ``clk``
+     -
+     - 440 max, 0 min
+     - 5 fF
+   * - ``scan_ring_in``, ``scan_ring_out``
+     - ``ring_clk``
+     - 360 max, 0 min
+     - 440 max, 0 min
+     - ``BUFx4_ASAP7_75t_L``, 5 fF
+   * - ``rst_n``, ``ring_rst_n``
+     - none
+     - 889 max to the first stage, no hold check
+     -
+     - ``BUFx4_ASAP7_75t_L``
+
+On an X, dY or ``dw_ready`` input the router's data, after its clock to
+output and its wire, must reach the pin within 360 ps of the reference edge
+at SS, which leaves the block 502 ps to its register after the setup
+uncertainty. On a ready or dW output
+the router keeps 440 ps for its wire and setup, and the block delivers the
+data within 422 ps. The minimum delays of 0 mean that the router's data may
+change at the reference edge and that its capture may need no hold time
+beyond that edge. The ring ports have 2.0 ns either way against the 5 ns
+period. The timing holds for a driver as strong as a ``BUFx4_ASAP7_75t_L`` at
+each input pin and the stated load at each output pin, so a weaker driver or
+a longer wire at the pin is taken from the router's share.
+
+Measured port slack
+-------------------
+
+Setup is given at SS and hold at FF, the corners at which each is worst, on
+the top of record in functional mode, from the top timing sessions. The
+output hold of the dW port agrees with the top sign-off (20.3 ps at FF,
+58.2 ps at SS).
+
+==========================  ===========  ======================================  =========
+Ports                       Setup, SS    Worst setup endpoint                    Hold, FF
+==========================  ===========  ======================================  =========
+X inputs                    106.4 ps     ``u_ingest.x_ready`` register           39.0 ps
+dY inputs                   174.9 ps     ``u_ingest.dy_ready`` register          37.0 ps
+``dw_ready``                33.0 ps      enable of the spare dW entry's clock    53.2 ps
+                                         gate
+``x_ready``, ``dy_ready``   115.7 ps     ``dy_ready``                            140.1 ps
+dW outputs                  217.7 ps     ``dw_valid``                            20.3 ps
+ring inputs                 2,282.3 ps   enable of the kernel register's clock   14.3 ps
+                                         gate
+ring outputs                2,832.8 ps   ``ring_out_data[31]``                   48.5 ps
+resets, maximum delay       800.8 ps     first stage of ``u_rst_sync``           not checked
+==========================  ===========  ======================================  =========
+
+Shift mode
+----------
+
+In shift mode both clocks run at 10 ns and ``scan_en`` is held at 1. Each
+input has 3,000 ps of input delay and each output 3,000 ps of output delay
+(30% of the period), with minimum delays of 0. The ring ports and
+``scan_ring_in`` and ``scan_ring_out`` count from ``ring_clk``, all other
+ports from ``clk``. Inputs are driven by a ``BUFx4_ASAP7_75t_L`` and each
+output drives 5 fF. The resets and the crossings keep their 889 ps maximum
+delays. ``scan_en`` is timed in shift mode only, so it must settle within
+3 ns of a shift edge and is not meant to switch at speed. In the top
+sign-off, shift mode reads setup +677.3 ps at SS, output setup +6,604 ps at
+SS, and at FF the same hold miss as functional mode (see `Status`_).
+
+Test
+====
+
+All flops of both levels are mux-D scan flops (``SDFH``, with a QN output,
+so each stage inverts). The top stitches the tiles' chains and its
+``clk`` flops into 16 chains and its ``ring_clk`` flops into one more. Each
+``clk`` chain holds three tile chains and a share of the top's flops. No
+chain ends on a synchronizer's first stage. The tester shifts at 100 MHz on
+both clocks with ``scan_en`` at 1, so filling the longest chain takes 3,123
+cycles (31.2 us).
+
+The lengths and polarities below are those of ``scripts/check_scan.py``,
+which traced and simulated all chains of the top of record and of the tile
+sign-off's database. Both passed. Polarity is that of the scan output against
+the scan input after the chain has filled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 12 28 10 10
+
+   * - Chains
+     - Ports
+     - Clock
+     - Content
+     - Flops
+     - Polarity
+   * - top, 0 to 14
+     - ``scan_in[k]``, ``scan_out[k]``
+     - ``clk``
+     - three tile chains and top flops
+     - 3,123
+     - inverted
+   * - top, 15
+     - ``scan_in[15]``, ``scan_out[15]``
+     - ``clk``
+     - three tile chains and top flops
+     - 3,115
+     - inverted
+   * - top, ring
+     - ``scan_ring_in``, ``scan_ring_out``
+     - ``ring_clk``
+     - top flops
+     - 217
+     - inverted
+   * - tile, 0 to 3
+     - ``scan_in[k]``, ``scan_out[k]``
+     - ``clk``
+     - tile flops
+     - 863
+     - inverted
+
+The top holds 8,753 scan flops outside the tiles, and each tile 3,452.
+A capture cycle, with ``scan_en`` at 0, is covered by the functional
+timing. No test patterns or fault coverage have been produced.
+
+Software
+========
+
+A ``START`` whose configuration breaks a job limit sets ``CONFIG_ERROR`` and
+starts nothing. The limits that software meets most often follow from the
+buffers: ``W`` and ``W_out`` at most 64 (``W`` a multiple of 4), ``K_t``
+times ``NQ`` at most 8, and at most 32 items. A job with more input channels
+is split by input channel over several jobs, whose weights are disjoint. The
+full list is in the specification (Job limits).
+
+Around a compute reset software and the router must do the following:
+
+#. Discard the dW beats of the aborted job, which stops without its last
+   beats.
+#. After ``rst_n`` rises, read ``STATUS`` until ``BUSY`` and ``DONE`` both
+   read 0.
+#. Let the router empty the X and dY streams of the aborted job. The block
+   takes and discards those beats while no job is active.
+#. Write ``START`` for the next job. The configuration registers keep their
+   values across a compute reset, so a repeat of the same job needs no new
+   configuration writes. The response comes after all tiles have left reset.
+#. Let the router send the new job's X and dY data only after the ``START``
+   response has come back on the ring.
+
+A ring reset loses a packet held in the node, and a request lost that way
+gets no response, so the ring master must issue it again. The configuration
+registers are cleared too, unless a start handshake was still open, so
+``FRAME``, ``KERNEL`` and ``CHANNELS`` must be written again before the next
+``START``.
+
+Status
+======
+
+The tile is signed off, and the top is not. Sign-off of the top of record
+passes 28 checks, among them DRC, LVS, routing, the electrical checks, the
+clocks and the IR drop, and leaves the slack check open. The open items are
+listed with their figures in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 44 20
+
+   * - Item
+     - State
+     - Figure
+     - Source
+   * - tile sign-off
+     - pass
+     - ``SIGNOFF PASS``, 26 checks, setup +1.5 ps at SS, hold +6.2 ps at FF
+     - tile sign-off
+   * - top setup
+     - pass
+     - +24.8 ps at SS
+     - top sign-off
+   * - top hold
+     - open
+     - -17.7 ps at FF on 64 endpoints in both modes, all short ``op_x``
+       paths from the feed register of pair 3 into tile 7. Hold at TT is
+       +1.8 ps.
+     - top sign-off
+   * - flat timing with the tiles' netlists
+     - open
+     - setup -3.2 ps at SS, hold -25.3 ps at FF, E3 to E4 skew 60.4 ps at SS
+       and 62.3 ps at FF at tile 7 (limit 30 ps)
+     - ``scripts/check_flat_timing.py`` on both sign-off runs
+   * - feed register of pair 3
+     - open
+     - placed about 145 um from its pair's pins (rule 60 um)
+     - ``scripts/check_floorplan.tcl`` on the top of record
+   * - fourth ECO round
+     - not finished
+     - its detailed route was stopped, and it has no sign-off
+     - runs record ``top_rebuild``
+   * - top DRC
+     - pass
+     - clean on 305 of the 1,521 windows of the die
+     - top sign-off
+
+The open misses are inside the block and do not change its ports, pins or
+supply. The port budgets, port skew and pin map above hold on the top of
+record. A further ECO round or rebuild will change the insertion delays, the
+port slack and the power, and the tables of this document are then read
+again from the new database and its sign-off.
+
+These figures are estimates:
+
+* Paths to or from a memory, because the memory models have a typical
+  view only and are derated 10% either way at each corner.
+* The power, the current and the IR drop, because the memories count with
+  their models' clock-pin energy plus 1.8 mW each, the tiles with the power
+  of their sign-off run, and the activity without glitches.
+* The IR drop of the top, which holds for the bump sites above only.
+
+The memory cells in the GDS are empty, because the kit's memory macros have
+no layout, so DRC and LVS do not see inside them. Current density in the
+grid is not judged by sign-off and was not checked.
+
+Views
+=====
+
+``make handoff`` writes the views of both levels into
+``build/handoff/wge_tile/`` and ``build/handoff/wge_top/``, and
+``make handoff-tile`` or ``make handoff-top`` writes one level. It reads the
+routed database of each level as it stands and rebuilds nothing, so the top
+of record and the tile that it was built on (``TILE_VARIANT``, ``base`` by
+default) must already be in the build folder. Each folder also holds a
+manifest of its files and of the commit that they were made from.
+
+=====================================  =====================================================
+File                                   Content
+=====================================  =====================================================
+``LEVEL.gds``                          layout, the tile's layout merged into the top's
+``LEVEL.lef``                          abstract
+``LEVEL_SS.lib``, ``LEVEL_TT.lib``,    timing model of each corner
+``LEVEL_FF.lib``
+``LEVEL.v``                            netlist of the logic cells
+``LEVEL_pg.v``                         netlist with the physical cells and the supplies
+``LEVEL.spef``                         parasitics of the routed database
+``LEVEL_func.sdc``,                    constraints of each mode, with the reference
+``LEVEL_shift.sdc``                    register of the port delays named
+=====================================  =====================================================
+
+The kit's technology LEF has no overlap layer, so the top's abstract gives
+the bounding box as its size and obstructs the notch on all routing layers.
+The top's netlist instantiates ``wge_tile``, ``fakeram_256x64`` and
+``fakeregfile_128x64``, so the integrator reads the tile's views and the
+kit's memory views with the top's.

@@ -1,0 +1,94 @@
+=========================================
+Top clock tree from the data flow
+=========================================
+
+The top of record needed 14,750 hold buffers after its tree and 22,731 in
+the routed database, 2.6 a flop. The tree builder treats the clock gates
+like macros and puts them with the tiles on a shallow early tree, and the
+ungated registers on a deeper one. The gated groups of that tree arrived
+anywhere from 343 to 461 ps at SS against 411 to 443 ps for the ungated
+registers (group means, ``4_cts.odb`` of the record). The tree was redesigned
+in ``flow/wge_top/clock_sinks.tcl`` and ``flow/wge_top/clock.tcl`` as the
+specification's Clock tree section describes, and judged at the tree, one
+change at a time, on the record's netlist and placement.
+
+Steps
+-----
+
+Each probe ran the tree stage (``cts.tcl`` with the project's hooks, four
+threads) on the record's ``3_place.odb``. Hold figures are endpoints with
+negative hold slack at FF before repair, placement parasitics, no margin.
+
+=============================================  ==============================  =========================
+Probe                                          Result                          Hold
+=============================================  ==============================  =========================
+tiles off the tree, no padding                 gated groups 299 to 410 ps SS   --
+groups padded to one mean at SS                repair stopped at its limit     9,809 buffers, RSZ-0060
+\+ tile branch, memories and port groups early  4,766 violators (SI 2,506,      repair stopped, 9,812
+                                               D 2,256, memory 4)
+groups balanced at FF instead                  4,333 violators (SI 2,381,      repair stopped, 9,802
+                                               D 1,950, memory 2)
+\+ chains grouped by clock gate (new            2,092 violators (SI 124,        7,080 buffers
+placement, four threads)                       D 1,966)
+=============================================  ==============================  =========================
+
+Two findings decided the design. First, the memories' views ask 50 ps of
+hold, and 566 memory inputs missed hold until the memories were clocked
+early. Second, most of the remaining misses were ``SI`` paths: the chains
+were cut from a serpentine of all flops, so consecutive flops often sat in
+different gate groups, whose clock paths part at the port and carry the
+derate of both (``u_shuffle.g_word[6].word[63]`` to
+``g_feed[3].u_feed.op_x[57]``, -55.0 ps at FF). Grouping the chains by gate
+(``SCAN_GROUP_BY_GATE`` in ``flow/scan_stitch.tcl``) cut the ``SI`` misses
+from 2,381 to 124.
+
+The first tile branch came out 35.7 ps late at FF on pair 5, whose leg has a
+corner repeater. The clock script now pads the two tree roots on the port's
+net until the slowest tile meets its lead, then pads each early tile.
+
+The remaining ``D`` misses are mostly the registers that capture X and dY
+from the ports, and the registers after them: the port budgets count from
+the registers' mean, with a minimum input delay of zero.
+
+Feed registers
+--------------
+
+The floorplan check counted pair 3's feed register 145 um from its pins.
+Synthesis merges the six pairs' identical ``op_dy`` registers into one set of
+128 under ``g_feed[3]``, which drives all twelve tiles and stands near the dY
+banks. The check now leaves out the 132 feed cells that reach another pair's
+tiles and reports their number. Every pair's own feed cells then lie within
+60 um of its pins, in the record and in the new build; the check was seen to
+fail on a copy with pair 1's feed cells moved 150 um east.
+
+First build
+-----------
+
+``make top-final NUM_CORES=8`` from synthesis at commit ``51da5bd``
+(variant ``base``):
+
+=====================================  ==================  ==================
+Figure                                 record              first build
+=====================================  ==================  ==================
+hold buffers after the tree            14,750              8,339
+hold buffers after global route        1,859               191
+hold buffers in the database           16,609 (route),     9,501 (hold*, see
+                                       22,731 (ECO 3)      below)
+E3 to E4 at the tree, SS               -11.3 to +11.2 ps   -12.2 to +15.9 ps
+E3 to E4 at the tree, FF               -1.6 to +16.3 ps    -4.4 to +2.4 ps
+register skew at global route, SS      --                  111.3 ps
+register skew at global route, FF      --                  81.8 ps
+setup after global-route repair        -10.6 ps            +0.1 ps
+global-route overflow                  0                   0
+cells after global route               --                  46,894
+=====================================  ==================  ==================
+
+The tree and global-route figures are from ``scripts/check_clock_tree.py
+--estimate`` on ``5_1_grt.odb`` and from the flow logs. The tool's logs count
+8,530 inserted hold buffers, the clock-tree check 9,501 instances named
+``hold*``; the difference has not been traced. The memories stayed 9 to
+36 ps later than their goal at FF (``4_1_cts.log``), since two levels up the
+register tree did not give them their full lead. The register skew misses
+the specification's 60 ps SS and 40 ps FF: the tree builder's leaves inside
+the ungated tree range from 238 to 320 ps at FF (``u_drain.u_add_high``
+registers latest).
