@@ -91,7 +91,7 @@ Timing corners
 --------------
 
 The flow carries two corners in every session: ``slow`` (SS, 0.63 V, 100 C)
-and ``fast`` (FF, 0.77 V, 25 C), each with its Liberty set and the memories'
+and ``fast`` (FF, 0.77 V, 0 C), each with its Liberty set and the memories'
 typical views. The clock tree is estimated on M5 (19 ohm/um) instead of the
 platform's average of 51 ohm/um. At the top, M8 and M9 get the extraction
 rules' resistance so that the drop analysis can run.
@@ -448,135 +448,66 @@ and VSS bumps on the VSS straps 12.5 um east of them (x = 31.08 um and every
 40 VSS bumps. Sign-off takes each bump as five source points along its strap,
 4 um apart under the pad (``[power]`` in ``signoff/wge_top.toml``), because a
 single point per bump overstates the drop in the thin M9. The top takes 2% of
-the 3% drop budget, 12.6 mV at 0.63 V. Each memory is taken as 1.8 mW.
+the 3% drop budget, 14.0 mV at the 0.70 V of the typical corner at which
+sign-off analyses the drop. Each memory is taken as 1.8 mW.
 
 Clock
 -----
 
-The tree builder puts the tiles and the top's clock gates on one tree and
-the free registers on another, and delays whichever is early so that the
-registers below the gates meet the free ones. It would also put the memories
-on the tiles' tree, well before the registers. The clock script
-(``flow/wge_top/clock.tcl``) then does four things before timing repair:
+The top's tree follows the specification (Clock tree). The tree builder
+takes the clock gates and the ungated registers; the memories' and the
+tiles' clock pins are detached before it runs
+(``flow/wge_top/clock_sinks.tcl``). The clock script
+(``flow/wge_top/clock.tcl``) then works in this order before timing repair:
 
-* Memories. Their clock pins are detached before the tree is built. Each
-  memory then gets a leaf buffer of its own beside its clock pins, fed from
-  the net that feeds the nearest leaf of the register tree. Only leaves that
-  reach the clock port through buffers alone qualify, because a leaf behind a
-  clock gate would gate the memory. A shared leaf 40 um away clocked the
-  accumulator banks up to 150 ps after the registers around them.
-* Tile drivers. Each tile's ``clk`` pin gets a ``BUFx12`` of its own beside
-  it, because the tile's insertion delay was measured with an ideal edge at
-  its pin. A long leaf wire there slows the edge, and the tile's tree with
-  it, by an amount that its views do not show.
-* Tile lead. The mean register arrival inside the tile at each corner, which
-  the view script writes with the views, is the lead by which each tile's
-  ``clk`` pin must precede the feed registers of its own pair. Buffers go
-  first on the register branch or the tile branch, where the two part, until
-  no tile is clocked late, and then one at a time in front of each tile that
-  is still early by more than half a buffer.
-* Constraints. The SDC is read again, so that port budgets count from the
-  built tree.
+#. Memories. Each memory gets a ``BUFx12`` beside its clock pins, fed two
+   levels up the register tree from the nearest ungated leaf.
+#. Groups. Every register is assigned to the clock gate in front of it or to
+   the register tree, and each group is padded with ``BUFx2`` cells at its
+   head until its mean arrival at FF is within 3 ps of the latest group.
+   Registers that capture from the X and dY ports are held 30 ps early,
+   the memories 50 ps. The first round pads half the gap and later rounds use
+   the delay that each group's pads gave. Groups that stay off their goal are
+   listed in the log.
+#. Tile branch. A ``BUFx12`` at the ``clk`` port, one toward each tile block,
+   one at each pair's pin edge (a repeater at the corner where a leg exceeds
+   100 um) and a driver beside each tile's ``clk`` pin.
+#. Tile lead. Where the slowest tile is late against its pair's feed
+   registers, the tree builder's two roots on the port's net are padded;
+   then the branch's root and each early tile's driver are padded, at FF.
+#. Constraints. The SDC is read again, so that port budgets count from the
+   built tree, and timing is repaired at the tool's default buffer limit.
 
-The lead is judged one corner at a time, midway between early and late
-arrival, with the routed tile's views (insertion 162.4 ps at SS, 99.0 ps at
-FF, record ``top_rebuild``):
-
-=======================================  ==============  ==============
-E3 to E4 offset, twelve tiles            SS              FF
-=======================================  ==============  ==============
-after the tile lead (placement RC)       -11.0 to +11.2  -1.6 to +16.2
-flat timing of the routed top, base      -12.5 to +46.4  -15.3 to +39.0
-=======================================  ==============  ==============
-
-Flat timing reads the tiles with sign-off's extraction, which puts the tile's
-mean register arrival at 177.8 ps at SS, 15.4 ps later than the flow's own
-extraction that the views are written from (record ``tile_rebuild``). That
-accounts for part of the late E4 at most tiles; the rest has not been traced
-to its cause. Writing the views from sign-off's parasitics is the next step.
-
-The price is a long tree. In record ``top_grid`` most registers are clocked
-between 360 and 460 ps at SS, a few up to 520 ps, and hold repair adds 16,387
-buffers after the tree and 2,249 more after global routing.
+The scan chains keep each gate's registers together
+(``SCAN_GROUP_BY_GATE``), so that few ``SI`` paths cross between groups. The
+figures of the first build are in record ``top_clock_tree``.
 
 ECO
 ---
 
-The routed top's last misses are repaired by ``make top-eco-final``
-(``flow/eco.tcl``) on sign-off's SS and FF parasitics, in one round:
+The routed top's last misses are repaired by one stage, ``make
+top-eco-final``, on the routed database and the flow's own extraction
+(``6_final.spef``; the kit has one rules file, so the same parasitics serve
+SS and FF, as in sign-off):
 
-* the repair may use only the cells that the flow allows (``DONT_USE_CELLS``):
-  a first round without that line buffered long memory read nets with
-  ``HB1xp67``, and sign-off read 526 ps of slew behind them;
-* useful skew (``ECO_LEAD``): the eight X banks and the six lane select
-  registers of ``u_shuffle`` are clocked 100 ps earlier, and the ``clk`` pins
-  of tiles 7, 8 and 10 30 ps earlier. The tree builder hangs the clock gates on
-  the branch that reaches the tiles, so the gated leaves of ``u_shuffle``
-  arrive 100 to 150 ps before the register tree that clocks the memories and
-  the select registers, whose paths those leaves capture; flat timing read E4
-  41.7 to 46.4 ps after E3 at the three tiles. Each clock pin (for a memory or
-  a tile, the input of the buffer that alone drives its clock pin) moves to
-  the nearest ungated net of the ``clk`` tree whose driver's output arrives
-  within 15 ps of the earlier time. The memories' own inputs keep at least
-  246 ps of setup slack and the select registers' inputs 546 ps, at SS, on the
-  base layout;
-* clock leaves whose slowest register pin reads over 60 ps of slew at SS
-  (``ECO_CLOCK_SLEW_PS``) are split into up to four groups, each behind a
-  ``BUFx12`` at its group's centre; these are gated leaves of 7 to 18
-  registers spread over up to 35 um;
-* feed registers on port paths (traced through the netlist from every port
-  but ``scan_en``) that are clocked more than 40 ps after the mean move to
-  the ungated leaf within 40 um whose registers arrive nearest the mean
-  (``ECO_RECLOCK_PS``);
-* ``clock_memory_10``, the clock buffer of an accumulator bank, moves 3 um
-  off the row end beside the bank's halo, where sign-off read the worst drop
-  of the top (``ECO_SHIFT``);
-* the nets whose pins the steps above changed lose sign-off's parasitics
-  (``flow/spef_drop_nets.py``) and are estimated from placement, like every
-  net that the repair then changes; without an estimate they fell back to
-  wire-load models with no wire, and the first round's repair read +10 ps
-  where sign-off read -201.5 ps;
-* ``repair_design``, setup repair with a 25 ps margin that keeps the slew
-  buffers, ``repair_design`` again, hold repair with a 15 ps margin, and
-  legalization of the new and changed cells with one site of padding while
-  every other cell is locked;
-* every signal net is then routed again, globally (set up as the flow's own
-  stage sets the router up) and in detail. The incremental global router did
-  not serve: started beside the repair it stopped with GRT-0703, and started
-  after it, it routed none of the nets that the repair had made (5,259 nets
-  came out open). Rerouting only the touched nets in detail stopped with
-  DRT-1231 three times, each on the SE pin of a flop that the ECO had not
-  touched, after up to 45 minutes.
+* setup by threshold-voltage swaps to a 35 ps margin (``ECO_VT_FIRST``,
+  ``ECO_VT_MARGIN``), judged on the extracted parasitics of wires that do not
+  change;
+* ``repair_design``, setup repair with a 15 ps margin and hold repair with a
+  12 ps margin, with only the cells that the flow allows, and legalization of
+  the new and changed cells with one site of padding while every other cell
+  is locked;
+* the nets that the repair edits lose the file's parasitics and are estimated
+  again one by one, since reading a SPEF file leaves every net that it lacks
+  without parasitics;
+* the touched nets are routed again globally from the guides that the routed
+  database keeps (``ECO_REROUTE=touched``), and the detailed route
+  (``flow/eco_route.tcl``) takes every net again along its guide, because the
+  touched nets alone stopped with DRT-1231 on an untouched flop's SE pin in
+  every try (record ``top_rebuild``).
 
-A second round (``make top-eco2-final``) runs on the first round's layout and
-its sign-off parasitics: setup is repaired first by threshold-voltage swaps
-alone, judged on sign-off's parasitics of wires that do not change
-(``ECO_VT_FIRST``), then slew, setup on the estimate and hold with a 15 ps
-margin, and every net is routed again: setup -1.7 ps at one endpoint, hold
--20.9 ps at FF on 104 endpoints, 15 pins over the slew limit. The tile 7 lead
-of the first round took a net 78.8 um away and left that tile's E4 57.5 ps
-after E3 in flat timing.
-
-A third round (``make top-eco3-final``) runs on the second round's layout
-and its sign-off parasitics with the global router in its incremental mode
-(``ECO_REROUTE=touched``): the router starts from the guides that the routed
-database keeps and routes again only the nets that change, and the changed
-nets are judged on those global routes, every other net on sign-off's
-parasitics. Reading a SPEF file leaves every net that the file lacks without
-parasitics, so the nets that the round edits are estimated again, one by one,
-after the read; the first two rounds judged their edited clock nets without
-wire. Setup is repaired by threshold-voltage swaps to a 35 ps margin
-(``ECO_VT_MARGIN``), tile 7's clock buffer is moved toward its source, and
-slew, setup and hold are repaired. The detailed route (``flow/eco_route.tcl``)
-routes every net again along its guide, the untouched nets along the guides of
-the route before: with the touched nets alone it stopped with DRT-1231 on an
-untouched flop's SE pin, as every earlier try had. Its result is the top of
-record (runs record ``top_rebuild``): setup +24.8 ps, slew and capacitance
-within their limits, hold -17.7 ps at FF on 64 short operand paths from the
-feed registers of pair 3 into tile 7. A fourth round for those paths
-(``make top-eco4-final``, ``ECO_REROUTE=guides``: repair on the placement
-estimate, new guides for the touched nets alone) is scripted; its repair
-stage has run, its route has not finished in this landing.
+The four rounds that brought the earlier top to its record, and what each
+found, are in record ``top_rebuild``.
 
 Scan
 ====
@@ -587,7 +518,10 @@ with its scan enable on ``scan_en``. After global placement the chains are
 stitched by location: the flops of each clock are ordered in a serpentine over
 bands of 20 rows, by band first and then by x, rising in even bands and
 falling in odd ones, and cut into chains of equal length, and each chain gets a
-buffer at its scan input and its scan output. A synchronizer's first stage is
+buffer at its scan input and its scan output. In the top
+(``SCAN_GROUP_BY_GATE``) the flops behind one clock gate stay together: the
+gates' groups follow a serpentine of their centres, over bands four times as
+tall, and each group keeps the serpentine of its flops. A synchronizer's first stage is
 always followed in its chain by its second stage, so no chain ends on a first
 stage. A first stage is a flop whose data comes from an asynchronous port or
 from a flop of the other clock.

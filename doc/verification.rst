@@ -60,32 +60,32 @@ address, and its E4 edge the one at which ``operand_x`` takes the word (with
 
 Every tile must take at least one bank word, and no word may be left over or
 appear without its E0 read. The stall at E4 (``stall_q``) is also compared,
-in every cycle, with the address generator's stall four edges earlier. A dW
-beat that differs from the model is listed as information, since the
-testbench owns that result.
+in every cycle, with the address generator's stall four edges earlier, and the
+probe must report that comparison for all twelve tiles. A dW beat that differs
+from the model is listed as information, since the testbench owns that result.
 
 Result
 ------
 
 ``scripts/check_latency.py`` passes on the current RTL. The build takes about
-15 s and the two simulations about 1 s together. The nine jobs of the two
-cases complete with every dW beat equal to the model's.
+16 s and the two simulations about 1.3 s together. The thirteen jobs of the
+two cases complete with every dW beat equal to the model's.
 
 ====  ==========  =======  ===========  =======  ============  ================
 Tile  Bank words  Edges    Zero-filled  Edges    Stall cycles  Stall mismatches
 ====  ==========  =======  ===========  =======  ============  ================
-0     1663        4        1133         4        32149         0
-1     1633        4        1099         4        32149         0
-2     1712        4        1084         4        32149         0
-3     1751        4        1013         4        32149         0
-4     1771        4        1025         4        32149         0
-5     1672        4        1028         4        32149         0
-6     1662        4        1108         4        32149         0
-7     1693        4        1045         4        32149         0
-8     1845        4        868          4        32149         0
-9     1820        4        797          4        32149         0
-10    1812        4        869          4        32149         0
-11    1780        4        901          4        32149         0
+0     1867        4        1267         4        39691         0
+1     1969        4        1101         4        39691         0
+2     1854        4        1216         4        39691         0
+3     2021        4        1013         4        39691         0
+4     1775        4        1027         4        39691         0
+5     1676        4        1030         4        39691         0
+6     1668        4        1108         4        39691         0
+7     1695        4        1045         4        39691         0
+8     1849        4        868          4        39691         0
+9     1824        4        797          4        39691         0
+10    1816        4        869          4        39691         0
+11    1784        4        901          4        39691         0
 ====  ==========  =======  ===========  =======  ============  ================
 
 The minimum and the maximum latency are equal at every tile, so each Edges
@@ -94,29 +94,39 @@ column gives both.
 Failure cases
 -------------
 
-The check was run with ``--rtl`` on two broken copies of the RTL under
-``build/checks/``.
+The check was run with ``--rtl`` on three broken copies of the RTL.
 
-In the first, ``wge_feed`` has a second operand register stage, enabled for
-pair 2 only. The check fails with tiles 4 and 5 at five edges for every word,
-and with their stall differing from the E0 stall four edges earlier in 112
-cycles, while the other tiles stay at four. All jobs still end with every dW beat equal to the model's, because the
-whole pair moves by one cycle, so only this check sees the extra stage.
+==================================================  ======  =================  =================
+Change in the copy                                  Errors  Tiles with errors  dW beats
+==================================================  ======  =================  =================
+tile 11 behind one more register on all its inputs  2687    11, at 5 edges     all equal
+tile 0 fed straight from the shuffle                3136    0, at 3 edges      all equal
+odd tiles take the X word of the next bank          9185    1, 3, 5, 7, 9      differ in 13 jobs
+==================================================  ======  =================  =================
 
-.. code-block:: none
-
-   error: workload: tile 4 word from e0 edge 216 (zero fill): taken at edge 221, 5 edges
-   error: workload: tile 5 word from e0 edge 216 (zero fill): taken at edge 221, 5 edges
-   LATENCY FAIL (5500 errors)
-
-In the second, the X select of the odd tiles in ``wge_shuffle`` reads the
-neighbouring bank. The latency stays at four, and the check fails on the data
-of every bank word of tiles 1, 3, 5, 7 and 9.
+In the first two copies the stall of the changed tile moves with its
+operands, so its stall differs from the E0 stall four edges earlier in 254
+cycles, and all jobs still end with every dW beat equal to the model's. The
+dW comparison alone therefore does not show the extra or missing stage:
 
 .. code-block:: none
 
-   error: workload: tile 9 word from e0 edge 482 (bank 0 address 80): x 0000000000000000, expected c0b240edc0974126
-   LATENCY FAIL (8569 errors)
+   error: workload: tile 11 word from e0 edge 221 (zero fill): taken at edge 226, 5 edges
+   LATENCY FAIL (2687 errors)
+
+   error: workload: tile 0 word from e0 edge 215 (zero fill): taken at edge 218, 3 edges
+   LATENCY FAIL (3136 errors)
+
+In the third copy the latency stays at four and the check fails on the data
+of every bank word of the odd tiles:
+
+.. code-block:: none
+
+   error: workload: tile 9 word from e0 edge 483 (bank 0 address 80): x 0000000000000000, expected c0b240edc0974126
+   LATENCY FAIL (9185 errors)
+
+With no ``verilator`` on the path the script reports the missing program and
+every tile without a bank word, and fails with 13 errors.
 
 Limits
 ------
@@ -535,12 +545,82 @@ about 1.4 million slots of the nine runs. Only a tile-level bench that loads a
 slot without ``op_first`` right after reset, which the hub never sends,
 makes the mutant visible (lane 3, co 2 of the drain differs), and the
 specification gives no expected value for it. The survivor stays listed as
-a weakness that no test from the specification can catch. The top's one surviving
-mutant inverts the clock at the clock gate of the compute
-side's configuration copy (``u_ring.u_copy_gate``). The copy then loads on
-the falling edge of ``clk`` from registers that the start handshake holds
-stable for several cycles around it, so no port shows a difference, and no
-test of the ports can catch it.
+a weakness that no test from the specification can catch.
+
+A run of ``signoff run signoff/wge_top.toml --only bench,mutants -j 4`` on the
+RTL and testbench of commit ``8f19adc`` gives the same mutant figures: all
+nine runs pass (39 s), 29 of 30 and 20 of 20 mutants are caught, and mutant 9
+survives (406 s for the mutants).
+
+Surviving mutant of the top
+---------------------------
+
+The top's one survivor, mutant 9 of the draw over all modules, inverts
+``clk`` at the CLK pin of ``u_ring.u_copy_gate``, the clock gate of the
+compute side's copy of the job registers (``cfg_*``). The gate's latch is then
+open while ``clk`` is high, and its output pulses while ``clk`` is low. The
+copy therefore loads at the falling edge in the middle of each cycle in which
+its enable (``start_take | core_reset``) is high, half a cycle before the
+rising edge at which the design loads it. No port and no register that is
+read can see the difference, for the following reasons.
+
+The copy takes the same values at both times. Its data are zero while
+``core_reset`` is high, and ``core_reset`` changes only at rising edges.
+Otherwise the data are the ring-domain job registers, which the specification
+(Crossings) holds while the start request is waiting to be taken. A write
+cannot reach them while the node holds the ``START`` packet. A ring reset
+clears them only after it has dropped the request while no acknowledge is
+seen on the ring side, which is no earlier than the second ``ring_clk`` edge
+after the request rose (10 ns). The copy is taken at most about 5.3 ns after
+the request rises: two synchronizer edges, up to three cycles in which
+``tiles_released`` is still low after a compute reset, and the load edge.
+
+Every other storage element of the ``clk`` domain takes its value at a rising
+edge, so it sees the early copy only at the one rising edge between the two
+load times. That edge is either the one at which ``job_start`` rises or the
+first edge of a compute reset.
+
+* At the ``job_start`` edge the hub is idle: ``job_busy`` is low, no beat is
+  stored, and nothing is dealt or issued. Only ``kernel_extent_h``, which the
+  address generator loads in every cycle, takes the new job's value one cycle
+  early. Dealing begins at the next edge, when both timings agree.
+* At the first edge of a compute reset the hub still runs for one cycle, with
+  the copy already zero in the mutant. The registers that then take other
+  values are listed below. Each is written again before anything reads it,
+  and none of them enables a bank write, a tile load or a port.
+
+=====================================  ===============================================
+Registers                              Written again
+=====================================  ===============================================
+``x_kt``, ``x_kt_first`` (ingest),     at the next reset edge, or at the next
+``x_row_limit``                        ``job_start`` after a one-cycle reset
+``g_next[*]`` descriptors,             by the dealer of the next job, before its first
+``next_row_limit``                     ``round_start``
+``current_*`` descriptors and limits   at the next job's first ``round_start``, before
+                                       the round issues
+``next_rows_needed``, ``partner_key``  by the next job's first deal, before
+                                       ``next_ready`` or an odd tile reads them
+address and bank-port stage,           at the next edge, while the reset clears their
+``tile_select``, ``x_write_*``         loads and enables
+=====================================  ===============================================
+
+This was checked in a scratch build that simulated the RTL and a copy with
+the mutant side by side and compared every traced signal after every rising
+edge of ``clk``. The memory arrays are not traced, but their enables and
+write strobes are. Over seven of the nine runs (all but ``workload`` and
+``padding``) and over 164 runs of a sweep, no port differed in any cycle. The
+sweep, a scratch copy of the testbench, pulsed ``rst_n`` for one or four
+cycles at 41 offsets around a ``START``, with and without a job in flight.
+Eight of its starts were taken in the first cycle that the copy can take
+after a compute reset, and eight during the reset. All 328 simulations ended
+with ``BENCH PASS``. The registers that differed are those of the table. The
+longest difference lasted 267 cycles, until the next job's dealer.
+
+The mutant is a change of timing only. On silicon it would turn every path
+from the copy into the hub into a half-cycle path, which static timing sees
+and a functional test cannot. The command's own proof of this mutant found
+the network without latches and ended ``SATISFIABLE``, so the mutant stays a
+survivor and is listed here.
 
 IR drop over both levels
 ========================

@@ -26,3 +26,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline at RTL freeze: the 66.96 um square that the 60% starting utilization gives
+[[goal]]
+figure = "die_area_um2"
+max = 4484.0

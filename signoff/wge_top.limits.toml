@@ -82,3 +82,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_mac_utilization_pct"
 min = 90.0
+
+# outline at RTL freeze: the L of a 443.96 um box less its north-east quarter, from the tile blocks,
+# 12 um channels and the hub bars
+[[goal]]
+figure = "die_area_um2"
+max = 147830.0
