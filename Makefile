@@ -146,24 +146,28 @@ ci:
 # both levels to GDS, each with the ECO it needs, the sign-off command on each, then the project's own
 # checks; takes hours, so it runs outside CI. The tile's base layout passes its sign-off (runs/tile_rebuild.rst),
 # so the tile takes no ECO. Threads are pinned so that every stage repeats exactly
+# every step runs; the ones that fail are listed at the end and fail the target
+FAILED = $(CURDIR)/build/signoff_failed.txt
 .PHONY: signoff
 signoff:
+	rm -f $(FAILED)
 	$(MAKE) tile-abstract NUM_CORES=4
-	-signoff run signoff/wge_tile.toml -j 14
+	signoff run signoff/wge_tile.toml -j 14 || echo "signoff run signoff/wge_tile.toml -j 14" >> $(FAILED)
 	$(MAKE) top-final NUM_CORES=8
 	$(MAKE) top-eco-final
-	-signoff run signoff/wge_top.toml -j 14
-	-python3 scripts/check_latency.py
-	-python3 scripts/check_reset_x.py
-	-python3 scripts/check_scan.py wge_tile --odb $(TILE_RESULTS)/6_final.odb
-	-python3 scripts/check_scan.py wge_top --odb $(TOP_RESULTS)/6_final.odb --tile-odb $(TILE_RESULTS)/6_final.odb
-	-python3 scripts/check_vt_share.py $(TILE_RESULTS)/6_final.odb
-	-python3 scripts/check_vt_share.py $(TOP_RESULTS)/6_final.odb
-	-$(MAKE) check-floorplan-top
-	-python3 scripts/check_flat_timing.py
-	-python3 scripts/check_ir_sum.py
-	-python3 scripts/check_clock_tree.py --odb $(TOP_RESULTS)/6_final.odb \
-	  --spef-ss build/signoff/wge_top/parasitics/SS.spef --spef-ff build/signoff/wge_top/parasitics/FF.spef
+	signoff run signoff/wge_top.toml -j 14 || echo "signoff run signoff/wge_top.toml -j 14" >> $(FAILED)
+	python3 scripts/check_latency.py || echo "python3 scripts/check_latency.py" >> $(FAILED)
+	python3 scripts/check_reset_x.py || echo "python3 scripts/check_reset_x.py" >> $(FAILED)
+	python3 scripts/check_scan.py wge_tile --odb $(TILE_RESULTS)/6_final.odb || echo "python3 scripts/check_scan.py wge_tile" >> $(FAILED)
+	python3 scripts/check_scan.py wge_top --odb $(TOP_RESULTS)/6_final.odb --tile-odb $(TILE_RESULTS)/6_final.odb || echo "python3 scripts/check_scan.py wge_top" >> $(FAILED)
+	python3 scripts/check_vt_share.py $(TILE_RESULTS)/6_final.odb || echo "python3 scripts/check_vt_share.py $(TILE_RESULTS)/6_final.odb" >> $(FAILED)
+	python3 scripts/check_vt_share.py $(TOP_RESULTS)/6_final.odb || echo "python3 scripts/check_vt_share.py $(TOP_RESULTS)/6_final.odb" >> $(FAILED)
+	$(MAKE) check-floorplan-top || echo "$(MAKE) check-floorplan-top" >> $(FAILED)
+	python3 scripts/check_flat_timing.py || echo "python3 scripts/check_flat_timing.py" >> $(FAILED)
+	python3 scripts/check_ir_sum.py || echo "python3 scripts/check_ir_sum.py" >> $(FAILED)
+	python3 scripts/check_clock_tree.py --odb $(TOP_RESULTS)/6_final.odb \
+	  --spef-ss build/signoff/wge_top/parasitics/SS.spef --spef-ff build/signoff/wge_top/parasitics/FF.spef || echo "scripts/check_clock_tree.py" >> $(FAILED)
+	@test ! -s $(FAILED) || { echo "signoff: failed:"; cat $(FAILED); exit 1; }
 
 .PHONY: check-clock-tree-cts
 check-clock-tree-cts:
