@@ -93,11 +93,13 @@ tile-eco-final:
 
 # the routed top's last misses, repaired by one scripted stage on the routed database and the flow's own
 # extraction (6_final.spef, one rules file for both corners, as sign-off extracts): threshold-voltage swaps to
-# a 35 ps setup margin first, then setup, slew and hold repair with margins of 15 and 12 ps; the touched nets
-# are routed again globally from the routed database's guides (flow/eco.tcl, ECO_REROUTE=touched), and the
-# detailed route takes every net again along its guide (flow/eco_route.tcl, ECO_ROUTE=all), since the touched
-# nets alone stopped with DRT-1231 on an untouched flop's SE pin (runs/top_rebuild.rst). Four threads for the
-# repair and twelve for the route
+# a 35 ps setup margin first, judged on the extraction; then slew, setup and hold repair with margins of 15
+# and 12 ps on the placement estimate, the touched nets' wires taken out and routed again globally
+# (flow/eco.tcl, ECO_REROUTE=guides); the detailed route takes every net again along its guide
+# (flow/eco_route.tcl, ECO_ROUTE=all), since the touched nets alone stopped with DRT-1231 on an untouched
+# flop's SE pin (runs/top_rebuild.rst). The incremental router's mode (ECO_REROUTE=touched) stopped on the
+# first build's layout with EST-0104 in repair_design, behind a clock net whose guides miss a pin
+# (runs/top_clock_tree.rst). Four threads for the repair and twelve for the route
 TOP_ECO_SPEF = $(CURDIR)/build/eco_spef/top
 ECO_THREADS ?= 4
 ECO_ROUTE_THREADS ?= 12
@@ -108,7 +110,7 @@ top-eco-final:
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_SPEF)/FF.spef
 	$(MAKE) top-eco NUM_CORES=$(ECO_THREADS) ECO_LOG=6_1_eco \
 	  ECO_SPEF_SLOW=build/eco_spef/top/SS.spef ECO_SPEF_FAST=build/eco_spef/top/FF.spef \
-	  ECO_MOVES=all ECO_VT_FIRST=1 ECO_VT_MARGIN=35 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=12 ECO_REROUTE=touched $(ECO_EXTRA)
+	  ECO_MOVES=all ECO_VT_FIRST=1 ECO_VT_MARGIN=35 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=12 ECO_REROUTE=guides $(ECO_EXTRA)
 	$(MAKE) top-eco-route
 	cp $(TOP_RESULTS)/6_1_eco.odb $(TOP_RESULTS)/6_1_fill.odb
 	$(TOP) NUM_CORES=$(ECO_ROUTE_THREADS) do-6_report do-gds

@@ -83,7 +83,11 @@ Plan review
        ``top_rebuild``, third ECO round) reads -20.3 to +29.7 ps SS and
        -19.8 to +26.3 ps FF at eleven tiles, and +60.4 ps SS, +62.3 ps FF at
        tile 7, whose clock buffer takes its clock over a 76 um wire from the
-       net that the first ECO round chose
+       net that the first ECO round chose. The rebuilt top puts the tiles on
+       a branch of their own with a driver at each ``clk`` pin (specification,
+       Clock tree); its clock-tree check reads -11.5 to +46.9 ps at SS and
+       -16.1 to +22.0 ps at FF before its ECO, over 30 ps at tiles 8 and 9 at
+       SS (record ``top_clock_tree``, review row C2)
    * - R9
      - The dY banks (42 um, 46 um with halo) do not fit a 45 um bar.
      - medium
@@ -302,5 +306,5 @@ that build had started. Rows marked open are not covered by a passing run.
        to one arrival, the tiles on their own branch, chains grouped by
        gate, hold repair at the tool's default buffer limit.
      - ``scripts/check_clock_tree.py`` item 4 (at most one hold buffer per
-       flop); 8,339 at the tree in the first build (record
-       ``top_clock_tree``)
+       flop); open: 8,339 at the tree and 9,501 in the routed rebuild, 1.09
+       a flop (record ``top_clock_tree``)

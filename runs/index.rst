@@ -49,6 +49,9 @@ top    rebuild (ECO 3)  GDS, sign-off, 5,259     -34.8     -0.345    -14.2      
 top    rebuild (ECO 4)  GDS, sign-off OPEN       -1.7      -0.002    -20.9      0         0       7,492.2     ``top_rebuild``
 top    rebuild (ECO 5)  ECO route, stopped       +9.9      --        -36.9      --        --      --          ``top_rebuild``
 top    rebuild (ECO 6)  GDS, sign-off OPEN       +24.8     0         -17.7      --        0       7,521.1     ``top_rebuild``
+top    tree probes      clock tree               --        --        --         --        --      --          ``top_clock_tree``
+top    base (new tree)  global route             +0.1      0         +10.0      0         --      --          ``top_clock_tree``
+top    base (new tree)  GDS, sign-off FAIL       -39.0     -0.402    -22.1      0         0       6,540.8     ``top_clock_tree``
 =====  ===============  =======================  ========  ========  =========  ========  ======  ==========  ===================
 
 The stopped detailed route of the top left 13,629 router violations after

@@ -71,9 +71,9 @@ First build
 Figure                                 record              first build
 =====================================  ==================  ==================
 hold buffers after the tree            14,750              8,339
-hold buffers after global route        1,859               191
-hold buffers in the database           16,609 (route),     9,501 (hold*, see
-                                       22,731 (ECO 3)      below)
+hold buffers after global route        1,859               1,162
+hold buffers in the database           16,609 (route),     9,501, 1.09 a flop
+                                       22,731 (ECO 3)
 E3 to E4 at the tree, SS               -11.3 to +11.2 ps   -12.2 to +15.9 ps
 E3 to E4 at the tree, FF               -1.6 to +16.3 ps    -4.4 to +2.4 ps
 register skew at global route, SS      --                  111.3 ps
@@ -84,11 +84,56 @@ cells after global route               --                  46,894
 =====================================  ==================  ==================
 
 The tree and global-route figures are from ``scripts/check_clock_tree.py
---estimate`` on ``5_1_grt.odb`` and from the flow logs. The tool's logs count
-8,530 inserted hold buffers, the clock-tree check 9,501 instances named
-``hold*``; the difference has not been traced. The memories stayed 9 to
+--estimate`` on ``5_1_grt.odb`` and from the flow logs. Hold repair after
+global routing runs in several passes, and its closing line (``RSZ-0032
+Inserted 191 hold buffers``) counts the last pass alone; the database holds
+1,162 more instances named ``hold*`` than after the tree. The worst hold
+endpoints there were the feed registers of pair 1 (``tile_drain_data`` and
+``op_x``, -25.0 ps at FF before repair). The target of one hold buffer a flop
+(8,753) is missed by 748. The memories stayed 9 to
 36 ps later than their goal at FF (``4_1_cts.log``), since two levels up the
 register tree did not give them their full lead. The register skew misses
 the specification's 60 ps SS and 40 ps FF: the tree builder's leaves inside
 the ungated tree range from 238 to 320 ps at FF (``u_drain.u_add_high``
 registers latest).
+
+Routed and signed off before the ECO
+------------------------------------
+
+The detailed route ended with one violation (``Metal Spacing`` on M2) after
+68 minutes on eight threads; the whole ``make top-final`` took 6,407 s.
+Sign-off of that layout (``signoff run signoff/wge_top.toml -j 8 --out
+build/signoff/wge_top_final``)::
+
+   SIGNOFF FAIL wge_top (not signed off): 24 passed; failed: routing, ir, clocks, electrical, record; open: slack
+   fail setup/func/SS: -0.039 ns, u_shuffle.lane_b_select_e1[0]$_DFF_P_/QN to u_shuffle.g_word[7].word[53]$_DFF_P_/D; 21 of 21090 endpoints miss
+   fail hold/func/FF: -0.022122 ns, u_shuffle.g_word[5].word[0]$_DFF_P_/QN to u_shuffle.g_word[4].word[5]$_DFF_P_/SI; 33 of 21082 endpoints miss
+   fail slew/func/SS: 14 pins over; worst g_tile[7].u_tile/op_dy[10] 0.6301 ns (at most 0.32)
+   fail slew/func/TT: 130.56 ps (at most 60), u_shuffle.g_word[7].word[26]$_DFF_P_/CLK; 60 of 8753 pins over
+   fail port_skew/func/FF/clk: 0.048138 ns (at most 0.04445), u_drain.u_add_high.core.out_result[12]$_SDFF_PP0_/CLK; 3 of 662 port registers over
+   fail drop/VSS: 2.0424 % (at most 2), 14.3 mV at clock_memory_10
+   fail rules/Metal_Spacing/M2: 1, dw_data[21] and obstruction at 192.233 199.953 um
+
+The clock-tree check on that layout with sign-off's extraction
+(``build/clock_report/final.out``):
+
+==============================  =================  =================
+Figure                          SS                 FF
+==============================  =================  =================
+register arrival                378.5 to 522.7 ps  228.4 to 340.2 ps
+register skew (limit 60 / 40)   144.2 ps           111.8 ps
+memories                        372.2 to 412.1 ps  223.2 to 254.5 ps
+E3 to E4, twelve tiles          -11.5 to +46.9 ps  -16.1 to +22.0 ps
+hold buffers                    9,501 (SI 891, D and SE 7,675, memory inputs 90)
+==============================  =================  =================
+
+Three causes stand out. The leaves of the tree builder's register tree
+spread by more than 100 ps, which the group balance does not touch: the
+adder registers of ``u_drain`` arrive last and break the port skew, and the
+spread feeds the ``D`` hold repair. The lead, set at FF, drifts at SS by up
+to 47 ps at tiles 8 and 9, the case that row C2 of the clock-tree review
+works through. The ``op_dy`` register set, one for all twelve tiles, drives
+wires of 630 ps slew to tiles 6 and 7 once routed, and the gated leaf of
+``u_shuffle.g_word[7]`` reads 130.6 ps of clock slew. The one ECO stage
+(``make top-eco-final``, in variant ``eco``) was started on this layout; the
+leaf skew and the SS drift are not among the moves it makes.

@@ -11,72 +11,69 @@ Every result matches the bit-exact reference model.
 
 ![Top level routed to GDS, with the twelve routed tiles](doc/images/wge_top.png)
 
-The figures below come from the runs on commits `1f2f709` to `0ac6684` (RTL frozen at `77ff3c8`): the tile's whole sign-off on its base layout (`runs/tile_rebuild.rst`), the top's whole sign-off on its base layout, and its whole sign-off after the third round of its ECO, the top of record (`runs/top_rebuild.rst`, run on `0ac6684`). The picture is the top of record. The tile is signed off; the top is not: one check, slack, is open (hold at FF on 64 paths into tile 7).
+The figures below come from two tops. The **top of record** is the routed top after the third round of its ECO (commits `1f2f709` to `0ac6684`, `runs/top_rebuild.rst`); it is the best routed database and the hand-off is made from it. The **rebuilt top** was built from synthesis with the new clock tree of the specification's Clock tree section (`make top-final` at commit `51da5bd`, `runs/top_clock_tree.rst`) and signed off before its ECO. The tile figures are the tile's sign-off on its base layout (`runs/tile_rebuild.rst`). The picture is the top of record. The tile is signed off; the top is not.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Top of record (ECO round 3) | Rebuilt top, before its ECO |
 | --- | --- | --- | --- |
-| Tile sign-off | SIGNOFF PASS | **PASS**, 26 checks | tile sign-off, `runs/tile_rebuild.rst` |
-| Tile setup WNS, SS 0.63 V 100 C, 5% OCV, 889 ps | >= 0 | +1.5 ps | tile sign-off |
-| Tile hold WNS, FF | >= 0 | +6.2 ps | tile sign-off |
-| Tile port skew / clock skew | <= 44.4 ps | 13.8 / 31.4 ps | tile sign-off |
-| Top sign-off | SIGNOFF PASS | **OPEN**: 28 checks pass, DRC, LVS, routing, electrical, clocks and IR among them; slack open (`signoff/pending`) | top sign-off after ECO round 3, `runs/top_rebuild.rst` |
-| Top setup WNS, SS | >= 0 | +24.8 ps (-53.8 ps on 65 endpoints before the ECO) | top sign-off |
-| Top hold WNS, FF / TT | >= 0 | -17.7 ps on 64 endpoints, all feed-to-tile-7 `op_x` paths / +1.8 ps (-12.4 / -4.2 before) | top sign-off |
-| Top data slew, SS | <= 320 ps | 311.4 ps, no pin over (621.1 ps on 17 before) | top sign-off |
-| Top port skew / clock-pin slew at TT | <= 44.45 ps / 60 ps | 34.2 ps / 58.1 ps (73.6 / 119.0 before) | top sign-off |
-| E3 to E4 clock skew, every tile | <= 30 ps | -20.3 to +29.7 ps SS at eleven tiles; tile 7 +60.4 ps SS, +62.3 ps FF | flat timing, `runs/top_flat_timing.txt` |
-| Flat timing of the top with all twelve tiles | setup, hold >= 0 | setup -3.2 ps SS, hold -25.3 ps FF | flat timing |
-| Throughput, sustained workload | >= 90% of 48 MACs a cycle | 92.2% | bench run `workload` |
-| Operand latency, every tile | <= 4 cycles, equal at all tiles | 4 at all twelve | `scripts/check_latency.py` |
-| SLVT share, tile / top | <= 35% | 3.0% / 3.0% of the routed cells | `scripts/check_vt_share.py` |
-| Tile cells | about 27,000 (ceiling 54,000) | 18,039 synthesized, 20,602 placed | tile sign-off |
-| Top cells, tiles excluded | about 18,500 (ceiling 37,000) | 31,060 synthesized, 59,984 placed (16,609 hold buffers before the ECO, 1,211 more in its three rounds) | top sign-off |
-| Tile outline, starting utilization | square, 60% | 66.96 um, 61.1% | tile floorplan |
-| Channels between tiles | <= 12 um | 11.86 to 11.93 um | top floorplan check |
-| Static IR drop, tile / top / sum | 1% / 2% / 3% | 0.15% / 1.82% VDD, 1.57% VSS / 1.95% VDD, 1.72% VSS | sign-off of each level, `scripts/check_ir_sum.py` |
-| DRC, LVS | clean | clean at both levels (top DRC on 305 of 1,521 windows) | sign-off of each level |
-| Scan shift, every chain | all chains shift | tile 4 chains, top 16 + 1 ring chain: pass | `scripts/check_scan.py` |
-| Coverage, lines / branches | >= 90% | 99.8% / 99.5% (top), 100% / 100% (tile) | sign-off coverage |
-| Mutants caught, all / control | >= 85% / 70% | 96.7% / 100% (top), 100% / 95% (tile) | sign-off mutants |
+| Tile sign-off | SIGNOFF PASS | **PASS**, 26 checks (tile sign-off) | same tile |
+| Tile setup / hold WNS | >= 0 | +1.5 / +6.2 ps | same tile |
+| Top sign-off | SIGNOFF PASS | **OPEN**: 28 checks pass; slack open | **FAIL**: 24 pass; routing, IR, clocks, electrical fail; slack open |
+| Top setup WNS, SS 0.63 V 100 C, 5% OCV, 889 ps | >= 0 | +24.8 ps | -39.0 ps on 21 endpoints |
+| Top hold WNS, FF / TT | >= 0 | -17.7 ps on 64 / +1.8 ps | -22.1 ps on 33 / -12.6 ps on 1 |
+| Top data slew, SS | <= 320 ps | 311.4 ps | 630 ps on 14 pins (`op_dy` into tiles 6 and 7) |
+| Top port skew / clock-pin slew at TT | <= 44.45 ps / 60 ps | 34.2 / 58.1 ps | 48.1 ps on 3 registers / 130.6 ps on 60 pins |
+| Static IR drop at the top, VDD / VSS | <= 2% | 1.82% / 1.57% | 1.83% / 2.04% |
+| Routing markers | 0 | 0 | 1 (M2 spacing at the `dw_data[21]` pin) |
+| Hold buffers at the top | <= 1 a flop (8,753) | 22,731 (2.6 a flop) | 9,501 (1.09 a flop) |
+| Register clock skew, SS / FF | <= 60 / 40 ps | 178.2 / 130.5 ps | 144.2 / 111.8 ps |
+| E3 to E4 clock skew, every tile | <= 30 ps | tile 7 +60.4 ps SS, +62.3 ps FF in flat timing | -11.5 to +46.9 ps SS, -16.1 to +22.0 ps FF (clock-tree check) |
+| Flat timing with all twelve tiles | setup, hold >= 0 | setup -3.2 ps SS, hold -25.3 ps FF | see `runs/top_clock_tree.rst` |
+| Feed registers within 60 um of their pair's pins | all pairs | all pairs (merged `op_dy` set counted as shared) | all pairs |
+| Top cell area, tiles excluded | -- | 7,521.1 um2, 59,984 cells | 6,540.8 um2 |
+| Throughput, sustained workload | >= 90% of 48 MACs a cycle | 92.2% | 92.2% |
+| Operand latency, every tile | 4 edges at all tiles | 4 at all twelve (`scripts/check_latency.py`) | same RTL |
+| SLVT share, tile / top | <= 35% | 3.0% / 3.0% | -- |
+| Channels between tiles | <= 12 um | 11.86 to 11.93 um | same floorplan |
+| DRC, LVS | clean | clean (top DRC on 305 of 1,521 windows) | clean (305 of 1,521 windows) |
+| Scan shift, every chain | all chains shift | tile 4, top 16 + 1 ring: pass | -- |
+| Coverage, lines / branches; mutants | >= 90%; >= 85% / 70% | 99.8% / 99.5%; 96.7% / 100% | same RTL |
 
 ## Status
 
-The tile is signed off (`SIGNOFF PASS`); the top is not (`SIGNOFF OPEN`).
-The RTL is frozen from commit `77ff3c8` (specification, "RTL freeze"), and CI
-measures coverage.
+The tile is signed off (`SIGNOFF PASS`); the top is not. The RTL is frozen
+from commit `77ff3c8`.
 
-* **Closed:** the specification, interface and review table; the bit-exact
-  reference model; the RTL of every unit at full size; the testbench, whose
-  nine runs pass bit for bit with 92.2% MAC utilization on the sustained
-  workload, with coverage and mutants above their bars; the operand latency of
-  four edges at all twelve tiles; the tile, rebuilt from an empty folder and
-  signed off on its base layout; CI (`make ci`: 18 steps, 0 failed, about
-  14 minutes in a fresh clone of `6cb75b9` with an empty HOME; the later
-  commit changes this line only).
-* **Top, closed:** DRC, LVS, routing, parasitics, macros, electrical (slew
-  and capacitance), clocks (port skew, clock-pin slew), static IR drop at the
-  top and summed over both levels, gate simulation, the RTL comparison and the
-  mutants, all on the top of record; setup at every corner; hold at TT and
-  SS; the memory and select paths into `u_shuffle`, by useful skew in the ECO
-  (the tree builder clocks the gated leaves there 100 to 150 ps before the
-  register tree).
-* **Top, open,** each with its figure in `signoff/pending`: hold -17.7 ps at
-  FF on 64 endpoints, all short `op_x` paths from the feed registers of pair 3
-  into tile 7. The third ECO round routed the touched nets globally from the
-  routed database's guides and every net in detail along its guide, and found
-  that the earlier rounds had judged their edited clock nets without wire
-  (`runs/top_rebuild.rst`). Rerouting only the touched nets in detail still
-  stops with DRT-1231 on an untouched flop's SE pin. A fourth round for the
-  64 hold paths (`make top-eco4-final`) is scripted and its repair stage has
-  run; its route had not finished when this landing was made. Flat timing
-  reads setup -3.2 ps at SS, hold -25.3 ps at FF, and E4 60.4 ps after E3 at
-  tile 7, whose clock buffer takes its clock over a 76 um wire; the feed
-  register of pair 3 still sits about 145 um from its pins. Part of the flat
-  figures is the 15 ps by which sign-off's extraction puts the tile's tree
-  later than the tile's views.
+* **Closed:** the specification, interface and review table; the reference
+  model; the RTL at full size; the testbench (nine runs bit for bit, 92.2%
+  MAC utilization); the tile's sign-off; the feed placement (every pair's
+  own feed cells within 60 um of its pins, once the `op_dy` register set that
+  synthesis merges across the pairs is counted as shared); the hand-off views
+  (`make handoff`, about 7 minutes, into `build/handoff/`); CI (`make ci`:
+  18 passed, 0 failed in a fresh clone of `8adc8fc` with an empty HOME).
+* **The new clock tree** (specification, Clock tree): every clock-gate group
+  and the register tree padded to one arrival at FF, the ports' and the
+  memories' registers early by stated leads, the tiles on a branch of their
+  own, scan chains grouped by gate. At the tree it cut the hold buffers from
+  14,750 to 8,339 and the ``SI`` hold misses before repair from 2,424 to 124,
+  and it reached global route without overflow and with setup met. Routed, it
+  misses on several classes (table above): the leaves inside the tree
+  builder's register tree spread over 112 ps at FF, which sets the port skew
+  and many of the hold misses, and the lead set at FF drifts at SS (tiles 8
+  and 9 +46.9 ps). An independent review of the clock-tree section
+  (`doc/design_review.rst`, rows C1 to C10) predicted the SS drift and the
+  cross-group hold misses.
+* **Open,** each with its figure in `signoff/pending`: the top's slack and the
+  other misses of the rebuilt top listed above; its one ECO stage
+  (`make top-eco-final`) had not finished when these figures were written;
+  the top's Liberty models against its routed database (`make handoff-check`,
+  up to 46.9 ps, because `write_timing_model` leaves out the derate);
+  hold buffers at 1.09 a flop against one; the surviving mutant at the
+  configuration-copy gate, shown invisible at every port (`doc/verification.rst`).
 
 Only `SIGNOFF PASS` at both levels, with the project's own checks passing,
-signs the design off.
+signs the design off. `make signoff` now runs the tile flow, the tile's
+sign-off, the top flow and its one ECO stage, the top's sign-off and the
+project's own checks, and fails at the end if any step failed.
 
 ## Tools
 
@@ -102,8 +99,10 @@ The full build and sign-off of both levels, which takes hours, is
 
     make signoff
 
-and `make handoff` collects the GDS, LEF, Liberty, netlist, SPEF and SDC of
-both levels under `build/handoff/` for the cluster integrator.
+and `make handoff` writes the GDS, LEF, Liberty (SS, TT, FF), netlists, SPEF
+and SDC per mode of both levels, with a manifest, under `build/handoff/` from
+the routed databases (about 7 minutes); `make handoff-check` compares the
+top's Liberty models with its routed database.
 
 ## Layout of the repository
 
