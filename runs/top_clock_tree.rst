@@ -137,3 +137,10 @@ wires of 630 ps slew to tiles 6 and 7 once routed, and the gated leaf of
 ``u_shuffle.g_word[7]`` reads 130.6 ps of clock slew. The one ECO stage
 (``make top-eco-final``, in variant ``eco``) was started on this layout; the
 leaf skew and the SS drift are not among the moves it makes.
+
+.. image:: ../doc/images/wge_top_rebuilt.png
+   :width: 400
+
+The picture of the rebuilt top's GDS before its ECO was made with
+``scripts/layout_picture.py build/flow/results/asap7/wge_top/base/6_final.gds
+doc/images/wge_top_rebuilt.png``.
