@@ -144,3 +144,20 @@ leaf skew and the SS drift are not among the moves it makes.
 The picture of the rebuilt top's GDS before its ECO was made with
 ``scripts/layout_picture.py build/flow/results/asap7/wge_top/base/6_final.gds
 doc/images/wge_top_rebuilt.png``.
+
+Flat timing of the rebuilt top with all twelve tiles, on sign-off's netlists
+and parasitics of both levels (``runs/top_clock_tree_flat.txt``):
+
+===================================  ====================  ====================
+Figure                               top of record         rebuilt, before ECO
+===================================  ====================  ====================
+setup WNS, SS                        -3.2 ps               -59.6 ps
+hold WNS, FF                         -25.3 ps              -22.1 ps
+E3 to E4, SS                         -20.3 to +60.4 ps     -26.9 to +61.3 ps
+E3 to E4, FF                         -19.8 to +62.3 ps     -34.5 to +33.2 ps
+tiles over 30 ps                     tile 7                tiles 2, 8, 9
+===================================  ====================  ====================
+
+Flat timing puts E3 at the registers that launch each tile's operands, where
+the clock-tree check takes the mean of the pair's feed registers, so the two
+differ by up to 34 ps at pair 4.

@@ -11,7 +11,7 @@ Every result matches the bit-exact reference model.
 
 ![Top level routed to GDS, with the twelve routed tiles](doc/images/wge_top.png)
 
-The figures below come from two tops. The **top of record** is the routed top after the third round of its ECO (commits `1f2f709` to `0ac6684`, `runs/top_rebuild.rst`); it is the best routed database and the hand-off is made from it. The **rebuilt top** was built from synthesis with the new clock tree of the specification's Clock tree section (`make top-final` at commit `51da5bd`, `runs/top_clock_tree.rst`) and signed off before its ECO. The tile figures are the tile's sign-off on its base layout (`runs/tile_rebuild.rst`). The picture is the top of record. The tile is signed off; the top is not.
+The figures below come from two tops. The **top of record** is the routed top after the third round of its ECO (commits `1f2f709` to `0ac6684`, `runs/top_rebuild.rst`); it is the best routed database, and the hand-off views were made from it (`make handoff` on that database); it was built by the scripts of commit `0ac6684` and its ECO rounds, which `make signoff` no longer runs. The **rebuilt top** was built from synthesis with the new clock tree of the specification's Clock tree section (`make top-final` at commit `51da5bd`, `runs/top_clock_tree.rst`) and signed off before its ECO. The tile figures are the tile's sign-off on its base layout (`runs/tile_rebuild.rst`). The picture is the top of record. The tile is signed off; the top is not.
 
 | Target | Limit | Top of record (ECO round 3) | Rebuilt top, before its ECO |
 | --- | --- | --- | --- |
@@ -27,7 +27,7 @@ The figures below come from two tops. The **top of record** is the routed top af
 | Hold buffers at the top | <= 1 a flop (8,753) | 22,731 (2.6 a flop) | 9,501 (1.09 a flop) |
 | Register clock skew, SS / FF | <= 60 / 40 ps | 178.2 / 130.5 ps | 144.2 / 111.8 ps |
 | E3 to E4 clock skew, every tile | <= 30 ps | tile 7 +60.4 ps SS, +62.3 ps FF in flat timing | -11.5 to +46.9 ps SS, -16.1 to +22.0 ps FF (clock-tree check) |
-| Flat timing with all twelve tiles | setup, hold >= 0 | setup -3.2 ps SS, hold -25.3 ps FF | see `runs/top_clock_tree.rst` |
+| Flat timing with all twelve tiles | setup, hold >= 0 | setup -3.2 ps SS, hold -25.3 ps FF | setup -59.6 ps SS, hold -22.1 ps FF; E3 to E4 +61.3 ps SS at tile 9 |
 | Feed registers within 60 um of their pair's pins | all pairs | all pairs (merged `op_dy` set counted as shared) | all pairs |
 | Top cell area, tiles excluded | -- | 7,521.1 um2, 59,984 cells | 6,540.8 um2 |
 | Throughput, sustained workload | >= 90% of 48 MACs a cycle | 92.2% | 92.2% |
