@@ -285,7 +285,7 @@ final netlist with extracted parasitics and the activity of the sustained
 workload (bench run ``workload``), in functional mode, at the typical corner
 (0.70 V, 25 C), with ``clk`` at 889 ps and ``ring_clk`` at 5 ns. Glitches are
 not counted. The workload power and its split by unit and by mode are given
-in the power document (Aeolian-WGE power). The figures below are from the
+in the power document (Power). The figures below are from the
 top sign-off.
 
 =====================================  ==========  ====================================

@@ -1,0 +1,221 @@
+=====
+Power
+=====
+
+Power is computed for both levels from their routed databases, at SS
+(0.63 V, 100 C) and TT (0.7 V, 25 C), with the switching activity of the
+testbench's sustained workload run (``workload``), and is split into the
+classes below. The tile is analysed with its own netlist and parasitics. In
+the top the twelve tiles are hard macros whose Liberty views carry no power,
+so the tiles' share of the top is the sum of twelve tile analyses, one for
+each instance with that instance's own activity. The memories enter as the
+specification's estimate of 1.8 mW per macro.
+
+Activity
+========
+
+The activity comes from a zero-delay simulation of the routed netlists
+(gate level, not RTL). The top netlist and the tile netlist, the latter for
+all twelve instances, run under ``tb/wge_tb.sv`` with ``+test=workload
++seed=1 +period_ns=0.889`` in Verilator 5. The standard cells are modelled
+from the functions in the kit's TT Liberty files, and the memories and the
+clock gate from ``tb/models/``. The run must end with ``BENCH PASS``, and on
+these netlists it gives the same 92.2% MAC utilization as the RTL.
+
+The SAIF file covers the whole run, 0 to 18,603.9 ns, because Verilator's
+SAIF writer ignores ``$dumpoff``. The workload itself spans 155.1 ns (first X
+beat) to 18,537.0 ns (last dW beat), which is 98.8% of the run. The rest is
+the configuration before the first beat and the 67 ns after the last, so the
+average activity is slightly below that of the workload alone. ``clk`` runs at 889 ps and ``ring_clk`` at
+5 ns, as in the functional constraints.
+
+Annotation
+==========
+
+OpenSTA (``read_saif``) takes each cell pin's toggle count and high time from
+the cell's own scope in the SAIF file, so every pin, flop outputs included,
+matches by name. The scope is ``power_bench/bench/dut`` for the top and
+``power_bench/bench/dut/g_tile[i].u_tile`` for tile i.
+
+========  =======  =========  =====================  ===============
+Level     Pins     From SAIF  Clock pins, see below  Not annotated
+========  =======  =========  =====================  ===============
+wge_tile  69,692   67,766     1,926                  0
+wge_top   176,819  172,331    4,488                  0
+========  =======  =========  =====================  ===============
+
+OpenSTA gives a clock pin that its activity propagation never reaches the
+rate of its clock instead of the annotated value. This happens on the ungated
+part of each tree. The script compares every such pin with its own count in
+the SAIF file and counts it as annotated only where the two agree within 1%,
+which all of them do.
+
+OpenSTA also never propagates activity across a clock-to-output arc of a
+macro, so the outputs of the memories and the tiles, and everything that
+they alone drive, would read zero activity (6,026 pins at the top). The top
+session therefore reads generated copies of the memory and tile views in
+which those arcs start from a data input (``ce_in``, ``ren_in``,
+``op_load``). Their output slew tables depend on the load alone, so the slews
+at the loads are unchanged. The copies serve power only. With them the top's
+own cells read 0.05 mW more at TT (19.15 instead of 19.10 mW).
+
+Classes
+=======
+
+======================  ================================================================
+Class                   Contents
+======================  ================================================================
+tiles                   sum of the twelve tile analyses (top only)
+logic                   combinational cells outside the classes below, with the
+                        placement and repair buffers
+flops, data and output  the flops' internal power less that of their clock pins, the
+                        switching power of their outputs and their leakage
+flops, clock pins       internal power of the flops' clock pins
+clock tree              clock buffers and inverters, clock gates, the tree's dummy
+                        loads, and the switching power of every clock net
+hold buffers            buffers named ``hold<n>``, which ``repair_timing`` inserts
+                        for hold in the flow and in the ECO rounds
+memories                1.8 mW for each of the 14 macros (estimate)
+======================  ================================================================
+
+A cell belongs to the clock tree when all of its connected outputs are clock
+pins, or when it has no connected output and only clock inputs. OpenSTA
+charges the switching power of a net to its driver, so the clock nets fall to
+the tree. The clock-pin power of the flops is measured by setting the
+activity of every other flop pin to zero, with its duty kept, and computing
+the flops again. The result is their internal power with data and outputs
+held still.
+
+Running
+=======
+
+.. code-block:: none
+
+   scripts/power_report.py --top-odb build/flow/results/asap7/wge_top/<variant>/6_final.odb \
+       --top-spef 'FOLDER/{corner}.spef' [--tile-odb ODB] [--tile-spef PATTERN] \
+       [--saif FILE] [--corners SS TT] [--out build/power] [--threads 2]
+
+``{corner}`` in a SPEF pattern stands for ``SS`` or ``TT``. The tile defaults
+to ``build/flow/results/asap7/wge_tile/base/6_final.odb`` with
+``build/signoff/wge_tile/parasitics/{corner}.spef``, and its Liberty views are
+taken from the folder of its database. Each database must have its netlist
+(``6_final.v``) beside it. ``--saif`` reuses the activity of an earlier run
+instead of simulating again, and needs that run's ``run.log`` beside it.
+
+The script runs ``scripts/power_report.tcl`` in one OpenROAD session for each
+level and corner. A tile session reads the SAIF file once for each of the
+twelve scopes. At most two threads are used. The simulation takes 20 to
+30 minutes, mostly to compile, and the four sessions about 5 minutes.
+
+====================  ===============================================================
+Output                Contents
+====================  ===============================================================
+``power.txt``         the tables, with the databases and SPEF files they came from
+``power.json``        the same figures
+``unannotated.txt``   every pin left without annotation (empty on a complete run)
+``activity/``         generated cell models and bench top, the build and run logs,
+                      ``workload.saif``
+``views/``            the generated macro views of the top session
+``sessions/``         each session's log and raw result
+====================  ===============================================================
+
+The script exits with 1 and a line that begins ``POWER FAIL`` on a missing
+database, netlist, SPEF or Liberty file, a netlist cell without a Liberty
+function, a run that does not end with ``BENCH PASS``, a SAIF file without a
+duration, a session that stops, times out or leaves no ``power finished``
+line, a result line that does not parse, a missing class, or a scope in which
+no pin took its activity from the SAIF file. It falls back to no default
+activity.
+
+Results
+=======
+
+The figures come from ``scripts/power_report.py --top-odb
+build/flow/results/asap7/wge_top/eco3_record_full/6_final.odb --top-spef
+'/var/cache/aeolian-wge/pending_check/parasitics/{corner}.spef'``. That
+database is the top of record, identical to the one that the top's sign-off
+read, and the SPEF files are those that sign-off extracted from it. The tile
+is ``build/flow/results/asap7/wge_tile/base/6_final.odb``.
+The extraction gives one set of parasitics for every corner, so SS and TT
+differ in their cells only.
+
+The tile, as the mean of its twelve instances:
+
+======================  =======  =======  =========
+Class                   SS, mW   TT, mW   Instances
+======================  =======  =======  =========
+logic                   2.83     3.32     14,334
+flops, data and output  1.04     1.19     3,452
+flops, clock pins       1.71     2.09     3,452
+clock tree              2.02     2.45     848
+hold buffers            0.09     0.09     1,968
+total                   7.68     9.14     20,602
+======================  =======  =======  =========
+
+The instances range from 7.53 to 7.78 mW at SS and from 8.95 to 9.26 mW at
+TT.
+
+The top:
+
+======================  =======  =======  =========
+Class                   SS, mW   TT, mW   Instances
+======================  =======  =======  =========
+tiles                   92.21    109.67   12
+logic                   4.09     4.69     26,297
+flops, data and output  1.15     1.15     8,753
+flops, clock pins       3.71     4.54     8,753
+clock tree              6.49     7.90     2,203
+hold buffers            0.86     0.87     22,731
+memories (estimate)     25.20    25.20    14
+total                   133.70   154.02
+======================  =======  =======  =========
+
+Outside the tiles the top draws 41.50 mW at SS and 44.35 mW at TT, and its
+own cells 16.30 and 19.15 mW. Clock power (tree and flop clock pins) is 65%
+of the top's cells at TT. The 22,731 hold buffers are 38% of the top's cells
+but draw 0.87 mW, about 38 nW each, because their outputs change on 3.5% of
+the cycles on average (counted from the SAIF file).
+
+The top's figure at sign-off
+============================
+
+The sign-off power check reports 210.8 mW for the top at TT, more than the
+twelve tiles together (109.6 mW at its 9.129 mW per tile). The difference is
+the memories. Their Liberty views are not empty. Every clock pin carries an
+internal energy of 1.345 pJ a transition, and every macro 128.9 uW of
+leakage. The memory clocks come from the ungated part of the tree, so that
+energy is charged on every ``clk`` edge, whether or not a bank is enabled.
+It gives 3.03 mW of internal power for each ``fakeram_256x64`` and 6.05 mW
+for each ``fakeregfile_128x64``, which has a read and a write clock. With the
+leakage and the switching of the read data that is 56.5 mW in all. Sign-off
+adds the 1.8 mW estimate to it, as the specification (Implementation
+targets) places the estimate beyond the views' clock-pin energy.
+
+==============================================  ===========  ==============
+Part of the top at TT                           Sign-off mW  This script mW
+==============================================  ===========  ==============
+twelve tiles                                    109.55       109.67
+memory views, clock-pin energy and leakage      56.56        56.55
+memory estimate, 1.8 mW per macro               25.20        25.20
+the top's own cells                             19.47        19.15
+total                                           210.78       210.57
+==============================================  ===========  ==============
+
+So 81.8 mW of the 101.2 mW that sign-off finds outside the tiles are the 14
+memories, counted once from the views' fixed energy at the full clock rate
+and once more as the estimate. The top's own cells draw 17.5% of what the
+tiles draw. With the estimate alone, as in the tables above, the top is
+154.0 mW at TT. The memory figure thus rests on an assumption rather than on the
+layout, and for the same run it lies between 25.2 and 81.8 mW. In this run
+``ce_in`` of the line and dY banks is high for 27.9% of the time, and
+``ren_in`` and ``wen_in`` of the accumulator banks for 15.2%, while the views
+charge their clock-pin energy on every cycle.
+
+Not covered
+===========
+
+Glitch power is left out, because the simulation has no cell delays. The
+memory views are typical only, so the memory figures are the same at both
+corners, and they are estimates. The activity before the first and after the
+last beat is averaged in, as said above. The FF corner and the shift mode are
+not analysed.

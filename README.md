@@ -29,6 +29,7 @@ The figures below come from two tops. The **top of record** is the routed top af
 | E3 to E4 clock skew, every tile | <= 30 ps | tile 7 +60.4 ps SS, +62.3 ps FF in flat timing | -11.5 to +46.9 ps SS, -16.1 to +22.0 ps FF (clock-tree check) |
 | Flat timing with all twelve tiles | setup, hold >= 0 | setup -3.2 ps SS, hold -25.3 ps FF | setup -59.6 ps SS, hold -22.1 ps FF; E3 to E4 +61.3 ps SS at tile 9 |
 | Feed registers within 60 um of their pair's pins | all pairs | all pairs (merged `op_dy` set counted as shared) | all pairs |
+| Power, sustained workload, TT | -- | 154.0 mW (tiles 109.7, top cells 19.1, memories 25.2 at 1.8 mW each, an estimate); sign-off's 210.8 mW adds the SRAM views' own clock-pin energy, 56.6 mW (`doc/power.rst`) | -- |
 | Top cell area, tiles excluded | -- | 7,521.1 um2, 59,984 cells | 6,540.8 um2 |
 | Throughput, sustained workload | >= 90% of 48 MACs a cycle | 92.2% | 92.2% |
 | Operand latency, every tile | 4 edges at all tiles | 4 at all twelve (`scripts/check_latency.py`) | same RTL |
