@@ -419,8 +419,8 @@ Top                     L-shaped: the north-east quarter of the bounding box is
 Pin edges               X and dY on the north-facing notch edge, dW on the
                         east-facing notch edge, ring and scan on the west edge
 Static IR drop          3% per rail in all: 1% in the tile, 2% at the top
-SRAM power              1.8 mW per macro beyond the clock-pin energy that
-                        the SRAM views carry (estimate, typical-only views)
+SRAM power              1.8 mW per macro in all (estimate); the clock-pin
+                        energy in the typical-only SRAM views is left out
 Operand latency         4 edges from line-buffer read address to operands, at
                         every tile
 ======================  ==========================================================
