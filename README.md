@@ -50,7 +50,7 @@ from commit `77ff3c8`.
   own feed cells within 60 um of its pins, once the `op_dy` register set that
   synthesis merges across the pairs is counted as shared); the hand-off views
   (`make handoff`, about 7 minutes, into `build/handoff/`); CI (`make ci`:
-  18 passed, 0 failed in a fresh clone of `8adc8fc` with an empty HOME).
+  18 passed, 0 failed in a fresh clone of `a1fcd37` with an empty HOME, about 24 minutes beside a running route).
 * **The new clock tree** (specification, Clock tree): every clock-gate group
   and the register tree padded to one arrival at FF, the ports' and the
   memories' registers early by stated leads, the tiles on a branch of their
