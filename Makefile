@@ -7,7 +7,7 @@ VARIANT ?= base
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 WORK = $(CURDIR)/build/flow
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) \
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) \
   FLOW_VARIANT=$(VARIANT) 'DONT_USE_CELLS=$(DONT_USE)'
 TILE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/wge_tile/config.mk LANES=$(LANES)
 TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/wge_top/config.mk
@@ -147,29 +147,57 @@ ci:
 
 # both levels to GDS, each with the ECO it needs, the sign-off command on each, then the project's own
 # checks; takes hours, so it runs outside CI. The tile's base layout passes its sign-off (runs/tile_rebuild.rst),
-# so the tile takes no ECO. Threads are pinned so that every stage repeats exactly
-# every step runs; the ones that fail are listed at the end and fail the target
+# so the tile takes no ECO. Threads are pinned so that every stage repeats exactly: four for the tile, eight
+# for the top's flow, four and twelve for its ECO, six for the tile's sign-off (which runs beside the top's
+# flow) and fourteen for the top's. The simulations and the tile's checks run beside the top's flow; flat
+# timing and the IR sum wait for both levels. Every step runs; the ones that fail are listed at the end and
+# fail the target. Each stage's start and end go into build/signoff_times.txt
 FAILED = $(CURDIR)/build/signoff_failed.txt
-.PHONY: signoff
+TIMES = $(CURDIR)/build/signoff_times.txt
+STAMP = echo "$$(date -u '+%F %T') $(1)" >> $(TIMES)
+.PHONY: signoff signoff-sim signoff-tile-views signoff-tile-checks signoff-top signoff-joint
 signoff:
+	mkdir -p build
 	rm -f $(FAILED)
-	$(MAKE) tile-abstract NUM_CORES=4
-	signoff run signoff/wge_tile.toml -j 14 || echo "signoff run signoff/wge_tile.toml -j 14" >> $(FAILED)
-	$(MAKE) top-final NUM_CORES=8
-	$(MAKE) top-eco-final
-	signoff run signoff/wge_top.toml -j 14 || echo "signoff run signoff/wge_top.toml -j 14" >> $(FAILED)
+	echo "# make signoff at $$(git rev-parse HEAD 2>/dev/null || echo unknown)" > $(TIMES)
+	$(call STAMP,signoff start)
+	$(MAKE) -j 3 signoff-joint signoff-sim
+	$(call STAMP,signoff end)
+	@test ! -s $(FAILED) || { echo "signoff: failed:"; cat $(FAILED); exit 1; }
+signoff-sim:
+	$(call STAMP,simulations start)
 	python3 scripts/check_latency.py || echo "python3 scripts/check_latency.py" >> $(FAILED)
 	python3 scripts/check_reset_x.py || echo "python3 scripts/check_reset_x.py" >> $(FAILED)
+	$(call STAMP,simulations end)
+signoff-tile-views:
+	$(call STAMP,tile flow start)
+	$(MAKE) tile-abstract NUM_CORES=4
+	$(call STAMP,tile flow end)
+signoff-tile-checks: signoff-tile-views
+	$(call STAMP,tile sign-off start)
+	signoff run signoff/wge_tile.toml -j 6 || echo "signoff run signoff/wge_tile.toml -j 6" >> $(FAILED)
+	$(call STAMP,tile sign-off end)
 	python3 scripts/check_scan.py wge_tile --odb $(TILE_RESULTS)/6_final.odb || echo "python3 scripts/check_scan.py wge_tile" >> $(FAILED)
-	python3 scripts/check_scan.py wge_top --odb $(TOP_RESULTS)/6_final.odb --tile-odb $(TILE_RESULTS)/6_final.odb || echo "python3 scripts/check_scan.py wge_top" >> $(FAILED)
 	python3 scripts/check_vt_share.py $(TILE_RESULTS)/6_final.odb || echo "python3 scripts/check_vt_share.py $(TILE_RESULTS)/6_final.odb" >> $(FAILED)
+	$(call STAMP,tile checks end)
+signoff-top: signoff-tile-views
+	$(call STAMP,top flow start)
+	$(MAKE) top-final NUM_CORES=8
+	$(call STAMP,top flow end)
+	$(MAKE) top-eco-final
+	$(call STAMP,top ECO end)
+	signoff run signoff/wge_top.toml -j 14 || echo "signoff run signoff/wge_top.toml -j 14" >> $(FAILED)
+	$(call STAMP,top sign-off end)
+	python3 scripts/check_scan.py wge_top --odb $(TOP_RESULTS)/6_final.odb --tile-odb $(TILE_RESULTS)/6_final.odb || echo "python3 scripts/check_scan.py wge_top" >> $(FAILED)
 	python3 scripts/check_vt_share.py $(TOP_RESULTS)/6_final.odb || echo "python3 scripts/check_vt_share.py $(TOP_RESULTS)/6_final.odb" >> $(FAILED)
 	$(MAKE) check-floorplan-top || echo "$(MAKE) check-floorplan-top" >> $(FAILED)
-	python3 scripts/check_flat_timing.py || echo "python3 scripts/check_flat_timing.py" >> $(FAILED)
-	python3 scripts/check_ir_sum.py || echo "python3 scripts/check_ir_sum.py" >> $(FAILED)
 	python3 scripts/check_clock_tree.py --odb $(TOP_RESULTS)/6_final.odb \
 	  --spef-ss build/signoff/wge_top/parasitics/SS.spef --spef-ff build/signoff/wge_top/parasitics/FF.spef || echo "scripts/check_clock_tree.py" >> $(FAILED)
-	@test ! -s $(FAILED) || { echo "signoff: failed:"; cat $(FAILED); exit 1; }
+	$(call STAMP,top checks end)
+signoff-joint: signoff-tile-checks signoff-top
+	python3 scripts/check_flat_timing.py || echo "python3 scripts/check_flat_timing.py" >> $(FAILED)
+	python3 scripts/check_ir_sum.py || echo "python3 scripts/check_ir_sum.py" >> $(FAILED)
+	$(call STAMP,joint checks end)
 
 .PHONY: check-clock-tree-cts
 check-clock-tree-cts:
