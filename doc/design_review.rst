@@ -87,7 +87,9 @@ Plan review
        a branch of their own with a driver at each ``clk`` pin (specification,
        Clock tree); its clock-tree check reads -11.5 to +46.9 ps at SS and
        -16.1 to +22.0 ps at FF before its ECO, over 30 ps at tiles 8 and 9 at
-       SS (record ``top_clock_tree``, review row C2)
+       SS (record ``top_clock_tree``, review row C2). Release 1.0 repeats it:
+       flat timing reads +57.8 and +56.2 ps at SS at tiles 8 and 9 and
+       -37.1 ps at FF at tile 2 (record ``release_1_0``)
    * - R9
      - The dY banks (42 um, 46 um with halo) do not fit a 45 um bar.
      - medium
@@ -283,7 +285,8 @@ that build had started. Rows marked open are not covered by a passing run.
      - medium
      - No change: the tree builder's leaves are taken as they come, and
        hold repair covers the paths.
-     - open: register skew at FF, item 1 of the clock-tree check
+     - open: register skew at FF, item 1 of the clock-tree check, 108.9 ps
+       in release 1.0 (record ``release_1_0``)
    * - C9
      - ``ICGx1`` into 23 fF takes 61.1 ps at FF and 133.7 ps at SS, so gated
        groups drift at SS from a balance set at FF.
@@ -307,4 +310,5 @@ that build had started. Rows marked open are not covered by a passing run.
        gate, hold repair at the tool's default buffer limit.
      - ``scripts/check_clock_tree.py`` item 4 (at most one hold buffer per
        flop); open: 8,339 at the tree and 9,501 in the routed rebuild, 1.09
-       a flop (record ``top_clock_tree``)
+       a flop (record ``top_clock_tree``), and 11,267 after the ECO of
+       release 1.0, 1.29 a flop (record ``release_1_0``)

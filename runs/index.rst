@@ -52,6 +52,9 @@ top    rebuild (ECO 6)  GDS, sign-off OPEN       +24.8     0         -17.7      
 top    tree probes      clock tree               --        --        --         --        --      --          ``top_clock_tree``
 top    base (new tree)  global route             +0.1      0         +10.0      0         --      --          ``top_clock_tree``
 top    base (new tree)  GDS, sign-off FAIL       -39.0     -0.402    -22.1      0         0       6,540.8     ``top_clock_tree``
+tile   release          GDS, sign-off PASS       +1.5      0         +6.2       0         0       2,846.5     ``release_1_0``
+top    release          global route             +0.1      0         +10.0      0         --      --          ``release_1_0``
+top    release (ECO)    GDS, sign-off FAIL       -30.6     -0.058    +7.1       0         0       6,673.4     ``release_1_0``
 =====  ===============  =======================  ========  ========  =========  ========  ======  ==========  ===================
 
 The stopped detailed route of the top left 13,629 router violations after
