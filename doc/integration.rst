@@ -22,19 +22,18 @@ when the top is built again. Each table names its source, one of these:
 
    * - Source
      - Run
-   * - top of record
-     - The routed top after the third ECO round, read from its database
-       (runs record ``top_rebuild``).
-   * - top sign-off
-     - The sign-off run of the top of record, ``SIGNOFF OPEN`` (runs record
-       ``top_rebuild``, third round).
-   * - top timing sessions
-     - OpenROAD sessions on the top of record with the SS or the FF
-       parasitics of that sign-off run and the functional constraints, one
-       corner a session.
+   * - release top
+     - The routed top of the release build (``make signoff`` at commit
+       ``ba01d98``) after its ECO, read from its database.
+   * - release sign-off
+     - The sign-off run of the release top in the same build,
+       ``SIGNOFF FAIL`` (see `Status`_).
+   * - timing sessions
+     - ``scripts/integration_figures.py`` on the release top with the SS or
+       the FF parasitics of the release sign-off and the functional
+       constraints, one OpenROAD session a corner.
    * - tile sign-off
-     - The routed tile, base layout, ``SIGNOFF PASS`` (runs record
-       ``tile_rebuild``).
+     - The routed tile of the same build, base layout, ``SIGNOFF PASS``.
    * - plan
      - The floorplan settings of the top's flow, which the database follows.
 
@@ -51,14 +50,14 @@ floorplan). The integrator needs the figures below.
 =========================  ==============================================  ===============
 Item                       Value                                           Source
 =========================  ==============================================  ===============
-Bounding box               384.48 um square                                top of record
-Notch                      192.24 um square, from (192.24, 192.24) to      top of record
+Bounding box               384.48 um square                                release top
+Notch                      192.24 um square, from (192.24, 192.24) to      release top
                            (384.48, 384.48)
-Die corners                (0, 0), (384.48, 0), (384.48, 192.24),          top of record
+Die corners                (0, 0), (384.48, 0), (384.48, 192.24),          release top
                            (192.24, 192.24), (192.24, 384.48),
                            (0, 384.48)
-Die area                   147,825 um2                                     top sign-off
-Core                       the die inset by 1.08 um, 146,169 um2           top sign-off
+Die area                   147,825 um2                                     release sign-off
+Core                       the die inset by 1.08 um, 146,169 um2           release sign-off
 Tile blocks                145.80 um square, at the south-west,            plan
                            north-west and south-east corners
 Bars of the hub            45.36 um beside the notch, 90.72 um between     plan
@@ -75,7 +74,7 @@ Pins
 Each signal pin is a 0.024 um by 0.084 um shape, four tracks (0.192 um)
 from its neighbour. The pins on the two notch edges lie inside the L and
 reach 0.084 um in from the edge. Bit 0 of a bus is at the low end of its
-range. The positions are those of the top of record.
+range. The positions are those of the release top.
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +172,7 @@ and a reserved obstruction on all layers up to Pad over the notch, from
 The router fills that square.
 
 Inside the L the only blockages are soft placement blockages over the pin
-channels of the memories (top of record), and each memory keeps a 2 um halo
+channels of the memories (release top), and each memory keeps a 2 um halo
 free of cells (plan). They matter only to a rebuild of the block.
 
 ============================  ======================================
@@ -187,8 +186,8 @@ accumulator banks 2 and 3     (162.56, 231.84) to (176.56, 265.44)
 ============================  ======================================
 
 The block routes its signals on M1 to M7 and has no signal wire on M8 or M9
-(top sign-off, wire length by layer). Its supply straps occupy M5 to M9 over
-the whole L. The integrator may route over the block on M9 only, in the
+(release sign-off, wire length by layer). Its supply straps occupy M5 to M9
+over the whole L. The integrator may route over the block on M9 only, in the
 10.9 um between neighbouring straps, keeping the kit's spacing to the straps.
 
 ========  ==============================================  ============================
@@ -212,7 +211,7 @@ Its supply pins are the M9 straps, which run north to south across the L.
 ``VDD`` has 15 straps at x = 18.58 + 25k um and ``VSS`` 16 straps at
 x = 6.08 + 25k um, each 1.6 um wide. The straps run from y = 1.07 um to
 y = 383.41 um in the west half and to y = 191.24 um, the core edge below the
-notch, in the east arm (top of record).
+notch, in the east arm (release top).
 
 Grid
 ----
@@ -270,9 +269,9 @@ of 0.70 V.
 Level     Share  VDD                         VSS                         Source
 ========  =====  ==========================  ==========================  ===========================
 tile      1%     0.12% (0.86 mV)             0.15% (1.04 mV)             tile sign-off
-top       2%     1.82% (12.8 mV) at          1.57% (11.0 mV) at          top sign-off
-                 accumulator bank 3          ``clock_memory_12``
-sum       3%     1.95%                       1.72%                       ``scripts/check_ir_sum.py``
+top       2%     1.83% (12.8 mV) at          2.04% (14.3 mV) at          release sign-off
+                 ``clock_memory_11``         ``clock_memory_10``
+sum       3%     1.96%                       2.19%                       ``scripts/check_ir_sum.py``
                                                                          on both sign-off runs
 ========  =====  ==========================  ==========================  ===========================
 
@@ -286,21 +285,22 @@ workload (bench run ``workload``), in functional mode, at the typical corner
 (0.70 V, 25 C), with ``clk`` at 889 ps and ``ring_clk`` at 5 ns. Glitches are
 not counted. The workload power and its split by unit and by mode are given
 in the power document (Power). The figures below are from the
-top sign-off.
+release sign-off.
 
 =====================================  ==========  ====================================
 Part                                   Power (mW)  Basis
 =====================================  ==========  ====================================
-top standard cells                     19.5        workload activity
+top standard cells                     18.8        workload activity
 twelve tiles                           109.6       9.129 mW each, from the tile
                                                    sign-off
 fourteen memories, from the models     56.6        clock-pin energy in the kit's memory
-                                                   models (3.17 mW a line or dY bank,
-                                                   6.19 mW an accumulator bank)
+                                                   models (3.17 to 3.19 mW a line or
+                                                   dY bank, 6.19 to 6.20 mW an
+                                                   accumulator bank)
 fourteen memories, added               25.2        1.8 mW each, the specification's
                                                    figure
-total                                  210.8
-current per rail at 0.70 V             301 mA      ``VDD`` in, the same on ``VSS``
+total                                  210.2
+current per rail at 0.70 V             300 mA      ``VDD`` in, the same on ``VSS``
 =====================================  ==========  ====================================
 
 Note that the memory models are abstract, so each memory figure here is an
@@ -333,8 +333,8 @@ and late, with each clock pin driven by a ``BUFx4_ASAP7_75t_L`` as the
 constraints state. The tiles and memories are clocked from the same tree and
 are not counted as registers. A row of port registers holds the registers
 that its ports reach, or that drive its ports, in functional mode. The
-figures are from the top timing sessions. The means of all registers agree with those of the top
-sign-off at SS and FF.
+figures are from the timing sessions. The means of all registers agree with
+those of the release sign-off at SS and FF.
 
 .. list-table::
    :header-rows: 1
@@ -348,51 +348,52 @@ sign-off at SS and FF.
    * - ``clk``
      - all registers
      - 8,536
-     - 416.4 (316.0 to 494.3)
-     - 255.2 (192.8 to 323.5)
+     - 448.6 (378.8 to 520.1)
+     - 268.2 (228.5 to 337.6)
    * - ``clk``
      - X inputs (``x_data``, ``x_valid``)
      - 258
-     - 420.4 (417.3 to 431.2)
-     - 247.2 (243.5 to 268.5)
+     - 417.9 (414.9 to 435.9)
+     - 247.5 (244.5 to 266.7)
    * - ``clk``
      - dY inputs (``dy_data``, ``dy_valid``)
      - 258
-     - 419.2 (416.3 to 431.2)
-     - 246.8 (243.8 to 268.4)
+     - 416.3 (413.7 to 436.0)
+     - 246.5 (243.7 to 266.8)
    * - ``clk``
      - ``dw_ready``
      - 4
-     - 415.7 (401.1 to 421.5)
-     - 255.7 (244.1 to 262.1)
+     - 472.8 (428.8 to 492.6)
+     - 297.6 (258.2 to 315.1)
    * - ``clk``
      - ``x_ready``, ``dy_ready``
      - 2
-     - 427.5 (423.9 to 431.2)
-     - 264.8 (261.3 to 268.4)
+     - 434.9 (433.7 to 436.0)
+     - 262.8 (258.8 to 266.8)
    * - ``clk``
      - dW outputs (``dw_data``, ``dw_valid``)
      - 129
-     - 389.0 (382.2 to 421.4)
-     - 236.2 (230.7 to 261.9)
+     - 430.8 (423.8 to 492.6)
+     - 257.6 (251.3 to 315.1)
    * - ``ring_clk``
      - all registers
      - 217
-     - 139.9 (130.1 to 143.3)
-     - 82.2 (76.8 to 84.8)
+     - 138.6 (128.6 to 143.2)
+     - 81.5 (76.1 to 84.8)
    * - ``ring_clk``
      - ring inputs
      - 158
-     - 139.7 (130.1 to 143.1)
-     - 82.1 (76.8 to 84.8)
+     - 138.1 (128.6 to 141.2)
+     - 81.2 (76.1 to 83.5)
    * - ``ring_clk``
      - ring outputs
      - 50
-     - 141.4 (130.5 to 142.9)
-     - 83.2 (77.3 to 84.6)
+     - 139.5 (128.9 to 141.2)
+     - 82.1 (76.5 to 83.5)
 
 Sign-off holds each port register within 5% of the period, or 30 ps, of the
-mean, whichever is larger. The figures are from the top sign-off.
+mean, whichever is larger. The figures are from the release sign-off. The
+``clk`` figures at TT and FF are over the limit (see `Status`_).
 
 .. list-table::
    :header-rows: 1
@@ -406,15 +407,15 @@ mean, whichever is larger. The figures are from the top sign-off.
      - Worst register
    * - ``clk``
      - 44.45
-     - 34.2
-     - 28.1
-     - 24.6
-     - ``u_drain.dw_data[62]``, early
+     - 44.0
+     - 45.5
+     - 46.9
+     - ``u_drain.dw_valid``, late
    * - ``ring_clk``
      - 250
-     - 9.8
-     - 6.9
-     - 5.4
+     - 10.0
+     - 7.0
+     - 5.5
      - ``u_ring.stall_request``, early
 
 Resets
@@ -536,23 +537,23 @@ Measured port slack
 -------------------
 
 Setup is given at SS and hold at FF, the corners at which each is worst, on
-the top of record in functional mode, from the top timing sessions. The
-output hold of the dW port agrees with the top sign-off (20.3 ps at FF,
-58.2 ps at SS).
+the release top in functional mode, from the timing sessions. The output hold
+of the dW port agrees with the release sign-off (27.0 ps at FF, 65.5 ps at
+SS).
 
 ==========================  ===========  ======================================  =========
 Ports                       Setup, SS    Worst setup endpoint                    Hold, FF
 ==========================  ===========  ======================================  =========
-X inputs                    106.4 ps     ``u_ingest.x_ready`` register           39.0 ps
-dY inputs                   174.9 ps     ``u_ingest.dy_ready`` register          37.0 ps
-``dw_ready``                33.0 ps      enable of the spare dW entry's clock    53.2 ps
+X inputs                    98.5 ps      ``u_ingest.x_ready`` register           24.2 ps
+dY inputs                   144.8 ps     ``u_ingest.dy_ready`` register          22.6 ps
+``dw_ready``                7.1 ps       enable of the spare dW entry's clock    24.8 ps
                                          gate
-``x_ready``, ``dy_ready``   115.7 ps     ``dy_ready``                            140.1 ps
-dW outputs                  217.7 ps     ``dw_valid``                            20.3 ps
-ring inputs                 2,282.3 ps   enable of the kernel register's clock   14.3 ps
+``x_ready``, ``dy_ready``   144.0 ps     ``x_ready``                             130.5 ps
+dW outputs                  171.1 ps     ``dw_valid``                            27.0 ps
+ring inputs                 2,283.9 ps   enable of the kernel register's clock   13.6 ps
                                          gate
-ring outputs                2,832.8 ps   ``ring_out_data[31]``                   48.5 ps
-resets, maximum delay       800.8 ps     first stage of ``u_rst_sync``           not checked
+ring outputs                2,826.7 ps   ``ring_out_valid``                      49.1 ps
+resets, maximum delay       802.1 ps     first stage of ``u_rst_sync``           not checked
 ==========================  ===========  ======================================  =========
 
 Shift mode
@@ -565,9 +566,9 @@ input has 3,000 ps of input delay and each output 3,000 ps of output delay
 ports from ``clk``. Inputs are driven by a ``BUFx4_ASAP7_75t_L`` and each
 output drives 5 fF. The resets and the crossings keep their 889 ps maximum
 delays. ``scan_en`` is timed in shift mode only, so it must settle within
-3 ns of a shift edge and is not meant to switch at speed. In the top
-sign-off, shift mode reads setup +677.3 ps at SS, output setup +6,604 ps at
-SS, and at FF the same hold miss as functional mode (see `Status`_).
+3 ns of a shift edge and is not meant to switch at speed. In the release
+sign-off, shift mode reads setup +671.2 ps at SS, output setup +6,604 ps at
+SS, and hold +7.1 ps at FF, the same as functional mode.
 
 Test
 ====
@@ -581,7 +582,7 @@ both clocks with ``scan_en`` at 1, so filling the longest chain takes 3,123
 cycles (31.2 us).
 
 The lengths and polarities below are those of ``scripts/check_scan.py``,
-which traced and simulated all chains of the top of record and of the tile
+which traced and simulated all chains of the release top and of the tile
 sign-off's database. Both passed. Polarity is that of the scan output against
 the scan input after the chain has filled.
 
@@ -657,10 +658,12 @@ registers are cleared too, unless a start handshake was still open, so
 Status
 ======
 
-The tile is signed off, and the top is not. Sign-off of the top of record
-passes 28 checks, among them DRC, LVS, routing, the electrical checks, the
-clocks and the IR drop, and leaves the slack check open. The open items are
-listed with their figures in ``signoff/pending``.
+The tile is signed off, and the top is not. Sign-off of the release top
+passes 24 checks, among them DRC, LVS, the constraints and the power, and
+leaves the slack, clocks, electrical, IR drop and routing checks open. Its
+record check fails, because the figures recorded for the top in
+``runs/signoff.csv`` are still those of the former top of record. The open
+items are listed in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -672,41 +675,68 @@ listed with their figures in ``signoff/pending``.
      - Source
    * - tile sign-off
      - pass
-     - ``SIGNOFF PASS``, 26 checks, setup +1.5 ps at SS, hold +6.2 ps at FF
+     - ``SIGNOFF PASS``, 28 checks, setup +1.5 ps at SS, hold +6.2 ps at FF
      - tile sign-off
    * - top setup
-     - pass
-     - +24.8 ps at SS
-     - top sign-off
-   * - top hold
      - open
-     - -17.7 ps at FF on 64 endpoints in both modes, all short ``op_x``
-       paths from the feed register of pair 3 into tile 7. Hold at TT is
-       +1.8 ps.
-     - top sign-off
+     - -30.6 ps at SS on 3 endpoints in functional mode, from ``scan_in[5]``
+       to the scan input of tile 11. Setup at TT is +79.0 ps.
+     - release sign-off
+   * - top hold
+     - pass
+     - +7.1 ps at FF
+     - release sign-off
+   * - top slew
+     - open
+     - 326.8 ps at SS on 2 pins, the worst the D pin of
+       ``u_shuffle.g_word[6].word[17]`` (limit 320 ps)
+     - release sign-off
+   * - clock-pin slew
+     - open
+     - 131.4 ps at TT on 69 of 8,753 pins, the worst in
+       ``u_shuffle.g_word[7]`` (limit 60 ps)
+     - release sign-off
+   * - port skew of ``clk``
+     - open
+     - 45.5 ps at TT and 46.9 ps at FF on 3 of 662 port registers, the worst
+       ``u_drain.dw_valid`` (limit 44.45 ps)
+     - release sign-off
+   * - top IR drop
+     - open
+     - ``VSS`` 2.04% against the top's share of 2%. The sum of both levels,
+       2.19%, is within 3%.
+     - release sign-off
+   * - top routing
+     - open
+     - one M2 spacing marker between the ``dw_data[21]`` wire and the
+       obstruction over the notch, at (192.233, 199.953)
+     - release sign-off
+   * - clock tree
+     - open
+     - register skew 141.2 ps at SS and 108.9 ps at FF (limits 60 ps and
+       40 ps), 11,267 hold buffers, 1.29 a flop (limit 1.0)
+     - ``scripts/check_clock_tree.py`` on the release top
    * - flat timing with the tiles' netlists
      - open
-     - setup -3.2 ps at SS, hold -25.3 ps at FF, E3 to E4 skew 60.4 ps at SS
-       and 62.3 ps at FF at tile 7 (limit 30 ps)
+     - setup -59.6 ps at SS, hold +6.9 ps at FF, E3 to E4 skew 57.8 ps and
+       56.2 ps at SS at tiles 8 and 9, -37.1 ps and 30.9 ps at FF at tiles 2
+       and 8 (limit 30 ps)
      - ``scripts/check_flat_timing.py`` on both sign-off runs
    * - feed register of pair 3
-     - open
-     - placed about 145 um from its pair's pins (rule 60 um)
-     - ``scripts/check_floorplan.tcl`` on the top of record
-   * - fourth ECO round
-     - not finished
-     - its detailed route was stopped, and it has no sign-off
-     - runs record ``top_rebuild``
+     - pass
+     - within 60 um of its pair's pins, as is every feed register
+     - ``scripts/check_floorplan.tcl`` on the release top's placement
    * - top DRC
      - pass
      - clean on 305 of the 1,521 windows of the die
-     - top sign-off
+     - release sign-off
 
-The open misses are inside the block and do not change its ports, pins or
-supply. The port budgets, port skew and pin map above hold on the top of
-record. A further ECO round or rebuild will change the insertion delays, the
-port slack and the power, and the tables of this document are then read
-again from the new database and its sign-off.
+The open misses do not change the block's pins, and the pin map and port
+budgets above hold on the release top. The port skew of ``clk`` at TT and FF
+and the ``VSS`` drop of the top are over their limits. A further ECO round or
+rebuild will change the insertion delays, the port slack and the power, and
+the tables of this document are then read again from the new database and
+its sign-off.
 
 These figures are estimates:
 
@@ -727,8 +757,8 @@ Views
 ``make handoff`` writes the views of both levels into
 ``build/handoff/wge_tile/`` and ``build/handoff/wge_top/``, and
 ``make handoff-tile`` or ``make handoff-top`` writes one level. It reads the
-routed database of each level as it stands and rebuilds nothing, so the top
-of record and the tile that it was built on (``TILE_VARIANT``, ``base`` by
+routed database of each level as it stands and rebuilds nothing, so the
+routed top and the tile that it was built on (``TILE_VARIANT``, ``base`` by
 default) must already be in the build folder. Each folder also holds a
 manifest of its files and of the commit that they were made from.
 
