@@ -117,9 +117,13 @@ feed registers of pair 4 earlier at SS than the placement estimate did.
 Not run
 -------
 
-``make handoff`` and ``make handoff-check`` are not part of ``make signoff``
-and were run afterwards on this build. The sign-off's DRC deck ran on 305 of
-the top's 1,521 windows, as it does by default.
+``make handoff`` and ``make handoff-check`` are not part of ``make signoff``.
+They ran afterwards on this build: the views of both levels were written in
+about 7 minutes, and the check of the top's Liberty models failed, with the
+models up to 43.7 ps from the routed database at SS with the mode's derate
+(setup of ``scan_en``) and 28.1 ps without it (earliest clock to output of
+``scan_out[10]``), against 5 ps. The sign-off's DRC deck ran on 305 of the
+top's 1,521 windows, as it does by default.
 
 .. image:: ../doc/images/wge_top_release.png
    :width: 400

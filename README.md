@@ -14,9 +14,9 @@ Every result matches the bit-exact reference model.
 Release 1.0 (tag `v1.0`) is the build of commit `ba01d98`: every figure below
 comes from one `make signoff` run from a clean checkout with an empty build
 folder, which took 4 h 22 min (`runs/release_1_0.rst`, log excerpts in
-`runs/release_1_0_excerpt.txt`). The tag stands on a later commit that adds only
-documents, records and diagnosis scripts. **The tile is signed off; the top
-is not.**
+`runs/release_1_0_excerpt.txt`). The tag stands on a later commit that adds
+documents, records and measurement scripts, and the reasons (not the keys) of
+the pending rows. **The tile is signed off; the top is not.**
 
 | Target | Limit | Release 1.0 |
 | --- | --- | --- |
@@ -59,7 +59,9 @@ from commit `77ff3c8`.
   MAC utilization); the tile's sign-off; the release build within five hours
   from an empty folder; hold at every corner of the top; the feed placement;
   the outline goals of both levels; the IR sum over both levels; the
-  hand-off views (`make handoff`); CI (`make ci`).
+  hand-off views (`make handoff`, about 7 minutes on the release build); CI
+  (`make ci`: 18 passed, 0 failed in a fresh clone of `ba01d98` with an
+  empty HOME, about 17 minutes beside other runs).
 * **Open,** each with its figure and cause in `signoff/pending` and
   `doc/release.rst`: the top's setup (the merged `op_dy` register set into
   tiles 6 and 7, and a functional-mode check on `scan_in[5]` into tile 11),
