@@ -89,7 +89,9 @@ Plan review
        -16.1 to +22.0 ps at FF before its ECO, over 30 ps at tiles 8 and 9 at
        SS (record ``top_clock_tree``, review row C2). Release 1.0 repeats it:
        flat timing reads +57.8 and +56.2 ps at SS at tiles 8 and 9 and
-       -37.1 ps at FF at tile 2 (record ``release_1_0``)
+       -37.1 ps at FF at tile 2 (record ``release_1_0``). With the leads
+       counted for both corners the tree reads +2.7 to +13.5 ps at SS and
+       0.0 to +6.2 ps at FF before routing (record ``top_leaf_balance``)
    * - R9
      - The dY banks (42 um, 46 um with halo) do not fit a 45 um bar.
      - medium
@@ -286,7 +288,10 @@ that build had started. Rows marked open are not covered by a passing run.
      - No change: the tree builder's leaves are taken as they come, and
        hold repair covers the paths.
      - open: register skew at FF, item 1 of the clock-tree check, 108.9 ps
-       in release 1.0 (record ``release_1_0``)
+       in release 1.0 (record ``release_1_0``). The leaves spread because the
+       tree builder's last-level nets join up to fifteen leaf buffers over
+       up to 114 um; padding each leaf to its group's latest cuts the skew at
+       the tree from 81.6 to 62.4 ps at FF (record ``top_leaf_balance``)
    * - C9
      - ``ICGx1`` into 23 fF takes 61.1 ps at FF and 133.7 ps at SS, so gated
        groups drift at SS from a balance set at FF.
@@ -311,4 +316,7 @@ that build had started. Rows marked open are not covered by a passing run.
      - ``scripts/check_clock_tree.py`` item 4 (at most one hold buffer per
        flop); open: 8,339 at the tree and 9,501 in the routed rebuild, 1.09
        a flop (record ``top_clock_tree``), and 11,267 after the ECO of
-       release 1.0, 1.29 a flop (record ``release_1_0``)
+       release 1.0, 1.29 a flop (record ``release_1_0``). Leaf balance with
+       the scan chains ordered by leaf needs 7,837 at the tree and 9,036
+       after global route, 1.03 a flop, not yet routed (record
+       ``top_leaf_balance``)

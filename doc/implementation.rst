@@ -482,6 +482,15 @@ The scan chains keep each gate's registers together
 (``SCAN_GROUP_BY_GATE``), so that few ``SI`` paths cross between groups. The
 figures of the first build are in record ``top_clock_tree``.
 
+Two settings of the clock stage are off in the flow and serve the next
+closure (record ``top_leaf_balance``). ``CLOCK_LEAF_BALANCE=1`` pads the
+leaves inside each group before the groups are balanced, gives a tree
+buffer that also drives registers a separate leaf for them, and sets the tile
+leads for both corners. ``SCAN_LEAF_ORDER=1`` orders the flops of each chain
+by clock leaf inside each gate's run before hold repair
+(``flow/scan_leaf_order.tcl``). With both off the stage runs as described
+above.
+
 ECO
 ---
 

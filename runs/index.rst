@@ -55,6 +55,8 @@ top    base (new tree)  GDS, sign-off FAIL       -39.0     -0.402    -22.1      
 tile   release          GDS, sign-off PASS       +1.5      0         +6.2       0         0       2,846.5     ``release_1_0``
 top    release          global route             +0.1      0         +10.0      0         --      --          ``release_1_0``
 top    release (ECO)    GDS, sign-off FAIL       -30.6     -0.058    +7.1       0         0       6,673.4     ``release_1_0``
+top    leaf balance     global route             +0.4      0         +10.0      0         --      --          ``top_leaf_balance``
+top    leaf order       global route             +0.4      0         +10.0      0         --      --          ``top_leaf_balance``
 =====  ===============  =======================  ========  ========  =========  ========  ======  ==========  ===================
 
 The stopped detailed route of the top left 13,629 router violations after

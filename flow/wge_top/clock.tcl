@@ -255,6 +255,148 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 
+# with CLOCK_LEAF_BALANCE the leaves inside each group are padded to the group's latest leaf: the tree
+# builder's last level joins up to fifteen leaf buffers over nets of up to about 110 um, whose wire alone
+# spreads them by some 40 ps. A leaf's lag is mostly wire and a pad is a cell, so the count is the one with
+# the smaller error at SS or FF, each weighed by its corner's skew limit (runs/top_leaf_balance.rst)
+set leaf_balance [expr {[info exists ::env(CLOCK_LEAF_BALANCE)] && $::env(CLOCK_LEAF_BALANCE)}]
+set slow_corner [lindex $::env(CORNERS) 0]
+set fast_corner [lindex $::env(CORNERS) 1]
+if {$leaf_balance} {
+  proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return [$iterm getInst]
+      }
+    }
+    return ""
+  }
+  set leaf_pins {}
+  set leaf_group {}
+  dict for {head iterms} $groups {
+    if {[string match clock_memory_* [[$head getInst] getName]]} {
+      continue
+    }
+    foreach iterm $iterms {
+      set source [net_driver [$iterm getNet]]
+      if {$source eq "" || ![string match BUF* [[$source getMaster] getName]]} {
+        continue
+      }
+      dict lappend leaf_pins [$source getName] $iterm
+      dict set leaf_group [$source getName] $head
+    }
+  }
+  # a tree buffer that drives registers and further tree buffers is no leaf: a pad in front of it would
+  # delay its whole subtree. Its registers move to a buffer of their own beside them, which is a leaf
+  set splits 0
+  foreach leaf [dict keys $leaf_pins] {
+    set inst [$block findInst $leaf]
+    set net [[$inst findITerm Y] getNet]
+    set pins [dict get $leaf_pins $leaf]
+    set subtree 0
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set other [$load getInst]
+      if {[string match BUF* [[$other getMaster] getName]] || [string match ICG* [[$other getMaster] getName]]} {
+        foreach out [$other getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            set subtree 1
+          }
+        }
+      }
+    }
+    if {!$subtree} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set names {}
+    foreach iterm $pins {
+      set box [[$iterm getInst] getBBox]
+      set sum_x [expr {$sum_x + [$box xMin]}]
+      set sum_y [expr {$sum_y + [$box yMin]}]
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    set location [list [expr {$sum_x / [llength $pins] / $dbu}] [expr {$sum_y / [llength $pins] / $dbu}]]
+    set name clock_split_$splits
+    insert_buffer -buffer_cell $tree_cell -net [$net getName] -load_pins $names -location $location -buffer_name $name
+    set name [[net_driver [[lindex $pins 0] getNet]] getName]
+    incr splits
+    set head [dict get $leaf_group $leaf]
+    dict unset leaf_pins $leaf
+    dict unset leaf_group $leaf
+    dict set leaf_pins $name $pins
+    dict set leaf_group $name $head
+  }
+  puts "clock: $splits tree buffers that also drive registers give those registers a leaf of their own"
+  estimate_parasitics -placement
+  set pad_ff 10.0
+  set pad_ss 16.0
+  set leaf_pads 0
+  for {set round 0} {$round < 3} {incr round} {
+    set leaf_mean {}
+    set target {}
+    dict for {leaf pins} $leaf_pins {
+      set means [mean_arrival $pins]
+      dict set leaf_mean $leaf $means
+      set head [dict get $leaf_group $leaf]
+      foreach corner [list $slow_corner $fast_corner] {
+        set value [dict get $means $corner]
+        if {![dict exists $target $head,$corner] || $value > [dict get $target $head,$corner]} {
+          dict set target $head,$corner $value
+        }
+      }
+    }
+    set worst 0.0
+    dict for {leaf means} $leaf_mean {
+      set head [dict get $leaf_group $leaf]
+      set worst [expr {max($worst, [dict get $target $head,$fast_corner] - [dict get $means $fast_corner])}]
+    }
+    puts [format "clock: leaf round %d, %d leaves, up to %.1f ps before their group's latest leaf at FF" $round \
+      [dict size $leaf_mean] $worst]
+    set added {}
+    dict for {leaf means} $leaf_mean {
+      set head [dict get $leaf_group $leaf]
+      set early_ff [expr {[dict get $target $head,$fast_corner] - [dict get $means $fast_corner]}]
+      set early_ss [expr {[dict get $target $head,$slow_corner] - [dict get $means $slow_corner]}]
+      set best 0
+      set best_error [expr {max(abs($early_ff) / 40.0, abs($early_ss) / 60.0)}]
+      for {set count 1} {$count <= 8} {incr count} {
+        set error [expr {max(abs($early_ff - $count * $pad_ff) / 40.0, abs($early_ss - $count * $pad_ss) / 60.0)}]
+        if {$error < $best_error - 0.025} {
+          set best $count
+          set best_error $error
+        }
+      }
+      if {$best > 0} {
+        pad [[$block findInst $leaf] findITerm A] $best clock_leaf_${round}_$leaf_pads
+        incr leaf_pads
+        dict set added $leaf $best
+      }
+    }
+    if {![dict size $added]} {
+      break
+    }
+    estimate_parasitics -placement
+    # each pad's delay as this round's pads gave it
+    set sum_ff 0.0
+    set sum_ss 0.0
+    set counted 0
+    dict for {leaf count} $added {
+      set means [mean_arrival [dict get $leaf_pins $leaf]]
+      set sum_ff [expr {$sum_ff + ([dict get $means $fast_corner] - [dict get $leaf_mean $leaf $fast_corner]) / $count}]
+      set sum_ss [expr {$sum_ss + ([dict get $means $slow_corner] - [dict get $leaf_mean $leaf $slow_corner]) / $count}]
+      incr counted
+    }
+    set pad_ff [expr {max(3.0, $sum_ff / $counted)}]
+    set pad_ss [expr {max(5.0, $sum_ss / $counted)}]
+    puts [format "clock: leaf round %d padded %d leaves; a pad gives %.1f ps at FF and %.1f ps at SS" $round \
+      [dict size $added] $pad_ff $pad_ss]
+  }
+}
+
 # every group padded at its head up to the latest group's mean at the fast corner, where hold is checked. A
 # pad's delay depends on what it drives, so the first round goes half way and later rounds use the delay each
 # group's pads gave
@@ -418,54 +560,129 @@ foreach iterm [[$port getNet] getITerms] {
     lappend tree_roots $iterm
   }
 }
-for {set round 0} {$round < 6} {incr round} {
-  set late [tcl::mathfunc::max {*}[tile_offsets $fast]]
-  set count [expr {max(1, int(floor($late / $pad_delay * 0.5)))}]
-  if {$late <= $tolerance} {
-    break
+# with CLOCK_LEAF_BALANCE the lead is set for both corners: a tile's lag is partly the top's wire and
+# partly cells, which scale differently, so the latest tile at either corner sets the register tree's
+# lag, and each tile's pads are counted for the smaller of the two corners' errors
+if {$leaf_balance} {
+  proc latest_offset {} {
+    upvar 1 slow_corner slow_corner fast_corner fast_corner tile_insts tile_insts feed_clocks feed_clocks tile_latency tile_latency
+    return [expr {max([tcl::mathfunc::max {*}[tile_offsets $slow_corner]], [tcl::mathfunc::max {*}[tile_offsets $fast_corner]])}]
   }
-  puts [format "clock: tile branch %.1f ps late at the latest tile, %d pads at each of %d tree roots" $late $count [llength $tree_roots]]
-  foreach iterm $tree_roots {
-    pad $iterm $count clock_lag_${round}_[[$iterm getInst] getName]
-  }
-  estimate_parasitics -placement
-}
-
-set root_pin [[$block findInst clock_tile_root] findITerm A]
-for {set round 0} {$round < 6} {incr round} {
-  set early [expr {-[tcl::mathfunc::max {*}[tile_offsets $fast]]}]
-  set count [expr {int(floor($early / $pad_delay * 0.5))}]
-  puts [format "clock: tile branch %.1f ps early at the latest tile, %d pads at its root" $early $count]
-  if {$count <= 0} {
-    break
-  }
-  pad $root_pin $count clock_lead_root_$round
-  estimate_parasitics -placement
-}
-set tile_pads {}
-for {set round 0} {$round < 5} {incr round} {
-  set added 0
-  foreach offset [tile_offsets $fast] tile [lsort -integer [dict keys $tile_insts]] {
-    set step $pad_delay
-    if {[dict exists $tile_pads $tile]} {
-      lassign [dict get $tile_pads $tile] done start
-      set step [expr {max(5.0, ($offset - $start) / $done)}]
+  for {set round 0} {$round < 6} {incr round} {
+    set late [latest_offset]
+    set count [expr {max(1, int(floor($late / $pad_delay * 0.5)))}]
+    if {$late <= $tolerance} {
+      break
     }
-    set count [expr {int(floor(-$offset / $step * ($round == 0 ? 0.5 : 1.0) + 0.3))}]
-    if {-$offset > $tolerance && $count > 0} {
-      pad [[$block findInst clock_tile_drive_$tile] findITerm A] $count clock_lead_${round}_$tile
-      incr added $count
-      if {[dict exists $tile_pads $tile]} {
-        lassign [dict get $tile_pads $tile] done start
-        dict set tile_pads $tile [list [expr {$done + $count}] $start]
-      } else {
-        dict set tile_pads $tile [list $count $offset]
+    puts [format "clock: tile branch %.1f ps late at the latest tile, %d pads at each of %d tree roots" $late $count [llength $tree_roots]]
+    foreach iterm $tree_roots {
+      pad $iterm $count clock_lag_${round}_[[$iterm getInst] getName]
+    }
+    estimate_parasitics -placement
+  }
+
+  set root_pin [[$block findInst clock_tile_root] findITerm A]
+  for {set round 0} {$round < 6} {incr round} {
+    set early [expr {-[latest_offset]}]
+    set count [expr {int(floor($early / $pad_delay * 0.5))}]
+    puts [format "clock: tile branch %.1f ps early at the latest tile, %d pads at its root" $early $count]
+    if {$count <= 0} {
+      break
+    }
+    pad $root_pin $count clock_lead_root_$round
+    estimate_parasitics -placement
+  }
+  set step_ff 10.0
+  set step_ss 16.0
+  set tiles [lsort -integer [dict keys $tile_insts]]
+  for {set round 0} {$round < 4} {incr round} {
+    set before_ff [tile_offsets $fast_corner]
+    set before_ss [tile_offsets $slow_corner]
+    set added {}
+    foreach tile $tiles off_ff $before_ff off_ss $before_ss {
+      set best 0
+      set best_error [expr {max(abs($off_ff), abs($off_ss))}]
+      for {set count 1} {$count <= 10} {incr count} {
+        set error [expr {max(abs($off_ff + $count * $step_ff), abs($off_ss + $count * $step_ss))}]
+        if {$error < $best_error - 1.0} {
+          set best $count
+          set best_error $error
+        }
+      }
+      if {$best > 0} {
+        pad [[$block findInst clock_tile_drive_$tile] findITerm A] $best clock_lead_${round}_$tile
+        dict set added $tile $best
       }
     }
+    if {![dict size $added]} {
+      break
+    }
+    estimate_parasitics -placement
+    set after_ff [tile_offsets $fast_corner]
+    set after_ss [tile_offsets $slow_corner]
+    set sum_ff 0.0
+    set sum_ss 0.0
+    foreach tile $tiles a_ff $after_ff b_ff $before_ff a_ss $after_ss b_ss $before_ss {
+      if {[dict exists $added $tile]} {
+        set sum_ff [expr {$sum_ff + ($a_ff - $b_ff) / [dict get $added $tile]}]
+        set sum_ss [expr {$sum_ss + ($a_ss - $b_ss) / [dict get $added $tile]}]
+      }
+    }
+    set step_ff [expr {max(3.0, $sum_ff / [dict size $added])}]
+    set step_ss [expr {max(5.0, $sum_ss / [dict size $added])}]
+    puts [format "clock: tile lead round %d, %d tiles padded; a pad gives %.1f ps at FF and %.1f ps at SS" $round \
+      [dict size $added] $step_ff $step_ss]
   }
-  estimate_parasitics -placement
-  if {$added == 0} {
-    break
+} else {
+  for {set round 0} {$round < 6} {incr round} {
+    set late [tcl::mathfunc::max {*}[tile_offsets $fast]]
+    set count [expr {max(1, int(floor($late / $pad_delay * 0.5)))}]
+    if {$late <= $tolerance} {
+      break
+    }
+    puts [format "clock: tile branch %.1f ps late at the latest tile, %d pads at each of %d tree roots" $late $count [llength $tree_roots]]
+    foreach iterm $tree_roots {
+      pad $iterm $count clock_lag_${round}_[[$iterm getInst] getName]
+    }
+    estimate_parasitics -placement
+  }
+
+  set root_pin [[$block findInst clock_tile_root] findITerm A]
+  for {set round 0} {$round < 6} {incr round} {
+    set early [expr {-[tcl::mathfunc::max {*}[tile_offsets $fast]]}]
+    set count [expr {int(floor($early / $pad_delay * 0.5))}]
+    puts [format "clock: tile branch %.1f ps early at the latest tile, %d pads at its root" $early $count]
+    if {$count <= 0} {
+      break
+    }
+    pad $root_pin $count clock_lead_root_$round
+    estimate_parasitics -placement
+  }
+  set tile_pads {}
+  for {set round 0} {$round < 5} {incr round} {
+    set added 0
+    foreach offset [tile_offsets $fast] tile [lsort -integer [dict keys $tile_insts]] {
+      set step $pad_delay
+      if {[dict exists $tile_pads $tile]} {
+        lassign [dict get $tile_pads $tile] done start
+        set step [expr {max(5.0, ($offset - $start) / $done)}]
+      }
+      set count [expr {int(floor(-$offset / $step * ($round == 0 ? 0.5 : 1.0) + 0.3))}]
+      if {-$offset > $tolerance && $count > 0} {
+        pad [[$block findInst clock_tile_drive_$tile] findITerm A] $count clock_lead_${round}_$tile
+        incr added $count
+        if {[dict exists $tile_pads $tile]} {
+          lassign [dict get $tile_pads $tile] done start
+          dict set tile_pads $tile [list [expr {$done + $count}] $start]
+        } else {
+          dict set tile_pads $tile [list $count $offset]
+        }
+      }
+    }
+    estimate_parasitics -placement
+    if {$added == 0} {
+      break
+    }
   }
 }
 foreach corner $::env(CORNERS) {
@@ -492,6 +709,13 @@ set_max_delay 9800 -from [get_ports scan_en] -to [get_clocks ring_clk]
 # slow corner's latest, so latency and skew are read one corner at a time
 foreach scene $::env(CORNERS) {
   report_clock_latency -scenes $scene -include_internal_latency
+}
+
+# with SCAN_LEAF_ORDER the flops of each chain follow their clock leaves inside each gate's run, so that few
+# SI paths cross two padded leaves, whose unshared clock paths take the derate (runs/top_leaf_balance.rst)
+if {[info exists ::env(SCAN_LEAF_ORDER)] && $::env(SCAN_LEAF_ORDER)} {
+  # at global level, where its procs find their variables
+  uplevel #0 [list source $::env(PROJECT_DIR)/flow/scan_leaf_order.tcl]
 }
 
 estimate_parasitics -placement

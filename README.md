@@ -71,10 +71,12 @@ from commit `77ff3c8`.
   register skew, E3 to E4 at tiles 8 and 9 at SS, hold buffers at 1.29 a
   flop, the top's Liberty models against its routed database, and the
   surviving mutant at the configuration-copy gate.
-* **Next:** a leaf-level balance of the top's clock tree with the scan
-  chains ordered by clock leaf, for the register skew, the hold buffers and
-  the tile leads; a register set of `op_dy` for each pair; the notch pin's
-  spacing marker.
+* **Next:** the leaf balance of the top's clock tree with the scan chains
+  ordered by clock leaf (`runs/top_leaf_balance.rst`), which at global route
+  takes about a fifth off the register skew and cuts the hold buffers to 1.03
+  a flop; it is in the flow behind `CLOCK_LEAF_BALANCE` and
+  `SCAN_LEAF_ORDER`, off by default, and has not been routed. Also a
+  register set of `op_dy` for each pair and the notch pin's spacing marker.
 
 Only `SIGNOFF PASS` at both levels, with the project's own checks passing,
 signs the design off. `make signoff` runs the tile flow, the tile's
