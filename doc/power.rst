@@ -133,9 +133,12 @@ Results
 The figures come from ``scripts/power_report.py --top-odb
 build/flow/results/asap7/wge_top/eco3_record_full/6_final.odb --top-spef
 '/var/cache/aeolian-wge/pending_check/parasitics/{corner}.spef'``. That
-database is the top of record, identical to the one that the top's sign-off
-read, and the SPEF files are those that sign-off extracted from it. The tile
-is ``build/flow/results/asap7/wge_tile/base/6_final.odb``.
+database is the former top of record (third ECO round, record
+``top_rebuild``), identical to the one that its sign-off read, and the SPEF
+files are those that sign-off extracted from it. That top is not rebuilt by
+the present scripts, and the split has not been run on the release top,
+whose sign-off reads 210.2 mW in all against 210.8 mW here (record
+``release_1_0``). The tile is ``build/flow/results/asap7/wge_tile/base/6_final.odb``.
 The extraction gives one set of parasitics for every corner, so SS and TT
 differ in their cells only.
 

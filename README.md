@@ -37,7 +37,7 @@ the pending rows. **The tile is signed off; the top is not.**
 | Hold buffers at the top | <= 1 a flop (8,753) | 11,267 (1.29 a flop) |
 | Flat timing with all twelve tiles | setup, hold >= 0; E3 to E4 <= 30 ps | setup -59.6 ps SS, hold +6.9 ps FF; E3 to E4 +57.8 ps SS at tile 8 |
 | Feed registers within 60 um of their pair's pins | all pairs | all pairs (merged `op_dy` set counted as shared) |
-| Power, sustained workload, TT | -- | 210.2 mW in sign-off, with the SRAM views' clock-pin energy (`doc/power.rst`) |
+| Power, sustained workload, TT | -- | 210.2 mW in sign-off, with the SRAM views' clock-pin energy; the split by class in `doc/power.rst` is of the former top of record (210.8 mW) |
 | Top cell area, tiles excluded | -- | 6,673.4 um2, 48,674 cells |
 | Throughput, sustained workload | >= 90% of 48 MACs a cycle | 92.2% |
 | Operand latency, every tile | 4 edges at all tiles | 4 at all twelve |
