@@ -84,8 +84,11 @@ east notch edge are unchanged from before the ECO.
 
 The record check fails because ``runs/signoff.csv`` still holds the former
 top of record's figures (cell area 7,521.1 um2, hold -17.7 ps, setup
-+24.8 ps, wire 730,967 um). The file is read by the build, so it is renewed
-only after the release commit.
++24.8 ps, wire 730,967 um). The file is read by the build, so it was renewed
+only after the release commit, by ``signoff run signoff/wge_top.toml -j 12
+--record --out build/signoff/wge_top_record`` on the release build. That run
+read the same figures and ended ``SIGNOFF OPEN wge_top (not signed off): 24
+passed; open: routing, ir, slack, clocks, electrical``.
 
 Own checks
 ----------

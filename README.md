@@ -23,7 +23,7 @@ the pending rows. **The tile is signed off; the top is not.**
 | Tile sign-off | SIGNOFF PASS | **PASS**, 28 checks |
 | Tile setup / hold WNS | >= 0 | +1.5 / +6.2 ps |
 | Tile die area | <= 4,484 um2 | 4,483.6 um2 |
-| Top sign-off | SIGNOFF PASS | **FAIL**: 24 checks pass; slack, electrical, clocks, IR and routing open; record failed |
+| Top sign-off | SIGNOFF PASS | **FAIL**: 24 checks pass; slack, electrical, clocks, IR and routing open; record failed (OPEN once the record was renewed after the tag) |
 | Top setup WNS, SS 0.63 V 100 C, 5% OCV, 889 ps | >= 0 | -30.6 ps on 3 endpoints (`scan_in[5]` into tile 11, `op_dy[29]` into tiles 7 and 6) |
 | Top hold WNS, FF / TT | >= 0 | +7.1 / +13.1 ps |
 | Top data slew, SS | <= 320 ps | 326.8 ps on 2 pins |
@@ -67,10 +67,13 @@ from commit `77ff3c8`.
   tiles 6 and 7, and a functional-mode check on `scan_in[5]` into tile 11),
   data slew on two pins, the clock-pin slew of one `u_shuffle` leaf, the port
   skew of `u_drain.dw_valid`, the VSS drop at `clock_memory_10`, one M2
-  spacing marker at a notch pin, the record of sign-off figures, the
+  spacing marker at a notch pin, the
   register skew, E3 to E4 at tiles 8 and 9 at SS, hold buffers at 1.29 a
   flop, the top's Liberty models against its routed database, and the
   surviving mutant at the configuration-copy gate.
+* **Record of figures:** `runs/signoff.csv` was renewed after the tag by
+  `signoff run signoff/wge_top.toml --record` on the release build, which
+  read the same figures and `SIGNOFF OPEN`.
 * **Next:** the leaf balance of the top's clock tree with the scan chains
   ordered by clock leaf (`runs/top_leaf_balance.rst`), which at global route
   takes about a fifth off the register skew and cuts the hold buffers to 1.03
