@@ -60,8 +60,9 @@ from commit `77ff3c8`.
   from an empty folder; hold at every corner of the top; the feed placement;
   the outline goals of both levels; the IR sum over both levels; the
   hand-off views (`make handoff`, about 7 minutes on the release build); CI
-  (`make ci`: 18 passed, 0 failed in a fresh clone of `ba01d98` with an
-  empty HOME, about 17 minutes beside other runs).
+  (`make ci`: 18 passed, 0 failed in fresh clones of `ba01d98` and of
+  `4b2d5d8`, the commit that adds the clock-tree switches, with an empty
+  HOME, 17 to 20 minutes beside other runs).
 * **Open,** each with its figure and cause in `signoff/pending` and
   `doc/release.rst`: the top's setup (the merged `op_dy` register set into
   tiles 6 and 7, and a functional-mode check on `scan_in[5]` into tile 11),
