@@ -7,6 +7,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_eco_grt.odb 6_final.sdc
 set block [ord::get_db_block]
+if {[info exists ::env(ROUTE_KEEPOUT_TCL)]} {
+  source $::env(ROUTE_KEEPOUT_TCL)
+}
 set mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "touched"}]
 if {$mode ni {touched all}} {
   error "eco_route: ECO_ROUTE is $mode, not touched or all"

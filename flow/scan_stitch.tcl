@@ -296,6 +296,32 @@ foreach spec $::env(SCAN_CHAINS) {
     set out_name [regsub "^$in_port" $in_name $out_port]
     set in_term [$block findBTerm $in_name]
     set out_term [$block findBTerm $out_name]
+
+    # a chain opens on its single flop nearest the input port, ahead of the block chains: the tiles' clock
+    # pins lead the top's registers by about 250 ps, so a port wired straight to a tile's scan input missed
+    # the functional mode's input budget at SS (-30.6 ps, run release_1_0)
+    lassign [centre [$in_term getBBox]] port_x port_y
+    set first -1
+    set nearest 0
+    set position 0
+    set with_blocks 0
+    foreach unit [lindex $groups $chain] {
+      lassign $unit - x y - members
+      if {[string is integer [lindex $members end]]} {
+        set with_blocks 1
+      } else {
+        set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+        if {$first < 0 || $distance < $nearest} {
+          set first $position
+          set nearest $distance
+        }
+      }
+      incr position
+    }
+    if {$with_blocks && $first > 0} {
+      set units_of_chain [lindex $groups $chain]
+      lset groups $chain [concat [list [lindex $units_of_chain $first]] [lreplace $units_of_chain $first $first]]
+    }
     set in_tag [string map {[ _ ] {}} $in_name]
     set out_tag [string map {[ _ ] {}} $out_name]
     set previous [new_net ${in_tag}_buffered]

@@ -27,11 +27,15 @@ module wge_feed (
 );
 
   // tile reset pipeline stage
+  // kept, since every pair takes the same inputs and synthesis would otherwise merge the six feeds' stages
+  // into one set that reaches all twelve tiles
+  (* keep *)
   always_ff @(posedge clk) begin
     tile_rst_n <= !tile_reset;
   end
 
   // e3 operands
+  (* keep *)
   always_ff @(posedge clk) begin
     if (tile_reset) begin
       op_load <= 2'd0;

@@ -18,6 +18,111 @@ proc buffered_root {net} {
   return [[lindex [$net getBTerms] 0] getName]
 }
 
+# tree buffers beside their loads: the global router takes leaf nets as signals on M2 and M3, and a leaf
+# buffer that legalization left 66 um from its registers gave them 131 ps of clock slew at TT (run
+# release_1_0); a buffer far from the centre of its loads moves there, so the long wire goes to the net above,
+# which is routed on M4 and up. Two passes, so that a branch follows the leaves that moved below it
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+proc inside_macro {x y} {
+  upvar 1 macro_boxes boxes
+  foreach box $boxes {
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+set far [expr {40 * $dbu}]
+for {set pass 0} {$pass < 2} {incr pass} {
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set source ""
+    set dummies {}
+    set sinks {}
+    set others 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm isOutputSignal]} {
+        if {[string match clkbuf_* [$inst getName]]} {
+          set source $inst
+        }
+      } elseif {[string match clkload* [$inst getName]]} {
+        lappend dummies $inst
+      } elseif {[string match SDFH* $master] || [string match BUF* $master]} {
+        lappend sinks $inst
+      } else {
+        incr others
+      }
+    }
+    if {$source eq "" || $others || [llength $sinks] == 0} {
+      continue
+    }
+    set xs [lmap inst $sinks {expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}}]
+    set ys [lmap inst $sinks {expr {([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2}}]
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lassign [$source getLocation] source_x source_y
+    if {abs($source_x - $x) + abs($source_y - $y) <= $far || [inside_macro $x $y]} {
+      continue
+    }
+    foreach inst [concat [list $source] $dummies] {
+      $inst setLocation $x $y
+    }
+    incr moved
+  }
+  puts "clock: pass $pass, $moved tree buffers moved to the centre of their loads"
+}
+
+# a register still far from its leaf buffer gets a leaf of its own on the net above
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set source ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
+      set source [$iterm getInst]
+    }
+  }
+  if {$source eq ""} {
+    continue
+  }
+  lassign [$source getLocation] source_x source_y
+  set feed [[$source findITerm A] getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {abs($source_x - $x) + abs($source_y - $y) <= $far} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block [$source getMaster] clock_far_$split]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    set own [odb::dbNet_create $block clock_far_net_$split]
+    $own setSigType CLOCK
+    [$buffer findITerm Y] connect $own
+    $iterm disconnect
+    $iterm connect $own
+    puts [format "clock: %s on a leaf of its own, %.1f um from its leaf buffer" [$inst getName] \
+      [expr {(abs($source_x - $x) + abs($source_y - $y)) / double($dbu)}]]
+    incr split
+  }
+}
+
 # each memory gets a leaf buffer of its own beside its clock pins, fed from the net that feeds the nearest
 # ungated leaf of the register tree of its clock, so it is clocked with the registers around it; a leaf
 # behind a clock gate would gate the memory too, and a shared leaf would reach it late and slow
@@ -74,6 +179,26 @@ dict for {name pins} $memory_pins {
   if {$best eq ""} {
     error "clock: no ungated leaf of [dict get $memory_root $name] for $name"
   }
+  # the buffer goes onto the channel's nearest ground strap: legalized just past the halo, it drew its current
+  # over 4 um of M1 rail, the top's worst VSS drop (2.04% at clock_memory_10, run release_1_0)
+  set memory_box [$inst getBBox]
+  set side [expr {2 * $x > [$memory_box xMin] + [$memory_box xMax] ? 1 : -1}]
+  set column ""
+  foreach swire [[$block findNet VSS] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5" || [$wire yMin] > $y || [$wire yMax] < $y} {
+        continue
+      }
+      set strap [expr {([$wire xMin] + [$wire xMax]) / 2}]
+      if {($strap - $x) * $side > 0 && ($column eq "" || abs($strap - $x) < abs($column - $x))} {
+        set column $strap
+      }
+    }
+  }
+  if {$column ne "" && abs($column - $x) < 10 * $dbu} {
+    set x $column
+  }
+
   set feed [[$best findITerm A] getNet]
   set buffer [odb::dbInst_create $block [$best getMaster] clock_memory_$index]
   $buffer setLocation $x $y

@@ -50,9 +50,13 @@ export CAP_MARGIN = 15
 export TILE_RESULTS_DIR = $(TILE_RESULTS)
 export PRE_CTS_TCL = $(BLOCK_DIR)/clock_sinks.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
+# leaves padded inside each group and scan flops ordered by leaf (runs/top_leaf_balance.rst)
+export CLOCK_LEAF_BALANCE ?= 1
+export SCAN_LEAF_ORDER ?= 1
 # sign-off read hold 17 ps worse than the flow at a 5 ps margin
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
-# final report: keep the notch's system obstruction
+# notch keep-out for the ECO's route; the final report keeps the notch's system obstruction
+export ROUTE_KEEPOUT_TCL = $(BLOCK_DIR)/notch_keepout.tcl
 export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final.tcl

@@ -56,3 +56,5 @@ foreach {west east} {accbank0 accbank1 accbank2 accbank3} {
   lassign $plan(memory,$east) x1
   soft_blockage [expr {$x0 + $acc_width}] $y0 $x1 [expr {$y0 + $acc_height}]
 }
+
+source $::env(BLOCK_DIR)/notch_keepout.tcl
