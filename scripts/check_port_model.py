@@ -283,7 +283,7 @@ def compare(ports, clocks, database, model):
     return groups
 
 
-def show(title, groups):
+def show(title, groups, judged):
     print(title)
     print(f"  {'port':<16} {'arc':<22} {'bits':>5} {'database':>9} {'model':>9} {'largest difference':>19}")
     largest = (0.0, "", "")
@@ -291,9 +291,10 @@ def show(title, groups):
         if row["database"] is None:
             print(f"  {bus:<16} {kind:<22} {row['bits']:>5} {'untimed':>9} {'untimed':>9}")
             continue
+        note = "" if kind in judged else ", derating not in the model"
         print(f"  {bus:<16} {kind:<22} {row['bits']:>5} {row['database']:>9.1f} {row['model']:>9.1f} "
-              f"{row['difference']:>10.1f} at {row['worst']}")
-        if row["difference"] >= largest[0]:
+              f"{row['difference']:>10.1f} at {row['worst']}{note}")
+        if kind in judged and row["difference"] >= largest[0]:
             largest = (row["difference"], row["worst"], kind)
     print(f"  largest difference {largest[0]:.1f} ps, {largest[2]} of {largest[1]}")
     return largest[0]
@@ -304,9 +305,10 @@ def check_corner(corner, arguments, work):
     level = arguments.level
     views = arguments.views
     model_path = views / f"{level}_{corner}.lib"
+    early_path = views / f"{level}_{corner}_early.lib"
     spef = arguments.spef or views / f"{level}.spef"
     results = ROOT / "build" / "flow" / "results" / "asap7" / level / arguments.variant
-    for needed in (model_path, spef, results / "6_final.odb"):
+    for needed in (model_path, early_path, spef, results / "6_final.odb"):
         if not needed.is_file():
             raise Failure(f"missing {needed}")
     clocks, ports, loads, derates = read_mode(views / f"{level}_func.sdc")
@@ -341,6 +343,7 @@ def check_corner(corner, arguments, work):
     model_result.unlink(missing_ok=True)
     write_session(model_script, [
         f"read_liberty {model_path}",
+        f"read_liberty -min {early_path}",
         f"read_verilog {wrapper}",
         f"link_design {level}_model",
     ], clocks, ports, loads, derates, model_result)
@@ -349,11 +352,16 @@ def check_corner(corner, arguments, work):
 
     database = read_slacks(database_result, ports)
     model = read_slacks(model_result, ports)
-    plain = show(f"{corner}, {model_path.name} against the routed database, no derating",
-                 compare(ports, clocks, database["plain"], model["plain"]))
+    every_arc = {"setup", "hold", "clock to output, max", "clock to output, min"}
+    plain = show(f"{corner}, {model_path.name} and {early_path.name} against the routed database, no derating",
+                 compare(ports, clocks, database["plain"], model["plain"]), every_arc)
+
+    # write_timing_model extracts with the derates set aside, and set_timing_derate does not reach a model's
+    # setup and hold tables, so with derating only the clock-to-output arcs are held to the database
     derate_text = ", ".join(f"{side} {factor}" for side, factor in sorted(derates.items())) or "none in the mode"
     ocv = show(f"{corner}, the same with the mode's derating ({derate_text})",
-               compare(ports, clocks, database["ocv"], model["ocv"]))
+               compare(ports, clocks, database["ocv"], model["ocv"]),
+               {"clock to output, max", "clock to output, min"})
     return plain, ocv
 
 
