@@ -205,6 +205,27 @@ Design review of the specification
        specification states the limit.
      - bench run ``ring_access`` starts a 1x1x1 job with 32 input quads
        and expects ``CONFIG_ERROR``
+   * - D4
+     - The six pairs' feed registers take the same dY word, stall and tile
+       reset, and synthesis merges them into one set that drives all twelve
+       tiles from one place. In release 1.0 that set missed setup by 24.2 ps
+       at tile 7 and the 320 ps slew limit at tile 7's ``op_dy`` pins.
+     - high
+     - The RTL marks the feed stage's registers to be kept, so each pair
+       has its own set at its feed site (specification, Tiles).
+     - floorplan check, feeds item (no feed register shared by several
+       pairs, each within 60 um of its pair's pins); sign-off setup and slew
+       (record ``top_closure``)
+   * - D5
+     - A top scan chain that begins at a tile's ``scan_in`` pin gives the
+       port's functional-mode budget (360 ps) to a tile clocked about 250 ps
+       ahead of the top's registers: -30.6 ps at SS from ``scan_in[5]`` in
+       release 1.0.
+     - medium
+     - Each top chain opens on its own flop nearest the scan input port
+       (implementation, Scan).
+     - sign-off setup in ``func``; scan shift through every chain
+       (``scripts/check_scan.py``) (record ``top_closure``)
 
 Review of the clock tree
 ========================
@@ -320,3 +341,23 @@ that build had started. Rows marked open are not covered by a passing run.
        the scan chains ordered by leaf needs 7,837 at the tree and 9,036
        after global route, 1.03 a flop, not yet routed (record
        ``top_leaf_balance``)
+   * - C11
+     - The global router takes leaf nets as signal nets on M2 and M3. A leaf
+       buffer of ``u_shuffle.g_word[7]`` that legalization left 66 um from
+       its registers gave their clock pins 131 ps of slew at TT (limit
+       60 ps), and a last-level buffer spread over 138 um put
+       ``u_drain.dw_valid`` 46.9 ps after the registers' mean at FF (port
+       skew limit 44.45 ps), both in release 1.0.
+     - high
+     - Tree buffers more than 40 um from the centre of their loads move
+       there, and a register more than 40 um from its leaf gets a leaf of
+       its own (specification, Leaves).
+     - sign-off clock slew at TT and port skew (record ``top_closure``)
+   * - C12
+     - A memory's leaf buffer placed just past the memory's halo draws its
+       current over 4 um of M1 rail: 2.04% of ground drop at
+       ``clock_memory_10`` in release 1.0 (limit 2%).
+     - medium
+     - The buffer sits on the channel's nearest ground strap
+       (specification, Leaves).
+     - sign-off IR (record ``top_closure``)

@@ -409,7 +409,13 @@ Ports                        Edge                      Layer   Order
 
 Pins are four tracks apart. The pin placer snaps a pin to the die's bounding
 box, so pins on the notch edges are placed by their own box, 0.084 um deep,
-inside the L. The top routes signals on M1 to M7.
+inside the L. The top routes signals on M1 to M7. The detailed router
+once used the last M3 track beside the notch, which left an M2 via cover
+touching the notch's obstruction (one
+spacing marker at ``dw_data[21]`` in release 1.0). M2 and M3 therefore keep
+a strip of 45 nm clear along both notch edges, set at the floorplan and
+again for the ECO's route, since the final report deletes routing
+obstructions.
 
 Power grid
 ----------
@@ -547,6 +553,11 @@ top        16 on ``clk``, each through three tile        3,115 to 3,123
 
 At the top a tile chain is one unit of the order, entered at its
 ``scan_in[k]`` pin, and its length comes from the tile's own stitch report.
+Each top chain opens on its own flop nearest the scan input port, then
+takes its three tile chains, then the rest of its flops. The tiles' clock
+pins lead the top's registers by about 250 ps, so a port wired straight to
+a tile's scan input left too little of the cycle in functional mode (setup
+-30.6 ps at SS from ``scan_in[5]`` in release 1.0).
 The short hops leave little wire between a flop and the next SI pin, so hold
 repair after the tree adds about 2,100 buffers in the tile, against about
 1,600 with the long hops of an order by x alone.

@@ -769,12 +769,28 @@ File                                   Content
 ``LEVEL.lef``                          abstract
 ``LEVEL_SS.lib``, ``LEVEL_TT.lib``,    timing model of each corner
 ``LEVEL_FF.lib``
+``LEVEL_SS_early.lib`` and the TT and  the same model with each clock-to-output table
+FF copies                              lowered to the earliest arrival, read with
+                                       ``read_liberty -min``
 ``LEVEL.v``                            netlist of the logic cells
 ``LEVEL_pg.v``                         netlist with the physical cells and the supplies
 ``LEVEL.spef``                         parasitics of the routed database
 ``LEVEL_func.sdc``,                    constraints of each mode, with the reference
 ``LEVEL_shift.sdc``                    register of the port delays named
 =====================================  =====================================================
+
+The models are written without derating. The integrator's own OCV
+derate reaches the models' delay arcs but not their setup and hold tables,
+so the top's input arcs leave out the top's own 5% derate on its internal
+input and clock paths, up to 44 ps at SS and 16 to 31 ps at FF on the
+release top. The write fills each clock-to-output table from the latest
+arrival, and the kit's pin capacitance ranges make the earliest arrival up
+to 28 ps sooner at SS, which the early copies carry for hold. Run on the
+release top with its SS and FF models written again with the early copies,
+``scripts/check_port_model.py`` finds the arcs within 4.0 ps of the routed
+database at SS and within 5.3 ps at FF (``dy_ready``, on its long output
+wire), against a 5 ps tolerance. The views of the closure rebuild have not
+been checked.
 
 The kit's technology LEF has no overlap layer, so the top's abstract gives
 the bounding box as its size and obstructs the notch on all routing layers.

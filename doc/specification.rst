@@ -457,7 +457,7 @@ enable, so gated registers see the reset.
 Clock tree
 ==========
 
-The top's ``clk`` tree serves 8,536 registers, 96 clock gates, 18 memory
+The top's ``clk`` tree serves 9,196 registers, 96 clock gates, 18 memory
 clock pins and the twelve tile ``clk`` pins. It is built from the data flow
 in three parts: the top's own registers and memories on one balanced tree,
 the tiles on a branch of their own, and the scan chains ordered along the
@@ -514,7 +514,31 @@ derate. Balancing group means does not bound the skew between leaves inside
 a group. Direct paths that the skew and the 5% derate leave short of hold
 (between groups, out of the port groups, and the ``SI`` paths into and out
 of the tiles' chains) are repaired by the flow's hold repair. The target is
-at most one hold buffer per top flop (8,753).
+at most one hold buffer per top flop.
+
+Leaves
+------
+
+The global router takes the tree builder's last-level nets as signal nets,
+on M2 and M3, while the nets above them are routed on M4 and up. A tree
+buffer that lies more than 40 um from the centre of its loads is therefore
+moved there once the tree is built, so that the long wire lies on the net
+above it. A register still more than 40 um from its leaf buffer gets a leaf
+buffer of its own on that net. In release 1.0 one leaf buffer of
+``u_shuffle.g_word[7]`` lay 66 um from its registers, and their clock pins
+saw 131 ps of slew at TT against the 60 ps limit.
+
+The tree builder's last level joins up to fifteen leaf buffers over nets of
+up to about 110 um, so the leaves of one group spread by some 40 ps. Each
+leaf is padded toward its group's latest leaf, with the number of pads that
+gives the smaller error at SS or FF, each weighed by that corner's skew
+limit. After the tree, each scan chain's registers are ordered by leaf
+inside each clock gate's run, so that few ``SI`` paths cross between leaves.
+
+A memory's leaf buffer sits on the nearest ground strap of the channel
+beside the memory's clock pins. Placed just past the memory's halo, it drew
+its current over 4 um of M1 rail, which gave the top's worst ground drop in
+release 1.0 (2.04% against 2%).
 
 Tiles
 -----
@@ -534,9 +558,13 @@ clocked late is worse for hold than one clocked early. Where the
 branch is slower than the lead, the register tree's roots are padded
 instead.
 
-The op_dy register set of the feed stage is the same for all six pairs, and
-synthesis merges the six copies into one. It stands between the dY banks and
-the tile blocks and is timed to every tile like any other register.
+Every pair has its own feed registers, ``op_dy`` included. The six pairs
+take the same dY word, stall and tile reset, so the RTL marks these
+registers to be kept; otherwise synthesis merges the six copies into one
+set, which then drives all twelve tiles from one place. In release 1.0 that
+merged set missed setup by 24.2 ps at tile 7 and the slew limit at tile 7's
+``op_dy`` pins. Kept, each set is placed at its pair's feed site with the
+rest of the feed stage.
 
 In shift mode both clocks run at 10 ns and stay asynchronous, with the same
 889 ps bound on the paths between them as in ``func``. No ``SI`` path

@@ -57,6 +57,9 @@ top    release          global route             +0.1      0         +10.0      
 top    release (ECO)    GDS, sign-off FAIL       -30.6     -0.058    +7.1       0         0       6,673.4     ``release_1_0``
 top    leaf balance     global route             +0.4      0         +10.0      0         --      --          ``top_leaf_balance``
 top    leaf order       global route             +0.4      0         +10.0      0         --      --          ``top_leaf_balance``
+top    closure          global route             +0.4      0         +10.0      0         --      --          ``top_closure``
+top    closure          GDS, sign-off (part)     -14.5     -0.031    -17.7      0         --      --          ``top_closure``
+top    closure (ECO)    GDS, sign-off OPEN       +5.1      0         -14.1      0         0       7,076.0     ``top_closure``
 =====  ===============  =======================  ========  ========  =========  ========  ======  ==========  ===================
 
 The stopped detailed route of the top left 13,629 router violations after
