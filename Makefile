@@ -99,7 +99,8 @@ tile-eco-final:
 # (flow/eco_route.tcl, ECO_ROUTE=all), since the touched nets alone stopped with DRT-1231 on an untouched
 # flop's SE pin (runs/top_rebuild.rst). The incremental router's mode (ECO_REROUTE=touched) stopped on the
 # first build's layout with EST-0104 in repair_design, behind a clock net whose guides miss a pin
-# (runs/top_clock_tree.rst). Four threads for the repair and twelve for the route
+# (runs/top_clock_tree.rst). Four threads for the repair and twelve for the route. The stage ends with a
+# second pass of flavour swaps on the extraction of its own route (top-eco-touchup, below), then the GDS
 TOP_ECO_SPEF = $(CURDIR)/build/eco_spef/top
 ECO_THREADS ?= 4
 ECO_ROUTE_THREADS ?= 12
@@ -113,9 +114,28 @@ top-eco-final:
 	  ECO_MOVES=all ECO_VT_FIRST=1 ECO_VT_MARGIN=35 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=12 ECO_REROUTE=guides $(ECO_EXTRA)
 	$(MAKE) top-eco-route
 	cp $(TOP_RESULTS)/6_1_eco.odb $(TOP_RESULTS)/6_1_fill.odb
-	$(TOP) NUM_CORES=$(ECO_ROUTE_THREADS) do-6_report do-gds
+	$(TOP) NUM_CORES=$(ECO_ROUTE_THREADS) do-6_report
+	$(MAKE) top-eco-touchup
+	$(TOP) NUM_CORES=$(ECO_ROUTE_THREADS) do-gds
 top-eco-route:
 	$(TOP) NUM_CORES=$(ECO_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_1_eco_route ECO_ROUTE=all
+
+# the same stage's second pass, judged on the extraction of its own route: the repair above judges the
+# nets it changes on the placement estimate, and the closure rebuild's route read hold -14.1 ps at FF on
+# one endpoint and 345.6 ps of slew on six pins that it had passed (runs/top_closure.rst), figures that
+# the flow's extraction of the routed database gives to the picosecond, as sign-off does. This pass changes
+# threshold-voltage flavours alone (flow/eco_swap.tcl), so every wire stays: slower cells on the data paths
+# under the hold margin, faster drivers of the pins over their slew limit. A pass that added buffers and
+# routed its 18 nets again in detail (ECO_ROUTE=touched) ran 23 minutes into 1,196 violations and stopped
+# on DRT-1231 at an untouched flop (runs/top_closure_eco.rst); routing every net again takes an hour
+.PHONY: top-eco-touchup
+top-eco-touchup:
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_SPEF)/SS_touchup.spef
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_SPEF)/FF_touchup.spef
+	$(TOP) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=6_2_eco_swap \
+	  ECO_SPEF_SLOW=$(TOP_ECO_SPEF)/SS_touchup.spef ECO_SPEF_FAST=$(TOP_ECO_SPEF)/FF_touchup.spef
+	cp $(TOP_RESULTS)/6_1_eco.odb $(TOP_RESULTS)/6_1_fill.odb
+	$(TOP) NUM_CORES=$(ECO_ROUTE_THREADS) do-6_report
 
 .PHONY: tile-eco top-eco
 ECO_LOG ?= 6_1_eco

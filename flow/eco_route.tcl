@@ -72,8 +72,10 @@ for {set attempt 1} {1} {incr attempt} {
   close $file
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
   set names {}
+  # the message escapes the brackets of a bus bit; the database names some cells with the escapes kept
+  # (u_drain.operand_bank\[62\]$_SDFF_PP0_ in the closure rebuild) and others without
   foreach {whole name} $pins {
-    lappend names [string map {\\ {}} $name]
+    lappend names $name
   }
   set repeated 0
   foreach name $names {
@@ -90,6 +92,10 @@ for {set attempt 1} {1} {incr attempt} {
   foreach name $names {
     set slash [string last / $name]
     set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      set plain [string map {\\ {}} $name]
+      set inst [$block findInst [string range $plain 0 [expr {[string last / $plain] - 1}]]]
+    }
     if {$inst eq "NULL"} {
       error "eco_route: no cell for the pin $name that DRT-1231 names"
     }
