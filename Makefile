@@ -101,6 +101,11 @@ tile-eco-final:
 # first build's layout with EST-0104 in repair_design, behind a clock net whose guides miss a pin
 # (runs/top_clock_tree.rst). Four threads for the repair and twelve for the route. The stage ends with a
 # second pass of flavour swaps on the extraction of its own route (top-eco-touchup, below), then the GDS
+# Hold is judged at FF on each signal net's shorter wire, routed or estimated (flow/eco_estimate.tcl and
+# flow/spef_min_nets.py; the clock nets as routed): the route of every net again along its guide shortens
+# nets that the first route drew with a detour, and in the closure rebuild one such net (21.9 fF, then
+# 12.5 fF) took a hold path from +16.8 ps in the repair's view to -14.1 ps. Judged so, the repair put 2,003
+# hold buffers where it had put 1,912, three of them on that path (runs/top_closure_eco.rst)
 TOP_ECO_SPEF = $(CURDIR)/build/eco_spef/top
 ECO_THREADS ?= 4
 ECO_ROUTE_THREADS ?= 12
@@ -108,7 +113,10 @@ ECO_ROUTE_THREADS ?= 12
 top-eco-final:
 	mkdir -p $(TOP_ECO_SPEF)
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_SPEF)/SS.spef
-	cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_SPEF)/FF.spef
+	$(TOP) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_estimate.tcl RUN_LOG_NAME_STEM=6_1_eco_estimate \
+	  ECO_ESTIMATE_SPEF=$(TOP_ECO_SPEF)/estimate
+	python3 flow/spef_min_nets.py $(TOP_ECO_SPEF)/SS.spef $(TOP_ECO_SPEF)/estimate_fast.spef $(TOP_ECO_SPEF)/FF.spef \
+	  $(TOP_ECO_SPEF)/estimate_clock_nets.txt
 	$(MAKE) top-eco NUM_CORES=$(ECO_THREADS) ECO_LOG=6_1_eco \
 	  ECO_SPEF_SLOW=build/eco_spef/top/SS.spef ECO_SPEF_FAST=build/eco_spef/top/FF.spef \
 	  ECO_MOVES=all ECO_VT_FIRST=1 ECO_VT_MARGIN=35 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=12 ECO_REROUTE=guides $(ECO_EXTRA)

@@ -6,8 +6,13 @@
 #     of the data path go one flavour slower (SLVT to LVT, LVT to RVT), nearest the endpoint first, one at a
 #     time, each kept only if setup through it stays at ECO_SWAP_SETUP_FLOOR ps or more and the slew at its
 #     loads at ECO_SWAP_SLEW_FLOOR ps or less
+#   setup: on each path at SS with less than ECO_SWAP_SETUP_MARGIN ps, the combinational cells go one flavour
+#     faster, kept only if hold through them stays at the hold margin (or where it was)
 #   slew: the driver of each pin over its slew limit goes one flavour faster, kept only if hold through it
 #     stays at ECO_SWAP_HOLD_MARGIN ps or more (or where it was)
+# After the swaps, the tool's running worst slack (report_worst_slack, report_tns) read -557 ps on the
+# closure rebuild where report_checks and the extraction of the written database read +5.1 ps; the stage's
+# figures are report_checks's, and the flow's report after it extracts the database again.
 # The stage fails if a cell changes anything but its flavour; it ends with the slack, slew and the count of
 # swaps in its log, and writes 6_1_eco.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -72,9 +77,8 @@ proc next_flavour {master direction} {
   }
   return $name
 }
-# a flavour swap through the database: the timing graph follows the new master and every net keeps the
-# parasitics read from the extraction (the resizer's replace_cell drops them on the cell's nets, and the
-# first trial of this stage then read setup -557 ps where the extraction of the same layout read +5.1 ps)
+# a flavour swap through the database (dbInst swapMaster): the timing graph follows the new master, and
+# every net keeps the parasitics read from the extraction
 proc swap_to {inst_name master} {
   set inst [$::block findInst $inst_name]
   set new [$::db findMaster $master]
@@ -196,6 +200,68 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 }
 
+# setup, round by round: the paths under ECO_SWAP_SETUP_MARGIN ps at the slow corner, their combinational
+# cells one flavour faster (LVT to SLVT), nearest the endpoint first, each kept only if hold through it stays
+# at the hold margin or where it was. The closure rebuild's route passed setup (+5.1 ps); a route that
+# lengthens a net can leave a path short, and this keeps it from needing another route
+set setup_margin [swap_env ECO_SWAP_SETUP_MARGIN 3]
+set kept_setup 0
+set setup_tried {}
+for {set round 1} {$round <= $rounds} {incr round} {
+  set work {}
+  foreach end [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
+      -group_path_count 200 -endpoint_path_count 1] {
+    if {[get_property $end slack] >= $setup_margin} continue
+    set cells {}
+    foreach point [get_property $end points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell eq ""} continue
+      set name [get_full_name $cell]
+      set master [get_property $cell ref_name]
+      if {[string match SDF* $master] || [string match ICG* $master] || [string match DFF* $master]
+          || [$::db findMaster $master] eq "NULL" || [[$::db findMaster $master] isBlock]
+          || [clock_cell $name]} continue
+      if {[lsearch -exact $cells $name] < 0} {
+        lappend cells $name
+      }
+    }
+    lappend work [list [get_full_name [get_property $end endpoint]] [lreverse $cells]]
+  }
+  if {![llength $work]} {
+    puts "eco_swap: round $round, no setup path under $setup_margin ps"
+    break
+  }
+  set changed 0
+  foreach item $work {
+    lassign $item endpoint cells
+    foreach name $cells {
+      if {[get_property [get_pins $endpoint] slack_max] >= $setup_margin} break
+      if {[dict exists $setup_tried $name]} continue
+      dict set setup_tried $name 1
+      set master [get_property [get_cells $name] ref_name]
+      set faster [next_flavour $master faster]
+      if {$faster eq ""} continue
+      set hold_before [worst_hold_through $name]
+      swap_to $name $faster
+      incr swaps
+      set hold [worst_hold_through $name]
+      if {$hold < min($hold_margin, $hold_before)} {
+        swap_to $name $master
+        puts [format "eco_swap: %s back to %s (hold %.1f ps)" $name $master $hold]
+        continue
+      }
+      incr kept_setup
+      incr changed
+      puts [format "eco_swap: setup at %s, %s %s -> %s (endpoint now %.1f ps)" \
+        $endpoint $name $master $faster [get_property [get_pins $endpoint] slack_max]]
+    }
+  }
+  if {!$changed} {
+    puts "eco_swap: round $round swapped nothing more for setup"
+    break
+  }
+}
+
 # slew: the drivers of the pins over their limit
 proc slew_violators {} {
   set text ""
@@ -276,7 +342,7 @@ foreach inst [$block getInsts] {
 if {[dict size $before] != [llength [$block getInsts]]} {
   error "eco_swap: cells were removed"
 }
-puts "eco_swap: $swaps swaps tried, $kept_slower kept for hold, $kept_faster for slew, $flavoured cells now of another flavour"
+puts "eco_swap: $swaps swaps tried, $kept_slower kept for hold, $kept_setup for setup, $kept_faster for slew, $flavoured cells now of another flavour"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
