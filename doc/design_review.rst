@@ -226,6 +226,21 @@ Design review of the specification
        (implementation, Scan).
      - sign-off setup in ``func``; scan shift through every chain
        (``scripts/check_scan.py``) (record ``top_closure``)
+   * - D6
+     - The top's ECO judges hold on the routed wires, then routes every net
+       again along its guide. A net that the first route drew with a detour
+       comes out shorter: ``net9822`` went from 21.9 to 12.5 fF, and a path
+       that the repair had read at +16.8 ps read -14.1 ps at FF after the
+       route (closure rebuild). The repair's buffered nets, judged on the
+       placement estimate, left six pins over the slew limit.
+     - high
+     - Hold is judged at FF on each signal net's shorter wire, routed or
+       estimated; after the route, a pass of threshold-voltage swaps on the
+       extraction of that route repairs slew and small setup and hold misses
+       without moving a wire (implementation, ECO).
+     - sign-off ``slack`` and ``electrical`` of the release run of the
+       commit that made the change (record ``release_1_1``); the slew part
+       shown on the closure rebuild's database (record ``top_closure_eco``)
 
 Review of the clock tree
 ========================

@@ -19,9 +19,9 @@ estimates.
 Flow
 ====
 
-=======================  =============================================  =====================================
+=======================  =============================================  ====================================================
 Stage                    Hook                                           File
-=======================  =============================================  =====================================
+=======================  =============================================  ====================================================
 every stage              layer RC, clock wire RC                        ``flow/<level>/setup.tcl``
 floorplan, before        outline from the synthesized netlist           ``flow/<level>/floorplan.tcl``
 floorplan                pins                                           ``flow/<level>/pins.tcl``
@@ -33,7 +33,9 @@ clock tree, before       memory clock pins detached (top)               ``flow/w
 clock tree, after        constraints read again, repair                 ``flow/<level>/clock.tcl``
 timing views             abstract LEF, one Liberty view a session       ``flow/views.tcl``
 ECO                      repair round on the routed database            ``flow/eco.tcl``
-=======================  =============================================  =====================================
+ECO, fast corner         shorter of routed and estimated wire           ``flow/eco_estimate.tcl``, ``flow/spef_min_nets.py``
+ECO, after its route     flavour swaps on the route's extraction        ``flow/eco_swap.tcl``
+=======================  =============================================  ====================================================
 
 The main targets are ``make tile-synth``, ``tile-floorplan``, ``tile-gp``
 (through global placement), ``tile-place``, ``tile-cts``, ``tile-grt``
@@ -502,24 +504,38 @@ ECO
 
 The routed top's last misses are repaired by one stage, ``make
 top-eco-final``, on the routed database and the flow's own extraction
-(``6_final.spef``; the kit has one rules file, so the same parasitics serve
-SS and FF, as in sign-off):
+(``6_final.spef``; the kit has one rules file, and on the closure rebuild
+that extraction gave sign-off's slack and slew figures to the picosecond,
+record ``top_closure_eco``):
 
+* the fast corner is judged on each signal net's shorter wire, routed or
+  estimated (``flow/eco_estimate.tcl`` writes the placement estimate,
+  ``flow/spef_min_nets.py`` merges it with the extraction net by net, the
+  clock nets kept as routed), since the route of every net below shortens
+  nets that the first route drew with a detour (review row D6); the slow
+  corner is the extraction;
 * setup by threshold-voltage swaps to a 35 ps margin (``ECO_VT_FIRST``,
   ``ECO_VT_MARGIN``), judged on the extracted parasitics of wires that do not
   change;
 * ``repair_design``, setup repair with a 15 ps margin and hold repair with a
   12 ps margin, with only the cells that the flow allows, and legalization of
   the new and changed cells with one site of padding while every other cell
-  is locked;
-* the nets that the repair edits lose the file's parasitics and are estimated
-  again one by one, since reading a SPEF file leaves every net that it lacks
-  without parasitics;
-* the touched nets are routed again globally from the guides that the routed
-  database keeps (``ECO_REROUTE=touched``), and the detailed route
-  (``flow/eco_route.tcl``) takes every net again along its guide, because the
-  touched nets alone stopped with DRT-1231 on an untouched flop's SE pin in
-  every try (record ``top_rebuild``).
+  is locked; the nets that the repair changes are judged on the placement
+  estimate;
+* the touched nets lose their wires and are routed globally
+  (``ECO_REROUTE=guides``), every other net keeping its guide, and the
+  detailed route (``flow/eco_route.tcl``, ``ECO_ROUTE=all``) takes every net
+  again along its guide, because the touched nets alone stopped with
+  DRT-1231 on an untouched flop's SE pin in every try (records
+  ``top_rebuild`` and ``top_closure_eco``);
+* the flow's report extracts the result, and a pass of threshold-voltage
+  swaps on that extraction (``flow/eco_swap.tcl``, ``make top-eco-touchup``)
+  takes the driver of each pin over its slew limit one flavour faster, and
+  the combinational cells of each setup path under 3 ps one flavour faster
+  and of each hold path under 3 ps one flavour slower, each swap kept only
+  if the other check through the cell holds. The flavours of a cell share
+  its layout, so no wire moves; the report extracts again and the GDS is
+  written.
 
 The four rounds that brought the earlier top to its record, and what each
 found, are in record ``top_rebuild``.

@@ -131,16 +131,16 @@ Results
 =======
 
 The figures come from ``scripts/power_report.py --top-odb
-build/flow/results/asap7/wge_top/eco3_record_full/6_final.odb --top-spef
-'/var/cache/aeolian-wge/pending_check/parasitics/{corner}.spef'``. That
-database is the former top of record (third ECO round, record
-``top_rebuild``), identical to the one that its sign-off read, and the SPEF
-files are those that sign-off extracted from it. That top is not rebuilt by
-the present scripts, and the split has not been run on the release top,
-whose sign-off reads 210.2 mW in all against 210.8 mW here (record
-``release_1_0``). The tile is ``build/flow/results/asap7/wge_tile/base/6_final.odb``.
-The extraction gives one set of parasitics for every corner, so SS and TT
-differ in their cells only.
+build/flow/results/asap7/wge_top/c2/6_final.odb --top-spef
+'build/signoff/wge_top/parasitics/{corner}.spef' --threads 2``, run on
+2026-12-24 in the development build. That database is the closure
+rebuild's top after its ECO (record ``top_closure``), the one that its
+sign-off read, and the SPEF files are those that sign-off extracted from it;
+its workload simulation ran on its own routed netlists. The tile is the
+release tile (``build/flow/results/asap7/wge_tile/base/6_final.odb`` with its
+sign-off's SPEF). The split has not been run on the top of the release run
+of record ``release_1_1``. The extraction gives one set of parasitics for
+every corner, so SS and TT differ in their cells only.
 
 The tile, as the mean of its twelve instances:
 
@@ -163,26 +163,28 @@ The top:
 ======================  =======  =======  =========
 Class                   SS, mW   TT, mW   Instances
 ======================  =======  =======  =========
-tiles                   92.21    109.67   12
-logic                   4.09     4.69     26,297
-flops, data and output  1.15     1.15     8,753
-flops, clock pins       3.71     4.54     8,753
-clock tree              6.49     7.90     2,203
-hold buffers            0.86     0.87     22,731
+tiles                   92.20    109.67   12
+logic                   4.16     4.78     27,204
+flops, data and output  1.26     1.28     9,413
+flops, clock pins       4.40     5.39     9,413
+clock tree              8.77     10.71    4,466
+hold buffers            0.32     0.30     10,863
 memories (estimate)     25.20    25.20    14
-total                   133.70   154.02
+total                   136.31   157.33
 ======================  =======  =======  =========
 
-Outside the tiles the top draws 41.50 mW at SS and 44.35 mW at TT, and its
-own cells 16.30 and 19.15 mW. Clock power (tree and flop clock pins) is 65%
-of the top's cells at TT. The 22,731 hold buffers are 38% of the top's cells
-but draw 0.87 mW, about 38 nW each, because their outputs change on 3.5% of
-the cycles on average (counted from the SAIF file).
+Outside the tiles the top draws 44.11 mW at SS and 47.66 mW at TT, and its
+own cells 18.91 and 22.46 mW. Clock power (tree and flop clock pins) is 72%
+of the top's own cells at TT: 4,466 tree cells, with the leaf pads and the
+far registers' own leaves of the closure tree, against 2,203 in the earlier
+top of record (``top_rebuild``, 7.90 mW of tree at TT). The 10,863 hold
+buffers are 21% of the top's cells but draw 0.30 mW, since their outputs
+change on few cycles.
 
 The top's figure at sign-off
 ============================
 
-The sign-off power check reports 210.8 mW for the top at TT, more than the
+The sign-off power check reports 214.1 mW for the top at TT, more than the
 twelve tiles together (109.6 mW at its 9.129 mW per tile). The difference is
 the memories. Their Liberty views are not empty. Every clock pin carries an
 internal energy of 1.345 pJ a transition, and every macro 128.9 uW of
@@ -194,25 +196,27 @@ leakage and the switching of the read data that is 56.5 mW in all. Sign-off
 adds the 1.8 mW estimate to it, as the specification (Implementation
 targets) places the estimate beyond the views' clock-pin energy.
 
-==============================================  ===========  ==============
-Part of the top at TT                           Sign-off mW  This script mW
-==============================================  ===========  ==============
-twelve tiles                                    109.55       109.67
-memory views, clock-pin energy and leakage      56.56        56.55
-memory estimate, 1.8 mW per macro               25.20        25.20
-the top's own cells                             19.47        19.15
-total                                           210.78       210.57
-==============================================  ===========  ==============
+==============================================  ==============
+Part of the top at TT                           This script mW
+==============================================  ==============
+twelve tiles                                    109.67
+memory views, clock-pin energy and leakage      56.54
+memory estimate, 1.8 mW per macro               25.20
+the top's own cells                             22.46
+total                                           213.86
+==============================================  ==============
 
-So 81.8 mW of the 101.2 mW that sign-off finds outside the tiles are the 14
-memories, counted once from the views' fixed energy at the full clock rate
-and once more as the estimate. The top's own cells draw 17.5% of what the
-tiles draw. With the estimate alone, as in the tables above, the top is
-154.0 mW at TT. The memory figure thus rests on an assumption rather than on the
-layout, and for the same run it lies between 25.2 and 81.8 mW. In this run
-``ce_in`` of the line and dY banks is high for 27.9% of the time, and
-``ren_in`` and ``wen_in`` of the accumulator banks for 15.2%, while the views
-charge their clock-pin energy on every cycle.
+Sign-off's total for the same database is 214.10 mW. So 81.7 mW of the
+104.4 mW outside the tiles are the 14 memories, counted once from the
+views' fixed energy at the full clock rate and once more as the estimate.
+The top's own cells draw 20.5% of what the tiles draw; neither the clock
+tree (10.7 mW) nor the hold buffers (0.3 mW) explain the figure. With the
+estimate alone, as in the tables above, the top is 157.3 mW at TT. The
+memory figure thus rests on an assumption rather than on the layout, and for
+the same run it lies between 25.2 and 81.7 mW. In this run ``ce_in`` of the
+line and dY banks is high for 27.9% of the time, and ``ren_in`` and
+``wen_in`` of the accumulator banks for 15.2%, while the views charge their
+clock-pin energy on every cycle.
 
 Not covered
 ===========
