@@ -9,46 +9,41 @@ accumulators each) sit under an L-shaped top level (`wge_top`) with ten line
 and dY buffers and four accumulator banks, on ASAP7 at 1.125 GHz (889 ps).
 Every result matches the bit-exact reference model.
 
-![Top level after the closure rebuild and its ECO, with the twelve routed tiles](doc/images/wge_top_closure.png)
+![Top level of the release run of b9fc8db after its ECO, with the twelve routed tiles](doc/images/wge_top_release_1_1.png)
 
-Two builds carry figures. Release 1.0 (tag `v1.0`) is the build of commit
-`ba01d98`: one `make signoff` run from a clean checkout with an empty build
-folder, which took 4 h 22 min (`runs/release_1_0.rst`). The closure rebuild
-is the top of commit `0cd0041`, rebuilt from synthesis in the development
-build on the release tile, with its ECO and a whole sign-off
-(`runs/top_closure.rst`); only the notch keep-out of `7522bc8` came later,
-at the ECO's route. It is not yet a `make signoff` from an empty folder. **The tile is signed off; the top is not.**
+The figures below come from two `make signoff` runs, each from a clean
+checkout with an empty build folder. Release 1.0 (tag `v1.0`) is the run of
+commit `ba01d98` (`runs/release_1_0.rst`). The latest run is of commit
+`b9fc8db`, on 2026-12-24 (`runs/release_1_1.rst`); it is not tagged, since
+its top is not signed off. **The tile is signed off; the top is not.**
 
-| Target | Limit | Release 1.0 | Closure rebuild |
+| Target | Limit | Release 1.0 (`ba01d98`) | Run of `b9fc8db` |
 | --- | --- | --- | --- |
-| Tile sign-off | SIGNOFF PASS | **PASS**, 28 checks | **PASS**, 28 checks (same tile) |
+| Tile sign-off | SIGNOFF PASS | **PASS**, 28 checks | **PASS**, 28 checks |
 | Tile setup / hold WNS | >= 0 | +1.5 / +6.2 ps | +1.5 / +6.2 ps |
 | Tile die area | <= 4,484 um2 | 4,483.6 um2 | 4,483.6 um2 |
-| Top sign-off | SIGNOFF PASS | **FAIL**: slack, electrical, clocks, IR and routing open | **OPEN**: slack and electrical open, every other check passes |
-| Top setup WNS, SS 0.63 V 100 C, 5% OCV, 889 ps | >= 0 | -30.6 ps on 3 endpoints | +5.1 ps |
-| Top hold WNS, FF / TT | >= 0 | +7.1 / +13.1 ps | -14.1 ps on 1 endpoint / +0.5 ps |
-| Top data slew, SS | <= 320 ps | 326.8 ps on 2 pins | 345.6 ps on 6 pins |
-| Top port skew / clock-pin slew at TT | <= 44.45 ps / 60 ps | 46.9 ps (FF) / 131.4 ps on 69 pins | 38.4 ps (FF) / 38.6 ps |
-| Static IR drop at the top, VDD / VSS | <= 2% | 1.83% / 2.04% | 1.82% / 1.38% |
-| IR drop over both levels | <= 3% | 1.96% / 2.19% | 1.95% / 1.53% |
-| Routing markers | 0 | 1 (M2 at the `dw_data[21]` pin) | 0 |
+| Top sign-off | SIGNOFF PASS | **FAIL**: slack, electrical, clocks, IR and routing open | **FAIL**: 26 checks pass; clocks (port skew) and record fail; slack and electrical open |
+| Top setup WNS, SS 0.63 V 100 C, 5% OCV, 889 ps | >= 0 | -30.6 ps on 3 endpoints | +19.3 ps |
+| Top hold WNS, FF / TT | >= 0 | +7.1 / +13.1 ps | -1.2 ps on 2 endpoints / +10.2 ps |
+| Top data slew, SS | <= 320 ps | 326.8 ps on 2 pins | 380.0 ps on 2 pins |
+| Top port skew / clock-pin slew at TT | <= 44.45 ps / 60 ps | 46.9 ps (FF) / 131.4 ps on 69 pins | 50.1 ps (SS) / 37.7 ps |
+| Static IR drop at the top, worst rail | <= 2% | 2.04% (VSS) | 1.88% |
+| IR drop over both levels, VDD / VSS | <= 3% | 1.96% / 2.19% | 2.01% / 1.58% |
+| Routing markers, DRC, LVS | 0, clean | 1 (M2 at the `dw_data[21]` pin) | 0, clean |
 | Top die area | <= 147,830 um2 | 147,825 um2 | 147,825 um2 |
-| Register clock skew, SS / FF | <= 60 / 40 ps | 141.2 / 108.9 ps | 120.3 / 95.6 ps |
-| E3 to E4 clock skew, every tile (clock-tree check) | <= 30 ps | -10.3 to +43.3 ps SS | -14.8 to +37.4 ps SS, -9.7 to +31.1 ps FF |
-| Hold buffers at the top | <= 1 a flop | 11,267 (1.29 a flop) | 10,863 (1.15 a flop of 9,413) |
-| Flat timing with all twelve tiles | setup, hold >= 0; E3 to E4 <= 30 ps | setup -59.6 ps, hold +6.9 ps; E3 to E4 +57.8 ps SS | setup +5.1 ps, hold -14.1 ps; E3 to E4 +48.7 ps SS, -41.0 ps FF |
-| Feed registers within 60 um of their pair's pins | all pairs | all pairs (merged `op_dy` set counted as shared) | all pairs, none shared |
-| Power, sustained workload, TT | -- | 210.2 mW | 214.1 mW (split by class not rerun) |
-| Top cell area, tiles excluded | -- | 6,673.4 um2 | 7,076 um2 |
+| Hold buffers at the top | <= 1 a flop | 11,267 (1.29 a flop) | 12,157 (1.29 a flop of 9,413) |
+| Register clock skew, SS / FF | <= 60 / 40 ps | 141.2 / 108.9 ps | 153.8 / 127.6 ps |
+| E3 to E4, flat timing with all twelve tiles | <= 30 ps | +57.8 ps SS | +45.7 ps SS at tile 8; 4 tiles over at SS, 1 at FF |
+| Flat setup / hold | >= 0 | -59.6 / +6.9 ps | +19.3 / -1.2 ps (the top's hold miss) |
+| Power, sustained workload, TT | -- | 210.2 mW | 215.5 mW |
+| Top cell area, tiles excluded | -- | 6,673.4 um2 | 7,228 um2 |
 | Throughput, sustained workload | >= 90% of 48 MACs a cycle | 92.2% | 92.2% |
-| Operand latency, every tile | 4 edges at all tiles | 4 at all twelve | (RTL function unchanged, not rerun) |
-| Four-state reset | no unknown control output | pass | (not rerun) |
-| SLVT share, tile / top | <= 35% | 3.0% / 3.1% | 3.0% / 3.2% |
-| Channels between tiles | <= 12 um | pass | pass (floorplan check, 16 of 16) |
-| DRC, LVS | clean | clean | clean |
+| Operand latency, every tile; four-state reset | 4 edges; no unknown | pass; pass | pass; pass |
+| SLVT share, tile / top | <= 35% | 3.0% / 3.1% | 3.0% / 3.1% |
+| Channels and feeds (floorplan check) | <= 12 um; feeds within 60 um | pass | pass, 16 of 16 |
 | Scan shift, every chain | all chains shift | tile 4, top 16 + 1 ring | top 16 + 1 ring: pass |
-| Coverage, lines / branches; mutants | >= 90%; >= 85% / 70% | top 99.8% / 99.5%, 96.7% / 100% | pass in the top's sign-off |
-| `make signoff` wall time | about 5 h | 4 h 22 min | not a `make signoff` run |
+| Coverage, lines / branches; mutants | >= 90%; >= 85% / 70% | 99.8% / 99.5%, 96.7% / 100% | same, pass |
+| `make signoff` wall time | about 5 h | 4 h 22 min | 5 h 16 min |
 
 ## Status
 
@@ -58,23 +53,27 @@ kept per pair (`rtl/wge_feed.sv`), for the cause in review row D4.
 
 * **Closed:** the specification, interface and review table; the reference
   model; the RTL at full size; the testbench (nine runs bit for bit, 92.2%
-  MAC utilization); the tile's sign-off; the release build within five hours
-  from an empty folder; the feed placement with one register set per pair;
-  the outline goals of both levels; and, in the closure rebuild, the top's
-  setup at every corner, its clock-pin slew and port skew, its IR drop and
-  its routing markers; the hand-off views (`make handoff`, about 7 minutes
-  on the release build); CI (`make ci`: 18 passed, 0 failed in fresh clones
-  of `0cd0041` and `7522bc8` with an empty HOME, about 17 minutes each beside
-  other runs).
-* **Open,** each with its figure and cause in `signoff/pending`: one hold
-  path at FF into a feed register (-14.1 ps), data slew on six pins of
-  `u_shuffle.g_word[2]`, E3 to E4 at seven tiles in flat timing, the
-  register skew, hold buffers at 1.15 a flop, the top's Liberty models
-  against its routed database (5.3 ps against 5 ps at FF on the release
-  views), and the surviving mutant at the configuration-copy gate.
-* **Next:** the ECO's repair judged on parasitics extracted after its own
-  route, the tile leads set again on the routed tree, then one
-  `make signoff` from an empty folder of the closure commit.
+  MAC utilization); the tile's sign-off; the feed placement with one
+  register set per pair; the outline goals of both levels; and at the top,
+  in the run of `b9fc8db`: setup at every corner, clock-pin slew, IR drop,
+  DRC, LVS and routing; the hand-off views (`make handoff`, about 7 minutes,
+  last run on the release 1.0 build); CI (`make ci`: 18 passed, 0 failed in
+  fresh clones of `b9fc8db` and `aa734c6` with an empty HOME).
+* **Open,** each with its figure and cause in `signoff/pending`: hold
+  -1.2 ps at FF on two feed-register paths and slew on two pins, both left
+  after the ECO's route; port skew at SS (50.1 ps), which the closure
+  rebuild had passed; the record of figures (cell area 7,228 against
+  7,076 um2, 2.1%); register skew, E3 to E4 in flat timing and hold buffers
+  per flop (three attempts each, best figures in `signoff/pending`); the
+  top's Liberty models against its routed database (5.3 ps against 5 ps at
+  FF on the release 1.0 views); the release build's wall time (5 h 16 min
+  against about 5 h: the top's global and detailed routes took an hour
+  longer than in release 1.0); and the surviving mutant at the
+  configuration-copy gate.
+* **Next:** a hold repair after the ECO's route that does not need another
+  route of every net (the flavour pass cannot slow LVT cells); the slew
+  repair's new nets judged on a longer estimate; the port registers' leaves
+  on this floorplan; then `make signoff` again.
 
 Only `SIGNOFF PASS` at both levels, with the project's own checks passing,
 signs the design off. `make signoff` runs the tile flow, the tile's
