@@ -238,9 +238,10 @@ Design review of the specification
        estimated; after the route, a pass of threshold-voltage swaps on the
        extraction of that route repairs slew and small setup and hold misses
        without moving a wire (implementation, ECO).
-     - sign-off ``slack`` and ``electrical`` of the release run of the
-       commit that made the change (record ``release_1_1``); the slew part
-       shown on the closure rebuild's database (record ``top_closure_eco``)
+     - open: the run of the commit that made the change (record
+       ``release_1_1``) left hold -1.2 ps at FF on 2 endpoints (was -14.1 ps)
+       and slew over the limit on 2 pins; the slew part closed on the
+       closure rebuild's database (record ``top_closure_eco``)
 
 Review of the clock tree
 ========================

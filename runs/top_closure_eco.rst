@@ -118,5 +118,10 @@ estimate and the merged file for FF; the repair (flavours first, then slew,
 setup and hold with margins 15 and 12 ps); the route of every net along its
 guide; the flow's report; the flavour-swap pass on that report's extraction;
 the report again; the GDS. It adds about ten minutes to the stage. The
-release run of this commit is the first build through it (record
-``release_1_1``); the ``c2`` top was not rebuilt with it.
+``make signoff`` run of commit ``b9fc8db`` is the first build through it
+(record ``release_1_1``); the ``c2`` top was not rebuilt with it. In that
+run the stage took 57 minutes, its route of every net ended with 0
+violations, and it left setup +19.3 ps, hold -1.2 ps on 2 endpoints (LVT
+paths that the flavour pass cannot slow) and 2 pins over the slew limit
+(380.0 and 357.1 ps at SS, loads of buffers that the repair had judged on
+the placement estimate, not closed by SLVT drivers).
