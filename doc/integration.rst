@@ -786,11 +786,15 @@ input and clock paths, up to 44 ps at SS and 16 to 31 ps at FF on the
 release top. The write fills each clock-to-output table from the latest
 arrival, and the kit's pin capacitance ranges make the earliest arrival up
 to 28 ps sooner at SS, which the early copies carry for hold. Run on the
-release top with its SS and FF models written again with the early copies,
-``scripts/check_port_model.py`` finds the arcs within 4.0 ps of the routed
-database at SS and within 5.3 ps at FF (``dy_ready``, on its long output
-wire), against a 5 ps tolerance. The views of the closure rebuild have not
-been checked.
+release 1.0 top with its SS and FF models written again with the early
+copies, ``scripts/check_port_model.py`` found the arcs within 4.0 ps of the
+routed database at SS and within 5.3 ps at FF (``dy_ready``, on its long
+output wire), against a 5 ps tolerance. On the top of the ``make signoff``
+run of ``b9fc8db`` (record ``release_1_1``; ``make handoff`` and ``make
+handoff-check`` in that build), every arc is within 1.8 ps at SS and 1.5 ps
+at FF without derating, and 1.9 and 1.6 ps with it (``dw_valid``, clock to
+output): ``port model: PASS``. The other figures of these notes are release
+1.0's and were not regenerated on that run.
 
 The kit's technology LEF has no overlap layer, so the top's abstract gives
 the bounding box as its size and obstructs the notch on all routing layers.

@@ -123,6 +123,10 @@ than in release 1.0.
 
 The layout picture ``doc/images/wge_top_release_1_1.png`` was made with
 ``scripts/layout_picture.py`` from this run's ``6_final.gds``. Log lines are
-in ``runs/release_1_1_excerpt.txt``. Not run on this build: ``make handoff``,
-``make handoff-check``, the power split by class and the integration
-figures; the integration notes keep release 1.0's figures.
+in ``runs/release_1_1_excerpt.txt``. After the run, ``make handoff`` and
+``make handoff-check`` ran in the same build (about 6 and 1 minutes at four
+threads): every view of both levels was written, and the top's models match
+its routed database within 1.8 ps at SS and 1.5 ps at FF without derating
+(1.9 and 1.6 ps with it, ``dw_valid``), ``port model: PASS``. Not run on this
+build: the power split by class and the integration figures; the
+integration notes keep release 1.0's figures.

@@ -56,8 +56,9 @@ kept per pair (`rtl/wge_feed.sv`), for the cause in review row D4.
   MAC utilization); the tile's sign-off; the feed placement with one
   register set per pair; the outline goals of both levels; and at the top,
   in the run of `b9fc8db`: setup at every corner, clock-pin slew, IR drop,
-  DRC, LVS and routing; the hand-off views (`make handoff`, about 7 minutes,
-  last run on the release 1.0 build); CI (`make ci`: 18 passed, 0 failed in
+  DRC, LVS and routing; the hand-off views (`make handoff`, about 6 minutes
+  on that build) and the top's Liberty models against its routed database
+  (`make handoff-check`: every arc within 1.8 ps at SS and 1.5 ps at FF); CI (`make ci`: 18 passed, 0 failed in
   fresh clones of `b9fc8db` and `aa734c6` with an empty HOME).
 * **Open,** each with its figure and cause in `signoff/pending`: hold
   -1.2 ps at FF on two feed-register paths and slew on two pins, both left
@@ -65,8 +66,7 @@ kept per pair (`rtl/wge_feed.sv`), for the cause in review row D4.
   rebuild had passed; the record of figures (cell area 7,228 against
   7,076 um2, 2.1%); register skew, E3 to E4 in flat timing and hold buffers
   per flop (three attempts each, best figures in `signoff/pending`); the
-  top's Liberty models against its routed database (5.3 ps against 5 ps at
-  FF on the release 1.0 views); the release build's wall time (5 h 16 min
+  release build's wall time (5 h 16 min
   against about 5 h: the top's global and detailed routes took an hour
   longer than in release 1.0); and the surviving mutant at the
   configuration-copy gate.
