@@ -41,7 +41,7 @@ its top is not signed off. **The tile is signed off; the top is not.**
 | Operand latency, every tile; four-state reset | 4 edges; no unknown | pass; pass | pass; pass |
 | SLVT share, tile / top | <= 35% | 3.0% / 3.1% | 3.0% / 3.1% |
 | Channels and feeds (floorplan check) | <= 12 um; feeds within 60 um | pass | pass, 16 of 16 |
-| Scan shift, every chain | all chains shift | tile 4, top 16 + 1 ring | top 16 + 1 ring: pass |
+| Scan shift, every chain | all chains shift | tile 4, top 16 + 1 ring | tile 4, top 16 + 1 ring: pass |
 | Coverage, lines / branches; mutants | >= 90%; >= 85% / 70% | 99.8% / 99.5%, 96.7% / 100% | same, pass |
 | `make signoff` wall time | about 5 h | 4 h 22 min | 5 h 16 min |
 
@@ -58,17 +58,18 @@ kept per pair (`rtl/wge_feed.sv`), for the cause in review row D4.
   in the run of `b9fc8db`: setup at every corner, clock-pin slew, IR drop,
   DRC, LVS and routing; the hand-off views (`make handoff`, about 6 minutes
   on that build) and the top's Liberty models against its routed database
-  (`make handoff-check`: every arc within 1.8 ps at SS and 1.5 ps at FF); CI (`make ci`: 18 passed, 0 failed in
-  fresh clones of `b9fc8db` and `aa734c6` with an empty HOME).
-* **Open,** each with its figure and cause in `signoff/pending`: hold
+  (`make handoff-check`: every arc within 1.8 ps at SS and 1.5 ps at FF);
+  CI (`make ci`: 18 passed, 0 failed in fresh clones of `b9fc8db` and `aa734c6` with an empty HOME).
+* **Open,** each with its figure and cause in `signoff/pending` or in
+  `runs/release_1_1.rst`: hold
   -1.2 ps at FF on two feed-register paths and slew on two pins, both left
   after the ECO's route; port skew at SS (50.1 ps), which the closure
   rebuild had passed; the record of figures (cell area 7,228 against
   7,076 um2, 2.1%); register skew, E3 to E4 in flat timing and hold buffers
   per flop (three attempts each, best figures in `signoff/pending`); the
-  release build's wall time (5 h 16 min
-  against about 5 h: the top's global and detailed routes took an hour
-  longer than in release 1.0); and the surviving mutant at the
+  release build's wall time (5 h 16 min against about 5 h: the top's
+  global and detailed routes took an hour longer than in release 1.0);
+  and the surviving mutant at the
   configuration-copy gate.
 * **Next:** a hold repair after the ECO's route that does not need another
   route of every net (the flavour pass cannot slow LVT cells); the slew
