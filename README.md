@@ -59,7 +59,8 @@ kept per pair (`rtl/wge_feed.sv`), for the cause in review row D4.
   DRC, LVS and routing; the hand-off views (`make handoff`, about 6 minutes
   on that build) and the top's Liberty models against its routed database
   (`make handoff-check`: every arc within 1.8 ps at SS and 1.5 ps at FF);
-  CI (`make ci`: 18 passed, 0 failed in fresh clones of `b9fc8db` and `aa734c6` with an empty HOME).
+  CI (`make ci`: 18 passed, 0 failed in fresh clones of `b9fc8db`, `aa734c6`
+  and `38a6be7` with an empty HOME, about 16 minutes each).
 * **Open,** each with its figure and cause in `signoff/pending` or in
   `runs/release_1_1.rst`: hold
   -1.2 ps at FF on two feed-register paths and slew on two pins, both left
