@@ -105,7 +105,11 @@ tile-eco-final:
 # flow/spef_min_nets.py; the clock nets as routed): the route of every net again along its guide shortens
 # nets that the first route drew with a detour, and in the closure rebuild one such net (21.9 fF, then
 # 12.5 fF) took a hold path from +16.8 ps in the repair's view to -14.1 ps. Judged so, the repair put 2,003
-# hold buffers where it had put 1,912, three of them on that path (runs/top_closure_eco.rst)
+# hold buffers where it had put 1,912, three of them on that path (runs/top_closure_eco.rst). A second hold
+# pass then judges FF on the routed wires: the shorter wire is not always the faster one, and the run of
+# b9fc8db read -1.2 ps at sign-off on a path that the first pass had seen at +12.7 ps. Nets over 280 ps of
+# slew on their routed wires get a strong buffer at their driver before repair_design, which judges a net
+# on its estimate, and the X and dY beat gates take one more pad buffer each, for port skew at SS
 TOP_ECO_SPEF = $(CURDIR)/build/eco_spef/top
 ECO_THREADS ?= 4
 ECO_ROUTE_THREADS ?= 12
@@ -119,7 +123,9 @@ top-eco-final:
 	  $(TOP_ECO_SPEF)/estimate_clock_nets.txt
 	$(MAKE) top-eco NUM_CORES=$(ECO_THREADS) ECO_LOG=6_1_eco \
 	  ECO_SPEF_SLOW=build/eco_spef/top/SS.spef ECO_SPEF_FAST=build/eco_spef/top/FF.spef \
-	  ECO_MOVES=all ECO_VT_FIRST=1 ECO_VT_MARGIN=35 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=12 ECO_REROUTE=guides $(ECO_EXTRA)
+	  ECO_MOVES=all ECO_VT_FIRST=1 ECO_VT_MARGIN=35 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=12 ECO_REROUTE=guides \
+	  ECO_SPEF_FAST_ROUTED=$(TOP_ECO_SPEF)/SS.spef ECO_SLEW_LIMIT_PS=280 \
+	  'ECO_CLOCK_PAD=u_ingest.u_x_beat_gate.gate:1 u_ingest.u_dy_beat_gate.gate:1' $(ECO_EXTRA)
 	$(MAKE) top-eco-route
 	cp $(TOP_RESULTS)/6_1_eco.odb $(TOP_RESULTS)/6_1_fill.odb
 	$(TOP) NUM_CORES=$(ECO_ROUTE_THREADS) do-6_report

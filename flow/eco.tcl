@@ -36,6 +36,21 @@ foreach net [$block getNets] {
   dict set nets_before [$net getName] 1
 }
 
+# each signal net's pins, so that nets whose pins change can be told from the rest later
+proc eco_net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+set pins_before [eco_net_pins $block]
+
 # ECO_MOVES = vt: threshold-voltage swaps alone. The flavours of a cell share its layout, so no wire
 # changes and the routed database needs only a new GDS; a change of anything else stops the stage.
 # ECO_MOVES = all: every move of the repair, with legalisation and the reroute of the touched nets.
@@ -136,8 +151,8 @@ proc eco_unguided {block} {
 proc eco_estimate_global {} {
   estimate_parasitics -global_routing
 }
-proc eco_estimate_nets {names} {
-  est::set_parasitics_src global_routing
+proc eco_estimate_nets {names {source global_routing}} {
+  est::set_parasitics_src $source
   set count 0
   foreach name $names {
     set net [get_nets -quiet $name]
@@ -148,7 +163,7 @@ proc eco_estimate_nets {names} {
     est::estimate_parasitic_net $net
     incr count
   }
-  puts "eco: $count nets estimated again from their global routes"
+  puts "eco: $count nets estimated again ($source)"
 }
 if {$reroute eq "touched"} {
   eco_global_route_setup
@@ -480,6 +495,52 @@ if {[info exists ::env(ECO_LEAD)]} {
   report_checks -path_delay max -group_path_count 8 -format end
 }
 
+# ECO_CLOCK_PAD: pad buffers put in front of a clock gate's CLK pin, as GATE:COUNT. The port registers
+# behind the X and dY beat gates read 48 and 42 ps before the mean of all registers at SS in the run of
+# b9fc8db, where sign-off allows 44.45 ps (runs/top_closure_eco.rst)
+set padded_nets {}
+if {[info exists ::env(ECO_CLOCK_PAD)]} {
+  set pad_cell BUFx2_ASAP7_75t_L
+  set padded 0
+  foreach spec $::env(ECO_CLOCK_PAD) {
+    lassign [split $spec :] name count
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+      error "eco: no clock gate $name to pad"
+    }
+    set iterm [$inst findITerm CLK]
+    set before_pad [get_property [get_pins $name/CLK] arrival_max_rise]
+    set box [$inst getBBox]
+    set location [list [expr {[$box xMin] / double($dbu_per_um)}] [expr {[$box yMin] / double($dbu_per_um)}]]
+    for {set index 0} {$index < $count} {incr index} {
+      set net [$iterm getNet]
+      dict set padded_nets [$net getName] 1
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      insert_buffer -buffer_cell $pad_cell -net [$net getName] -load_pins [list $name/CLK] -location $location \
+        -buffer_name clock_pad_eco_$padded -net_name clock_pad_eco_net_$padded
+      [$iterm getNet] setSigType CLOCK
+      dict set padded_nets [[$iterm getNet] getName] 1
+      incr padded
+    }
+    puts [format "eco: %s/CLK behind %d more pad buffers, at %.1f ps before them" $name $count $before_pad]
+  }
+
+  # the pads are legalized before their nets are estimated, every other cell held
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match clock_pad_eco_* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # ECO_SPLIT_DRIVERS: instances whose output net is split into four quadrant groups of loads, each behind a
 # buffer at its group's centre; ECO_SPLIT_FANOUT adds every buffer with more loads than that. The repair's
 # own moves cannot see such a net's wire delay: a net whose pins change is estimated again from placement,
@@ -519,7 +580,7 @@ if {[info exists ::env(ECO_SHIFT)]} {
 # sign-off read -201 ps. So the placement estimate is made for every net, once the clock edits above are
 # done (the estimator refuses edits made behind its back, EST-0104), and sign-off's parasitics replace it
 # on every net whose pins stayed as they were
-set edited [concat [dict keys $reclocked_nets] [dict keys $leads]]
+set edited [concat [dict keys $reclocked_nets] [dict keys $leads] [dict keys $padded_nets]]
 if {[info exists ::env(ECO_SHIFT)]} {
   foreach spec $::env(ECO_SHIFT) {
     foreach iterm [[$block findInst [lindex [split $spec :] 0]] getITerms] {
@@ -539,7 +600,11 @@ if {$reroute eq "touched"} {
 if {[llength $edited]} {
   set listing $::env(RESULTS_DIR)/eco_edited_nets.txt
   set file [open $listing w]
-  puts $file [join [lsort -unique $edited] \n]
+  foreach name [lsort -unique $edited] {
+    if {[dict exists $nets_before $name]} {
+      puts $file $name
+    }
+  }
   close $file
   foreach corner {slow fast} variable {ECO_SPEF_SLOW ECO_SPEF_FAST} {
     set kept $::env(RESULTS_DIR)/eco_kept_$corner.spef
@@ -553,11 +618,22 @@ if {[llength $edited]} {
   # this line, and their edited clock nets were judged without wire (runs/top_rebuild.rst)
   if {$reroute eq "touched"} {
     eco_estimate_nets [lsort -unique $edited]
+  } else {
+    eco_estimate_nets [lsort -unique $edited] placement
+  }
+  foreach spec [expr {[info exists ::env(ECO_CLOCK_PAD)] ? $::env(ECO_CLOCK_PAD) : {}}] {
+    set name [lindex [split $spec :] 0]
+    puts [format "eco: %s/CLK at %.1f ps" $name [get_property [get_pins $name/CLK] arrival_max_rise]]
   }
 } else {
   read_spef -corner slow $::env(ECO_SPEF_SLOW)
   read_spef -corner fast $::env(ECO_SPEF_FAST)
 }
+# the port budgets' reference register sits at the mean clock arrival found when the constraints are read,
+# at the top of this script before any wire. The repair of trial 1 judged the dY port's hold paths from
+# u_drain.stage_valid[5] so, 16 ps later at FF than the reference of the routed result (runs/top_closure_eco.rst)
+read_sdc $::env(WGE_SDC)
+unset_case_analysis [get_ports scan_en]
 report_worst_slack -max
 report_worst_slack -min
 if {$reroute eq "touched"} {
@@ -633,6 +709,83 @@ if {[llength $split_nets]} {
 
 # slew and capacitance first, since sign-off's limits are the Liberty ones; ECO_SKIP_REPAIR_DESIGN = 1
 # leaves it out for a layout whose sign-off passes both (the fourth round: slew 311.4 ps at most)
+# ECO_SLEW_LIMIT_PS: every net with a pin over this slew at SS on its routed wires gets a strong buffer
+# for its loads more than 10 um from its driver. repair_design judges a net on its placement
+# estimate, and left net9155 (38 fF routed, 14 fF estimated) at 402 ps, which sign-off read as 380 ps
+# after the ECO's route (runs/top_closure_eco.rst)
+if {[info exists ::env(ECO_SLEW_LIMIT_PS)]} {
+  set file [open $::env(WGE_SDC)]
+  set constraint [read $file]
+  close $file
+  if {![regexp {set_max_transition\s+(\S+)\s+\[current_design\]} $constraint whole sdc_slew]} {
+    error "eco: no set_max_transition in $::env(WGE_SDC)"
+  }
+  set capture $::env(REPORTS_DIR)/eco_slew_routed.rpt
+  set_max_transition $::env(ECO_SLEW_LIMIT_PS) [current_design]
+  proc eco_slew_report {} {
+    report_check_types -max_slew -violators -corner slow
+  }
+  tee -file $capture -quiet eco_slew_report
+  set_max_transition $sdc_slew [current_design]
+  set file [open $capture]
+  set over {}
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line whole pin slew]} {
+      set net [get_nets -of_objects [get_pins $pin]]
+      if {![dict exists $over [get_full_name $net]]} {
+        dict set over [get_full_name $net] [list $pin $slew]
+      }
+    }
+  }
+  close $file
+  set slew_buffers 0
+  dict for {name record} $over {
+    set net [sta::sta_to_db_net [get_nets $name]]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [llength [$net getBTerms]]} {
+      puts "eco: slew on net $name left to repair_design, it has a port or no cell driving it"
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    set far {}
+    set all {}
+    set farthest 0
+    set mx $dx
+    set my $dy
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} continue
+      set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      lappend all $pin
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$distance > 10 * $dbu_per_um} {
+        lappend far $pin
+      }
+      if {$distance > $farthest} {
+        set farthest $distance
+        set mx [expr {($x + $dx) / 2.0}]
+        set my [expr {($y + $dy) / 2.0}]
+      }
+    }
+    if {![llength $far]} {
+      set far $all
+    }
+    # halfway to the farthest load: a strong driver alone left 336 ps at the end of a 154 um net
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net $name -load_pins $far \
+      -location [list [expr {$mx / $dbu_per_um}] [expr {$my / $dbu_per_um}]] \
+      -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers
+    puts [format "eco: %s at %.1f ps, %d of %d loads of %s behind eco_slew_%d" {*}$record [llength $far] [llength $all] \
+      $name $slew_buffers]
+    incr slew_buffers
+  }
+  puts "eco: $slew_buffers nets over $::env(ECO_SLEW_LIMIT_PS) ps on their routed wires buffered"
+}
+
 set design_repair [expr {![info exists ::env(ECO_SKIP_REPAIR_DESIGN)] || !$::env(ECO_SKIP_REPAIR_DESIGN)}]
 if {$design_repair} {
   repair_design -slew_margin 10 -cap_margin 10
@@ -646,6 +799,37 @@ if {$design_repair} {
 
 # ECO_HOLD_MARGIN (ps): hold repair as well, for a level whose sign-off reads hold misses
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
+}
+
+# ECO_SPEF_FAST_ROUTED: hold repaired a second time on the routed wires at FF, every net whose pins the ECO
+# changed on its placement estimate. The shorter of the routed and estimated wires is not always the faster:
+# on the estimate's 14 fF net, place9160 took 80 ps where its routed 28 fF net took 61 ps, and that path
+# read +12.7 ps in the repair and -1.2 ps at sign-off (runs/top_closure_eco.rst)
+if {[info exists ::env(ECO_HOLD_MARGIN)] && [info exists ::env(ECO_SPEF_FAST_ROUTED)]} {
+  set pins_now [eco_net_pins $block]
+  set changed {}
+  dict for {name pins} $pins_now {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      lappend changed $name
+    }
+  }
+  set listing $::env(RESULTS_DIR)/eco_changed_nets.txt
+  set file [open $listing w]
+  foreach name $changed {
+    if {[dict exists $nets_before $name]} {
+      puts $file $name
+    }
+  }
+  close $file
+  set kept $::env(RESULTS_DIR)/eco_kept_fast_routed.spef
+  exec python3 $eco_dir/spef_drop_nets.py $::env(ECO_SPEF_FAST_ROUTED) $kept $listing >@ stdout
+  read_spef -corner fast $kept
+  file delete $kept
+  eco_estimate_nets $changed placement
+  puts "eco: hold at FF on routed wires, [llength $changed] changed nets on their estimate"
+  report_worst_slack -max
+  report_worst_slack -min
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
 }
 
@@ -692,6 +876,11 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 puts "eco: [llength $locked] cells held in place, [llength $movable] legalized with $pad sites of padding"
+
+# ECO_REPORT_TO: endpoints whose worst hold path at FF is printed in full once the cells are legal
+foreach pin [expr {[info exists ::env(ECO_REPORT_TO)] ? $::env(ECO_REPORT_TO) : {}}] {
+  report_checks -path_delay min -to [get_pins $pin] -corner fast -format full_clock_expanded -fields {cap slew} -digits 2
+}
 
 # every net of a new, resized, moved or removed cell loses its wires, so the router takes it again;
 # ECO_NEIGHBOUR_UM > 0 adds the nets of every cell that close to a changed one. At the top, with 1 um, the
