@@ -238,10 +238,13 @@ Design review of the specification
        estimated; after the route, a pass of threshold-voltage swaps on the
        extraction of that route repairs slew and small setup and hold misses
        without moving a wire (implementation, ECO).
-     - open: the run of the commit that made the change (record
-       ``release_1_1``) left hold -1.2 ps at FF on 2 endpoints (was -14.1 ps)
-       and slew over the limit on 2 pins; the slew part closed on the
-       closure rebuild's database (record ``top_closure_eco``)
+     - closed on the ECO stage run again on the route of ``b9fc8db`` (record
+       ``top_eco_rerun``): hold is repaired a second time at FF on the routed
+       wires, and nets over 280 ps on their routed wires are buffered before
+       ``repair_design``; sign-off read hold +2.9 ps at FF and no pin over
+       the slew limit. The run of ``b9fc8db`` (record ``release_1_1``) had
+       left hold -1.2 ps on 2 endpoints and slew on 2 pins. A ``make
+       signoff`` run from an empty build folder has not yet repeated it
 
 Review of the clock tree
 ========================

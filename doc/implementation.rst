@@ -517,11 +517,25 @@ record ``top_closure_eco``):
 * setup by threshold-voltage swaps to a 35 ps margin (``ECO_VT_FIRST``,
   ``ECO_VT_MARGIN``), judged on the extracted parasitics of wires that do not
   change;
+* one more pad buffer (BUFx2) in front of the X and dY beat gates
+  (``ECO_CLOCK_PAD``), legalized before its nets are estimated. The port
+  registers behind those gates read 48 and 42 ps before the mean of all
+  registers at SS in the run of ``b9fc8db``, against the port skew limit of
+  44.45 ps (5% of the period);
+* the constraints read again once the wires are loaded, since the port
+  budgets' reference register is the one nearest the mean clock arrival when
+  they are read;
+* a BUFx6f halfway to the farthest load of every net that reads over 280 ps
+  of slew at SS on its routed wires (``ECO_SLEW_LIMIT_PS``), for its loads
+  more than 10 um from the driver. ``repair_design`` judges a net on its
+  placement estimate and left such nets alone;
 * ``repair_design``, setup repair with a 15 ps margin and hold repair with a
   12 ps margin, with only the cells that the flow allows, and legalization of
   the new and changed cells with one site of padding while every other cell
   is locked; the nets that the repair changes are judged on the placement
-  estimate;
+  estimate. Hold is then repaired a second time with the fast corner on the
+  routed wires (``ECO_SPEF_FAST_ROUTED``), because the shorter wire is not
+  always the faster one (review row D6);
 * the touched nets lose their wires and are routed globally
   (``ECO_REROUTE=guides``), every other net keeping its guide, and the
   detailed route (``flow/eco_route.tcl``, ``ECO_ROUTE=all``) takes every net
@@ -538,7 +552,9 @@ record ``top_closure_eco``):
   written.
 
 The four rounds that brought the earlier top to its record, and what each
-found, are in record ``top_rebuild``.
+found, are in record ``top_rebuild``. The stage in its present form, run on
+the routed database of the run of ``b9fc8db``, gave the top's first
+``SIGNOFF PASS`` (record ``top_eco_rerun``).
 
 Scan
 ====

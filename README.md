@@ -9,73 +9,81 @@ accumulators each) sit under an L-shaped top level (`wge_top`) with ten line
 and dY buffers and four accumulator banks, on ASAP7 at 1.125 GHz (889 ps).
 Every result matches the bit-exact reference model.
 
-![Top level of the release run of b9fc8db after its ECO, with the twelve routed tiles](doc/images/wge_top_release_1_1.png)
+![Top level after its ECO stage was run again on the route of b9fc8db, with the twelve routed tiles](doc/images/wge_top_eco_b9fc8db.png)
 
 The figures below come from two `make signoff` runs, each from a clean
-checkout with an empty build folder. Release 1.0 (tag `v1.0`) is the run of
-commit `ba01d98` (`runs/release_1_0.rst`). The latest run is of commit
-`b9fc8db`, on 2026-12-24 (`runs/release_1_1.rst`); it is not tagged, since
-its top is not signed off. **The tile is signed off; the top is not.**
+checkout with an empty build folder, and from the top's ECO stage run again
+afterwards. Release 1.0 (tag `v1.0`) is the run of commit `ba01d98`
+(`runs/release_1_0.rst`). The run of commit `b9fc8db`, on 2026-12-24
+(`runs/release_1_1.rst`), left the top open. Commit `f9c5b06` changed only
+the top's ECO stage; that stage was run again on the routed database of the
+`b9fc8db` run, followed by the top's sign-off and the project's checks
+(`runs/top_eco_rerun.rst`). Its figures are in the last column, and the
+tile's are those of the `b9fc8db` run. **Both levels now read `SIGNOFF
+PASS`, but not yet from one `make signoff` run, and the project's clock-tree
+and flat-timing checks still fail, so the design is not signed off and no
+release after 1.0 is tagged.**
 
-| Target | Limit | Release 1.0 (`ba01d98`) | Run of `b9fc8db` |
-| --- | --- | --- | --- |
-| Tile sign-off | SIGNOFF PASS | **PASS**, 28 checks | **PASS**, 28 checks |
-| Tile setup / hold WNS | >= 0 | +1.5 / +6.2 ps | +1.5 / +6.2 ps |
-| Tile die area | <= 4,484 um2 | 4,483.6 um2 | 4,483.6 um2 |
-| Top sign-off | SIGNOFF PASS | **FAIL**: slack, electrical, clocks, IR and routing open | **FAIL**: 26 checks pass; clocks (port skew) and record fail; slack and electrical open |
-| Top setup WNS, SS 0.63 V 100 C, 5% OCV, 889 ps | >= 0 | -30.6 ps on 3 endpoints | +19.3 ps |
-| Top hold WNS, FF / TT | >= 0 | +7.1 / +13.1 ps | -1.2 ps on 2 endpoints / +10.2 ps |
-| Top data slew, SS | <= 320 ps | 326.8 ps on 2 pins | 380.0 ps on 2 pins |
-| Top port skew / clock-pin slew at TT | <= 44.45 ps / 60 ps | 46.9 ps (FF) / 131.4 ps on 69 pins | 50.1 ps (SS) / 37.7 ps |
-| Static IR drop at the top, worst rail | <= 2% | 2.04% (VSS) | 1.88% |
-| IR drop over both levels, VDD / VSS | <= 3% | 1.96% / 2.19% | 2.01% / 1.58% |
-| Routing markers, DRC, LVS | 0, clean | 1 (M2 at the `dw_data[21]` pin) | 0, clean |
-| Top die area | <= 147,830 um2 | 147,825 um2 | 147,825 um2 |
-| Hold buffers at the top | <= 1 a flop | 11,267 (1.29 a flop) | 12,157 (1.29 a flop of 9,413) |
-| Register clock skew, SS / FF | <= 60 / 40 ps | 141.2 / 108.9 ps | 153.8 / 127.6 ps |
-| E3 to E4, flat timing with all twelve tiles | <= 30 ps | +57.8 ps SS | +45.7 ps SS at tile 8; 4 tiles over at SS, 1 at FF |
-| Flat setup / hold | >= 0 | -59.6 / +6.9 ps | +19.3 / -1.2 ps (the top's hold miss) |
-| Power, sustained workload, TT | -- | 210.2 mW | 215.5 mW |
-| Top cell area, tiles excluded | -- | 6,673.4 um2 | 7,228 um2 |
-| Throughput, sustained workload | >= 90% of 48 MACs a cycle | 92.2% | 92.2% |
-| Operand latency, every tile; four-state reset | 4 edges; no unknown | pass; pass | pass; pass |
-| SLVT share, tile / top | <= 35% | 3.0% / 3.1% | 3.0% / 3.1% |
-| Channels and feeds (floorplan check) | <= 12 um; feeds within 60 um | pass | pass, 16 of 16 |
-| Scan shift, every chain | all chains shift | tile 4, top 16 + 1 ring | tile 4, top 16 + 1 ring: pass |
-| Coverage, lines / branches; mutants | >= 90%; >= 85% / 70% | 99.8% / 99.5%, 96.7% / 100% | same, pass |
-| `make signoff` wall time | about 5 h | 4 h 22 min | 5 h 16 min |
+| Target | Limit | Release 1.0 (`ba01d98`) | Run of `b9fc8db` | Top ECO again (`f9c5b06`) |
+| --- | --- | --- | --- | --- |
+| Tile sign-off | SIGNOFF PASS | **PASS**, 28 checks | **PASS**, 28 checks | (tile of `b9fc8db`) |
+| Tile setup / hold WNS | >= 0 | +1.5 / +6.2 ps | +1.5 / +6.2 ps | same |
+| Tile die area | <= 4,484 um2 | 4,483.6 um2 | 4,483.6 um2 | same |
+| Top sign-off | SIGNOFF PASS | **FAIL**: slack, electrical, clocks, IR and routing open | **FAIL**: 26 checks pass; clocks (port skew) and record fail; slack and electrical open | **PASS**, 29 checks |
+| Top setup WNS, SS 0.63 V 100 C, 5% OCV, 889 ps | >= 0 | -30.6 ps on 3 endpoints | +19.3 ps | +9.0 ps |
+| Top hold WNS, FF / TT | >= 0 | +7.1 / +13.1 ps | -1.2 ps on 2 endpoints / +10.2 ps | +2.9 / +11.9 ps |
+| Top data slew, SS | <= 320 ps | 326.8 ps on 2 pins | 380.0 ps on 2 pins | 299.7 ps |
+| Top port skew / clock-pin slew at TT | <= 44.45 ps / 60 ps | 46.9 ps (FF) / 131.4 ps on 69 pins | 50.1 ps (SS) / 37.7 ps | 27.4 ps (FF) / 37.0 ps |
+| Static IR drop at the top, worst rail | <= 2% | 2.04% (VSS) | 1.88% | 1.88% (VDD) |
+| IR drop over both levels, VDD / VSS | <= 3% | 1.96% / 2.19% | 2.01% / 1.58% | 2.01% / 1.58% |
+| Routing markers, DRC, LVS | 0, clean | 1 (M2 at the `dw_data[21]` pin) | 0, clean | 0, clean |
+| Top die area | <= 147,830 um2 | 147,825 um2 | 147,825 um2 | 147,825 um2 |
+| Hold buffers at the top | <= 1 a flop | 11,267 (1.29 a flop) | 12,157 (1.29 a flop of 9,413) | 12,633 (1.34 a flop) |
+| Register clock skew, SS / FF | <= 60 / 40 ps | 141.2 / 108.9 ps | 153.8 / 127.6 ps | 135.7 / 108.8 ps |
+| E3 to E4, flat timing with all twelve tiles | <= 30 ps | +57.8 ps SS | +45.7 ps SS at tile 8; 4 tiles over at SS, 1 at FF | +45.3 ps SS at tile 8; 5 tiles over at SS, none at FF |
+| Flat setup / hold | >= 0 | -59.6 / +6.9 ps | +19.3 / -1.2 ps (the top's hold miss) | +9.0 / +2.9 ps |
+| Power, sustained workload, TT | -- | 210.2 mW | 215.5 mW | 215.5 mW |
+| Top cell area, tiles excluded | -- | 6,673.4 um2 | 7,228 um2 | 7,267.3 um2 |
+| Throughput, sustained workload | >= 90% of 48 MACs a cycle | 92.2% | 92.2% | 92.2% |
+| Operand latency, every tile; four-state reset | 4 edges; no unknown | pass; pass | pass; pass | (RTL unchanged) |
+| SLVT share, tile / top | <= 35% | 3.0% / 3.1% | 3.0% / 3.1% | 3.0% / 3.1% |
+| Channels and feeds (floorplan check) | <= 12 um; feeds within 60 um | pass | pass, 16 of 16 | pass, 16 of 16 |
+| Scan shift, every chain | all chains shift | tile 4, top 16 + 1 ring | tile 4, top 16 + 1 ring: pass | top 16 + 1 ring: pass |
+| Coverage, lines / branches; mutants | >= 90%; >= 85% / 70% | 99.8% / 99.5%, 96.7% / 100% | same, pass | same, pass |
+| `make signoff` wall time | about 5 h | 4 h 22 min | 5 h 16 min | not run; ECO stage about 80 min (57 before) |
 
 ## Status
 
-The tile is signed off (`SIGNOFF PASS`); the top is not. The RTL is frozen
-from commit `77ff3c8`, with one change since: the feed stage's registers are
-kept per pair (`rtl/wge_feed.sv`), for the cause in review row D4.
+Both levels read `SIGNOFF PASS` (the tile in the run of `b9fc8db`, the top
+after its ECO stage was run again with commit `f9c5b06`), but the design is
+not signed off: the project's clock-tree and flat-timing checks fail, and
+one `make signoff` run from an empty build folder has not yet given both
+results. The RTL is frozen from commit `77ff3c8`, with one change since: the
+feed stage's registers are kept per pair (`rtl/wge_feed.sv`), for the cause
+in review row D4.
 
 * **Closed:** the specification, interface and review table; the reference
   model; the RTL at full size; the testbench (nine runs bit for bit, 92.2%
   MAC utilization); the tile's sign-off; the feed placement with one
-  register set per pair; the outline goals of both levels; and at the top,
-  in the run of `b9fc8db`: setup at every corner, clock-pin slew, IR drop,
-  DRC, LVS and routing; the hand-off views (`make handoff`, about 6 minutes
-  on that build) and the top's Liberty models against its routed database
-  (`make handoff-check`: every arc within 1.8 ps at SS and 1.5 ps at FF);
-  CI (`make ci`: 18 passed, 0 failed in fresh clones of `b9fc8db`, `aa734c6`
-  and `38a6be7` with an empty HOME, about 16 minutes each).
+  register set per pair; the outline goals of both levels; the top's
+  sign-off after the ECO stage of `f9c5b06` (setup, hold, slew, port skew,
+  clock-pin slew, IR drop, DRC, LVS and routing, the record of figures
+  renewed from that run); scan through every chain, SLVT share, floorplan
+  and IR sum on that database; the hand-off views (`make handoff`, about 6
+  minutes on the `b9fc8db` build) and the top's Liberty models against its
+  routed database (`make handoff-check` on the `b9fc8db` top: every arc
+  within 1.8 ps at SS and 1.5 ps at FF); CI (`make ci`: 18 passed, 0 failed
+  in fresh clones with an empty HOME, about 16 minutes each).
 * **Open,** each with its figure and cause in `signoff/pending` or in
-  `runs/release_1_1.rst`: hold
-  -1.2 ps at FF on two feed-register paths and slew on two pins, both left
-  after the ECO's route; port skew at SS (50.1 ps), which the closure
-  rebuild had passed; the record of figures (cell area 7,228 against
-  7,076 um2, 2.1%); register skew, E3 to E4 in flat timing and hold buffers
-  per flop (three attempts each, best figures in `signoff/pending`); the
-  release build's wall time (5 h 16 min against about 5 h: the top's
-  global and detailed routes took an hour longer than in release 1.0);
-  and the surviving mutant at the
-  configuration-copy gate.
-* **Next:** a hold repair after the ECO's route that does not need another
-  route of every net (the flavour pass cannot slow LVT cells); the slew
-  repair's new nets judged on a longer estimate; the port registers' leaves
-  on this floorplan; then `make signoff` again.
+  `runs/top_eco_rerun.rst`: register skew, E3 to E4 in flat timing (five
+  tiles over 30 ps at SS) and hold buffers per flop (1.34), three attempts
+  each; one `make signoff` run of `f9c5b06` or later from an empty build
+  folder, expected to take about 5 h 40 min against about 5 h; the hand-off
+  views, the port-model check and the power split by class on the new top;
+  and the surviving mutant at the configuration-copy gate.
+* **Next:** `make signoff` from a clean checkout at the start of a session;
+  then `make handoff`, `make handoff-check`, the power split and the
+  integration figures on that build, and release 1.1 if both levels pass.
 
 Only `SIGNOFF PASS` at both levels, with the project's own checks passing,
 signs the design off. `make signoff` runs the tile flow, the tile's
