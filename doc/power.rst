@@ -131,16 +131,15 @@ Results
 =======
 
 The figures come from ``scripts/power_report.py --top-odb
-build/flow/results/asap7/wge_top/c2/6_final.odb --top-spef
+build/flow/results/asap7/wge_top/base/6_final.odb --top-spef
 'build/signoff/wge_top/parasitics/{corner}.spef' --threads 2``, run on
-2026-12-24 in the development build. That database is the closure
-rebuild's top after its ECO (record ``top_closure``), the one that its
-sign-off read, and the SPEF files are those that sign-off extracted from it;
-its workload simulation ran on its own routed netlists. The tile is the
-release tile (``build/flow/results/asap7/wge_tile/base/6_final.odb`` with its
-sign-off's SPEF). The split has not been run on the top of the release run
-of record ``release_1_1``. The extraction gives one set of parasitics for
-every corner, so SS and TT differ in their cells only.
+2026-12-24 on the top whose ECO stage was run again on the route of
+``b9fc8db`` (record ``top_eco_rerun``), the database that read ``SIGNOFF
+PASS``, with the SPEF files that its sign-off extracted. Its workload
+simulation ran on its own routed netlists. The tile is the tile of the run
+of ``b9fc8db`` (``build/flow/results/asap7/wge_tile/base/6_final.odb`` with
+its sign-off's SPEF). The extraction gives one set of parasitics for every
+corner, so SS and TT differ in their cells only.
 
 The tile, as the mean of its twelve instances:
 
@@ -164,27 +163,28 @@ The top:
 Class                   SS, mW   TT, mW   Instances
 ======================  =======  =======  =========
 tiles                   92.20    109.67   12
-logic                   4.16     4.78     27,204
+logic                   4.18     4.80     27,273
 flops, data and output  1.26     1.28     9,413
 flops, clock pins       4.40     5.39     9,413
-clock tree              8.77     10.71    4,466
-hold buffers            0.32     0.30     10,863
+clock tree              9.81     12.00    5,193
+hold buffers            0.39     0.38     12,633
 memories (estimate)     25.20    25.20    14
-total                   136.31   157.33
+total                   137.45   158.71
 ======================  =======  =======  =========
 
-Outside the tiles the top draws 44.11 mW at SS and 47.66 mW at TT, and its
-own cells 18.91 and 22.46 mW. Clock power (tree and flop clock pins) is 72%
-of the top's own cells at TT: 4,466 tree cells, with the leaf pads and the
-far registers' own leaves of the closure tree, against 2,203 in the earlier
-top of record (``top_rebuild``, 7.90 mW of tree at TT). The 10,863 hold
-buffers are 21% of the top's cells but draw 0.30 mW, since their outputs
-change on few cycles.
+Outside the tiles the top draws 45.24 mW at SS and 49.04 mW at TT, and its
+own cells 20.04 and 23.84 mW. Clock power (tree and flop clock pins) is 73%
+of the top's own cells at TT: 5,193 tree cells, with the leaf pads and the
+far registers' own leaves, against 2,203 in the earlier top of record
+(``top_rebuild``, 7.90 mW of tree at TT). The 12,633 hold buffers are 23% of
+the top's cells but draw 0.38 mW, since their outputs change on few cycles.
+The closure rebuild's top (record ``top_closure``, 4,466 tree cells and
+10,863 hold buffers) read 157.33 mW at TT in the same split.
 
 The top's figure at sign-off
 ============================
 
-The sign-off power check reports 214.1 mW for the top at TT, more than the
+The sign-off power check reports 215.5 mW for the top at TT, more than the
 twelve tiles together (109.6 mW at its 9.129 mW per tile). The difference is
 the memories. Their Liberty views are not empty. Every clock pin carries an
 internal energy of 1.345 pJ a transition, and every macro 128.9 uW of
@@ -200,18 +200,18 @@ targets) places the estimate beyond the views' clock-pin energy.
 Part of the top at TT                           This script mW
 ==============================================  ==============
 twelve tiles                                    109.67
-memory views, clock-pin energy and leakage      56.54
+memory views, clock-pin energy and leakage      56.53
 memory estimate, 1.8 mW per macro               25.20
-the top's own cells                             22.46
-total                                           213.86
+the top's own cells                             23.84
+total                                           215.25
 ==============================================  ==============
 
-Sign-off's total for the same database is 214.10 mW. So 81.7 mW of the
-104.4 mW outside the tiles are the 14 memories, counted once from the
+Sign-off's total for the same database is 215.48 mW. So 81.7 mW of the
+105.6 mW outside the tiles are the 14 memories, counted once from the
 views' fixed energy at the full clock rate and once more as the estimate.
-The top's own cells draw 20.5% of what the tiles draw; neither the clock
-tree (10.7 mW) nor the hold buffers (0.3 mW) explain the figure. With the
-estimate alone, as in the tables above, the top is 157.3 mW at TT. The
+The top's own cells draw 21.7% of what the tiles draw; neither the clock
+tree (12.0 mW) nor the hold buffers (0.4 mW) explain the figure. With the
+estimate alone, as in the tables above, the top is 158.7 mW at TT. The
 memory figure thus rests on an assumption rather than on the layout, and for
 the same run it lies between 25.2 and 81.7 mW. In this run ``ce_in`` of the
 line and dY banks is high for 27.9% of the time, and ``ren_in`` and

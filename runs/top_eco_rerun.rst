@@ -146,5 +146,11 @@ before the ECO were not run again; they repeat exactly at their pinned
 thread counts, and the extraction of the route matched the run's. The ECO
 stage took about 80 minutes here (57 in the run of ``b9fc8db``), so a full
 run of ``f9c5b06`` should take about 5 h 40 min. The tile was not run
-again. ``make handoff``, the power split by class and the integration
-figures were not run on this database unless the README says so.
+again. After the sign-off, ``make handoff`` (about 7 minutes) wrote every
+view of both levels from this top and the tile of ``b9fc8db``, and ``make
+handoff-check`` passed: every arc of the top's models within 1.8 ps of the
+routed database at SS and 1.5 ps at FF without derating (1.9 and 1.6 ps
+with it, ``dw_valid``). The power split by class ran on this top
+(``doc/power.rst``, ``runs/top_eco_rerun_power.txt``): 158.7 mW at TT with
+the memory estimate, the top's own cells 23.8 mW. The integration figures
+(``scripts/integration_figures.py``) were not run on it.

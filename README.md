@@ -69,21 +69,23 @@ in review row D4.
   sign-off after the ECO stage of `f9c5b06` (setup, hold, slew, port skew,
   clock-pin slew, IR drop, DRC, LVS and routing, the record of figures
   renewed from that run); scan through every chain, SLVT share, floorplan
-  and IR sum on that database; the hand-off views (`make handoff`, about 6
-  minutes on the `b9fc8db` build) and the top's Liberty models against its
-  routed database (`make handoff-check` on the `b9fc8db` top: every arc
-  within 1.8 ps at SS and 1.5 ps at FF); CI (`make ci`: 18 passed, 0 failed
-  in fresh clones with an empty HOME, about 16 minutes each).
+  and IR sum on that database; the hand-off views of that top and the
+  `b9fc8db` tile (`make handoff`, about 7 minutes) and the top's Liberty
+  models against its routed database (`make handoff-check`: every arc
+  within 1.8 ps at SS and 1.5 ps at FF); the power split by class on it
+  (`doc/power.rst`, 158.7 mW at TT with the memory estimate); CI (`make ci`: 18 passed, 0 failed
+  in fresh clones with an empty HOME, about 16 minutes each, the last of
+  `d768da4`).
 * **Open,** each with its figure and cause in `signoff/pending` or in
   `runs/top_eco_rerun.rst`: register skew, E3 to E4 in flat timing (five
   tiles over 30 ps at SS) and hold buffers per flop (1.34), three attempts
   each; one `make signoff` run of `f9c5b06` or later from an empty build
-  folder, expected to take about 5 h 40 min against about 5 h; the hand-off
-  views, the port-model check and the power split by class on the new top;
-  and the surviving mutant at the configuration-copy gate.
+  folder, expected to take about 5 h 40 min against about 5 h; the
+  integration notes' figures, still those of release 1.0; and the surviving
+  mutant at the configuration-copy gate.
 * **Next:** `make signoff` from a clean checkout at the start of a session;
-  then `make handoff`, `make handoff-check`, the power split and the
-  integration figures on that build, and release 1.1 if both levels pass.
+  then `make handoff`, `make handoff-check` and the integration figures on
+  that build, and release 1.1 if both levels pass.
 
 Only `SIGNOFF PASS` at both levels, with the project's own checks passing,
 signs the design off. `make signoff` runs the tile flow, the tile's
