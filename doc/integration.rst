@@ -32,6 +32,12 @@ when the top is built again. Each table names its source, one of these:
      - ``scripts/integration_figures.py`` on the release top with the SS or
        the FF parasitics of the release sign-off and the functional
        constraints, one OpenROAD session a corner.
+   * - ECO top
+     - The top whose ECO stage (commit ``f9c5b06``) was run again on the
+       routed database of the ``make signoff`` run of ``b9fc8db``, its
+       sign-off (``SIGNOFF PASS``) and ``scripts/integration_figures.py`` on
+       it with that sign-off's parasitics (record ``top_eco_rerun``). The
+       clock and port-timing tables below are from it.
    * - tile sign-off
      - The routed tile of the same build, base layout, ``SIGNOFF PASS``.
    * - plan
@@ -333,8 +339,8 @@ and late, with each clock pin driven by a ``BUFx4_ASAP7_75t_L`` as the
 constraints state. The tiles and memories are clocked from the same tree and
 are not counted as registers. A row of port registers holds the registers
 that its ports reach, or that drive its ports, in functional mode. The
-figures are from the timing sessions. The means of all registers agree with
-those of the release sign-off at SS and FF.
+figures are from the ECO top. The means of all registers agree with those of
+its sign-off at SS and FF (518.5 and 308.0 ps).
 
 .. list-table::
    :header-rows: 1
@@ -347,53 +353,54 @@ those of the release sign-off at SS and FF.
      - FF (ps), mean and range
    * - ``clk``
      - all registers
-     - 8,536
-     - 448.6 (378.8 to 520.1)
-     - 268.2 (228.5 to 337.6)
+     - 9,196
+     - 518.5 (480.4 to 615.9)
+     - 308.0 (289.1 to 397.8)
    * - ``clk``
      - X inputs (``x_data``, ``x_valid``)
      - 258
-     - 417.9 (414.9 to 435.9)
-     - 247.5 (244.5 to 266.7)
+     - 497.2 (494.6 to 528.7)
+     - 291.5 (289.1 to 312.2)
    * - ``clk``
      - dY inputs (``dy_data``, ``dy_valid``)
      - 258
-     - 416.3 (413.7 to 436.0)
-     - 246.5 (243.7 to 266.8)
+     - 501.7 (498.9 to 530.0)
+     - 295.3 (292.8 to 312.2)
    * - ``clk``
      - ``dw_ready``
      - 4
-     - 472.8 (428.8 to 492.6)
-     - 297.6 (258.2 to 315.1)
+     - 504.5 (498.5 to 513.8)
+     - 296.6 (293.5 to 304.0)
    * - ``clk``
      - ``x_ready``, ``dy_ready``
      - 2
-     - 434.9 (433.7 to 436.0)
-     - 262.8 (258.8 to 266.8)
+     - 529.3 (528.6 to 530.0)
+     - 312.1 (312.1 to 312.1)
    * - ``clk``
      - dW outputs (``dw_data``, ``dw_valid``)
      - 129
-     - 430.8 (423.8 to 492.6)
-     - 257.6 (251.3 to 315.1)
+     - 506.6 (493.6 to 512.2)
+     - 300.9 (292.4 to 304.5)
    * - ``ring_clk``
      - all registers
      - 217
-     - 138.6 (128.6 to 143.2)
-     - 81.5 (76.1 to 84.8)
+     - 138.2 (128.1 to 143.2)
+     - 81.1 (75.7 to 84.3)
    * - ``ring_clk``
      - ring inputs
      - 158
-     - 138.1 (128.6 to 141.2)
-     - 81.2 (76.1 to 83.5)
+     - 137.8 (128.1 to 140.3)
+     - 80.8 (75.7 to 82.7)
    * - ``ring_clk``
      - ring outputs
      - 50
-     - 139.5 (128.9 to 141.2)
-     - 82.1 (76.5 to 83.5)
+     - 139.0 (129.2 to 140.1)
+     - 81.7 (76.7 to 82.7)
 
 Sign-off holds each port register within 5% of the period, or 30 ps, of the
-mean, whichever is larger. The figures are from the release sign-off. The
-``clk`` figures at TT and FF are over the limit (see `Status`_).
+mean, whichever is larger. The figures are from the sign-off of the ECO
+top. The X and dY beat registers, behind their own clock gates, are the
+earliest port registers at SS.
 
 .. list-table::
    :header-rows: 1
@@ -407,15 +414,16 @@ mean, whichever is larger. The figures are from the release sign-off. The
      - Worst register
    * - ``clk``
      - 44.45
-     - 44.0
-     - 45.5
-     - 46.9
-     - ``u_drain.dw_valid``, late
+     - 25.0
+     - 25.0
+     - 27.4
+     - ``u_drain.dw_data[11]``, early (SS); ``g_feed[1].u_feed.op_x[104]``,
+       late (TT, FF)
    * - ``ring_clk``
      - 250
-     - 10.0
+     - 10.1
      - 7.0
-     - 5.5
+     - 5.4
      - ``u_ring.stall_request``, early
 
 Resets
@@ -537,23 +545,21 @@ Measured port slack
 -------------------
 
 Setup is given at SS and hold at FF, the corners at which each is worst, on
-the release top in functional mode, from the timing sessions. The output hold
-of the dW port agrees with the release sign-off (27.0 ps at FF, 65.5 ps at
-SS).
+the ECO top in functional mode, from the timing sessions. The output hold of
+the dW port agrees with its sign-off (31.6 ps at FF, 70.2 ps at SS).
 
 ==========================  ===========  ======================================  =========
 Ports                       Setup, SS    Worst setup endpoint                    Hold, FF
 ==========================  ===========  ======================================  =========
-X inputs                    98.5 ps      ``u_ingest.x_ready`` register           24.2 ps
-dY inputs                   144.8 ps     ``u_ingest.dy_ready`` register          22.6 ps
-``dw_ready``                7.1 ps       enable of the spare dW entry's clock    24.8 ps
+X inputs                    114.3 ps     ``u_ingest.x_ready`` register           8.8 ps
+dY inputs                   178.2 ps     ``u_ingest.dy_ready`` register          11.9 ps
+``dw_ready``                92.2 ps      enable of the dW output clock gate      24.2 ps
+``x_ready``, ``dy_ready``   85.9 ps      ``dy_ready``                            151.5 ps
+dW outputs                  176.1 ps     ``dw_data[110]``                        31.6 ps
+ring inputs                 2,243.8 ps   enable of the frame register's clock    13.7 ps
                                          gate
-``x_ready``, ``dy_ready``   144.0 ps     ``x_ready``                             130.5 ps
-dW outputs                  171.1 ps     ``dw_valid``                            27.0 ps
-ring inputs                 2,283.9 ps   enable of the kernel register's clock   13.6 ps
-                                         gate
-ring outputs                2,826.7 ps   ``ring_out_valid``                      49.1 ps
-resets, maximum delay       802.1 ps     first stage of ``u_rst_sync``           not checked
+ring outputs                2,827.6 ps   ``ring_out_data[11]``                   49.3 ps
+resets, maximum delay       774.8 ps     first stage of ``u_rst_sync``           not checked
 ==========================  ===========  ======================================  =========
 
 Shift mode
@@ -658,12 +664,11 @@ registers are cleared too, unless a start handshake was still open, so
 Status
 ======
 
-The tile is signed off, and the top is not. Sign-off of the release top
-passes 24 checks, among them DRC, LVS, the constraints and the power, and
-leaves the slack, clocks, electrical, IR drop and routing checks open. Its
-record check fails, because the figures recorded for the top in
-``runs/signoff.csv`` are still those of the former top of record. The open
-items are listed in ``signoff/pending``.
+Both levels read ``SIGNOFF PASS``: the tile in the run of ``b9fc8db`` and
+the ECO top (29 checks). The project's clock-tree and flat-timing checks
+still fail, and one ``make signoff`` run from an empty build folder has not
+yet given both results, so the block is not signed off. The open items are
+listed in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -677,66 +682,37 @@ items are listed in ``signoff/pending``.
      - pass
      - ``SIGNOFF PASS``, 28 checks, setup +1.5 ps at SS, hold +6.2 ps at FF
      - tile sign-off
-   * - top setup
-     - open
-     - -30.6 ps at SS on 3 endpoints in functional mode, from ``scan_in[5]``
-       to the scan input of tile 11. Setup at TT is +79.0 ps.
-     - release sign-off
-   * - top hold
+   * - top sign-off
      - pass
-     - +7.1 ps at FF
-     - release sign-off
-   * - top slew
-     - open
-     - 326.8 ps at SS on 2 pins, the worst the D pin of
-       ``u_shuffle.g_word[6].word[17]`` (limit 320 ps)
-     - release sign-off
-   * - clock-pin slew
-     - open
-     - 131.4 ps at TT on 69 of 8,753 pins, the worst in
-       ``u_shuffle.g_word[7]`` (limit 60 ps)
-     - release sign-off
-   * - port skew of ``clk``
-     - open
-     - 45.5 ps at TT and 46.9 ps at FF on 3 of 662 port registers, the worst
-       ``u_drain.dw_valid`` (limit 44.45 ps)
-     - release sign-off
-   * - top IR drop
-     - open
-     - ``VSS`` 2.04% against the top's share of 2%. The sum of both levels,
-       2.19%, is within 3%.
-     - release sign-off
-   * - top routing
-     - open
-     - one M2 spacing marker between the ``dw_data[21]`` wire and the
-       obstruction over the notch, at (192.233, 199.953)
-     - release sign-off
+     - ``SIGNOFF PASS``, 29 checks: setup +9.0 ps at SS, hold +2.9 ps at FF,
+       slew 299.7 ps at SS (limit 320 ps), clock-pin slew 37.0 ps at TT,
+       port skew 27.4 ps at FF, IR drop 1.88% (``VDD``), DRC, LVS and
+       routing clean
+     - ECO top
    * - clock tree
      - open
-     - register skew 141.2 ps at SS and 108.9 ps at FF (limits 60 ps and
-       40 ps), 11,267 hold buffers, 1.29 a flop (limit 1.0)
-     - ``scripts/check_clock_tree.py`` on the release top
+     - register skew 135.7 ps at SS and 108.8 ps at FF (limits 60 ps and
+       40 ps), 12,633 hold buffers, 1.34 a flop (limit 1.0)
+     - ``scripts/check_clock_tree.py`` on the ECO top
    * - flat timing with the tiles' netlists
      - open
-     - setup -59.6 ps at SS, hold +6.9 ps at FF, E3 to E4 skew 57.8 ps and
-       56.2 ps at SS at tiles 8 and 9, -37.1 ps and 30.9 ps at FF at tiles 2
-       and 8 (limit 30 ps)
-     - ``scripts/check_flat_timing.py`` on both sign-off runs
-   * - feed register of pair 3
+     - setup +9.0 ps at SS and hold +2.9 ps at FF pass; E3 to E4 skew over
+       30 ps at SS at tiles 1, 4, 5, 8 and 9 (up to 45.3 ps at tile 8)
+     - ``scripts/check_flat_timing.py`` on the ECO top
+   * - IR drop over both levels
      - pass
-     - within 60 um of its pair's pins, as is every feed register
-     - ``scripts/check_floorplan.tcl`` on the release top's placement
-   * - top DRC
+     - ``VDD`` 2.01%, ``VSS`` 1.58% (limit 3%)
+     - ``scripts/check_ir_sum.py`` on the ECO top
+   * - feeds and channels
      - pass
-     - clean on 305 of the 1,521 windows of the die
-     - release sign-off
+     - 16 of 16
+     - ``scripts/check_floorplan.tcl`` on the ECO top's placement
 
-The open misses do not change the block's pins, and the pin map and port
-budgets above hold on the release top. The port skew of ``clk`` at TT and FF
-and the ``VSS`` drop of the top are over their limits. A further ECO round or
-rebuild will change the insertion delays, the port slack and the power, and
-the tables of this document are then read again from the new database and
-its sign-off.
+The open items do not change the block's pins, and the pin map and port
+budgets above hold on the ECO top. The tables marked release top or release
+sign-off were not read again from the ECO top. A further build will change
+the insertion delays, the port slack and the power, and the tables of this
+document are then read again from the new database and its sign-off.
 
 These figures are estimates:
 
@@ -793,8 +769,9 @@ output wire), against a 5 ps tolerance. On the top of the ``make signoff``
 run of ``b9fc8db`` (record ``release_1_1``; ``make handoff`` and ``make
 handoff-check`` in that build), every arc is within 1.8 ps at SS and 1.5 ps
 at FF without derating, and 1.9 and 1.6 ps with it (``dw_valid``, clock to
-output): ``port model: PASS``. The other figures of these notes are release
-1.0's and were not regenerated on that run.
+output): ``port model: PASS``. On the ECO top the check gave the same
+figures. The clock and port-timing tables of these notes are the ECO top's;
+the others are release 1.0's and were not read again.
 
 The kit's technology LEF has no overlap layer, so the top's abstract gives
 the bounding box as its size and obstructs the notch on all routing layers.

@@ -102,23 +102,22 @@ its slew limit, and swapped nothing. ``signoff run signoff/wge_top.toml
 ``wge_top:electrical`` and ``wge_top:clocks`` left ``signoff/pending``
 before that run.
 
-=====================================  ==================  =================  ==================
-Figure                                 run of ``b9fc8db``  trial 1            final trial
-=====================================  ==================  =================  ==================
-top sign-off                           FAIL, 26 pass       three groups only  **PASS**, 29
-setup WNS at SS                        +19.3 ps            +6.8 ps            +9.0 ps
-hold WNS at FF / TT                    -1.2 / +10.2 ps     +2.7 / +10.2 ps    +2.9 / +11.9 ps
-worst data slew at SS                  380.0 ps, 2 over    336.3 ps, 2 over   299.7 ps, 0 over
-port skew at SS / TT / FF              50.1 / 39.3 / 32.9  31.4 / 26.2 / 28.4 25.0 / 25.0 / 27.4
-                                       ps                  ps                 ps
-slew buffers / hold buffers of ECO     0 / 880             53 / 1,193         53 / 1,356
-cells legalized / nets routed again    947 / 1,872         1,279 / 2,525      1,463 / 2,899
-detailed route of the ECO              43 min              55 min             59 min
-cell area / wire length                7,228 / 704,933 um  --                 7,267.3 um2 /
-                                                                              713,455 um
-power at TT, workload                  215.5 mW            --                 215.5 mW
-IR drop at the top, VDD / VSS          1.88% / 1.43%       --                 1.88% / 1.43%
-=====================================  ==================  =================  ==================
+===================================  =====================  =====================  =====================
+Figure                               run of ``b9fc8db``     trial 1                final trial
+===================================  =====================  =====================  =====================
+top sign-off                         FAIL, 26 pass          three groups only      **PASS**, 29
+setup WNS at SS                      +19.3 ps               +6.8 ps                +9.0 ps
+hold WNS at FF / TT                  -1.2 / +10.2 ps        +2.7 / +10.2 ps        +2.9 / +11.9 ps
+worst data slew at SS                380.0 ps, 2 over       336.3 ps, 2 over       299.7 ps, 0 over
+port skew at SS / TT / FF            50.1 / 39.3 / 32.9 ps  31.4 / 26.2 / 28.4 ps  25.0 / 25.0 / 27.4 ps
+slew buffers / hold buffers of ECO   0 / 880                53 / 1,193             53 / 1,356
+cells legalized / nets routed again  947 / 1,872            1,279 / 2,525          1,463 / 2,899
+detailed route of the ECO            43 min                 55 min                 59 min
+cell area                            7,228 um2              --                     7,267.3 um2
+wire length                          704,933 um             --                     713,455 um
+power at TT, workload                215.5 mW               --                     215.5 mW
+IR drop at the top, VDD / VSS        1.88% / 1.43%          --                     1.88% / 1.43%
+===================================  =====================  =====================  =====================
 
 The project's own checks on the final trial:
 
@@ -152,5 +151,6 @@ handoff-check`` passed: every arc of the top's models within 1.8 ps of the
 routed database at SS and 1.5 ps at FF without derating (1.9 and 1.6 ps
 with it, ``dw_valid``). The power split by class ran on this top
 (``doc/power.rst``, ``runs/top_eco_rerun_power.txt``): 158.7 mW at TT with
-the memory estimate, the top's own cells 23.8 mW. The integration figures
-(``scripts/integration_figures.py``) were not run on it.
+the memory estimate, the top's own cells 23.8 mW. ``scripts/integration_figures.py``
+(four threads, under 2 minutes) gave the clock-arrival and port-slack tables
+of the integration notes; their other tables were not read again.

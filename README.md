@@ -81,11 +81,13 @@ in review row D4.
   tiles over 30 ps at SS) and hold buffers per flop (1.34), three attempts
   each; one `make signoff` run of `f9c5b06` or later from an empty build
   folder, expected to take about 5 h 40 min against about 5 h; the
-  integration notes' figures, still those of release 1.0; and the surviving
-  mutant at the configuration-copy gate.
+  integration notes' outline, power and IR tables, still release 1.0's (the
+  clock and port-timing tables are the new top's); and the surviving mutant
+  at the configuration-copy gate.
 * **Next:** `make signoff` from a clean checkout at the start of a session;
   then `make handoff`, `make handoff-check` and the integration figures on
-  that build, and release 1.1 if both levels pass.
+  that build, the remaining tables of the integration notes, and release 1.1
+  if both levels pass.
 
 Only `SIGNOFF PASS` at both levels, with the project's own checks passing,
 signs the design off. `make signoff` runs the tile flow, the tile's
