@@ -75,7 +75,7 @@ in review row D4.
   within 1.8 ps at SS and 1.5 ps at FF); the power split by class on it
   (`doc/power.rst`, 158.7 mW at TT with the memory estimate); CI (`make ci`: 18 passed, 0 failed
   in fresh clones with an empty HOME, about 16 minutes each, the last of
-  `d768da4`).
+  `7e93b68`).
 * **Open,** each with its figure and cause in `signoff/pending` or in
   `runs/top_eco_rerun.rst`: register skew, E3 to E4 in flat timing (five
   tiles over 30 ps at SS) and hold buffers per flop (1.34), three attempts
