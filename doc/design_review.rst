@@ -75,23 +75,12 @@ Plan review
      - medium
      - The top's tree reaches each tile's ``clk`` pin earlier by the tile's
        insertion delay, E3 and E4 within 30 ps at both corners.
-     - the top's clock script gives each tile's ``clk`` pin a driver of its
-       own and leads it by the tile's insertion delay (E3 to E4 at -11.9 to
-       +11.1 ps SS and -9.5 to +15.5 ps FF in the clock-tree estimate), and
-       the ECO leads the ``clk`` pins of tiles 7, 8 and 10; open: flat timing
-       of the top of record (``scripts/check_flat_timing.py``, record
-       ``top_rebuild``, third ECO round) reads -20.3 to +29.7 ps SS and
-       -19.8 to +26.3 ps FF at eleven tiles, and +60.4 ps SS, +62.3 ps FF at
-       tile 7, whose clock buffer takes its clock over a 76 um wire from the
-       net that the first ECO round chose. The rebuilt top puts the tiles on
-       a branch of their own with a driver at each ``clk`` pin (specification,
-       Clock tree); its clock-tree check reads -11.5 to +46.9 ps at SS and
-       -16.1 to +22.0 ps at FF before its ECO, over 30 ps at tiles 8 and 9 at
-       SS (record ``top_clock_tree``, review row C2). Release 1.0 repeats it:
-       flat timing reads +57.8 and +56.2 ps at SS at tiles 8 and 9 and
-       -37.1 ps at FF at tile 2 (record ``release_1_0``). With the leads
-       counted for both corners the tree reads +2.7 to +13.5 ps at SS and
-       0.0 to +6.2 ps at FF before routing (record ``top_leaf_balance``)
+     - the top's clock script leads each tile's ``clk`` pin by the tile's
+       insertion delay; open: flat timing (``scripts/check_flat_timing.py``)
+       reads E3 to E4 over 30 ps at SS at tiles 1, 4, 5, 8 and 9, up to
+       +45.3 ps at tile 8, and at most +30.0 ps at FF (tile 8). The
+       clock-tree check reads -34.0 to +41.0 ps at SS (record
+       ``top_eco_rerun``)
    * - R9
      - The dY banks (42 um, 46 um with halo) do not fit a 45 um bar.
      - medium
@@ -214,8 +203,10 @@ Design review of the specification
      - The RTL marks the feed stage's registers to be kept, so each pair
        has its own set at its feed site (specification, Tiles).
      - floorplan check, feeds item (no feed register shared by several
-       pairs, each within 60 um of its pair's pins); sign-off setup and slew
-       (record ``top_closure``)
+       pairs, each within 60 um of its pair's pins); sign-off setup and
+       slew. They pass on record ``top_eco_rerun`` (16 of 16 floorplan
+       items, setup +9.0 ps at SS, worst data slew 299.7 ps) and await a
+       ``make signoff`` run from an empty build folder
    * - D5
      - A top scan chain that begins at a tile's ``scan_in`` pin gives the
        port's functional-mode budget (360 ps) to a tile clocked about 250 ps
@@ -225,7 +216,10 @@ Design review of the specification
      - Each top chain opens on its own flop nearest the scan input port
        (implementation, Scan).
      - sign-off setup in ``func``; scan shift through every chain
-       (``scripts/check_scan.py``) (record ``top_closure``)
+       (``scripts/check_scan.py``). Both pass on record ``top_eco_rerun``
+       (setup +9.0 ps at SS, 17 chains), as they did in the run of
+       ``b9fc8db`` (record ``release_1_1``, +19.3 ps), and await a ``make
+       signoff`` run of the present ECO from an empty build folder
    * - D6
      - The top's ECO judges hold on the routed wires, then routes every net
        again along its guide. A net that the first route drew with a detour
@@ -238,13 +232,14 @@ Design review of the specification
        estimated; after the route, a pass of threshold-voltage swaps on the
        extraction of that route repairs slew and small setup and hold misses
        without moving a wire (implementation, ECO).
-     - closed on the ECO stage run again on the route of ``b9fc8db`` (record
-       ``top_eco_rerun``): hold is repaired a second time at FF on the routed
-       wires, and nets over 280 ps on their routed wires are buffered before
-       ``repair_design``; sign-off read hold +2.9 ps at FF and no pin over
-       the slew limit. The run of ``b9fc8db`` (record ``release_1_1``) had
-       left hold -1.2 ps on 2 endpoints and slew on 2 pins. A ``make
-       signoff`` run from an empty build folder has not yet repeated it
+     - passes on record ``top_eco_rerun``, the ECO stage of ``f9c5b06`` run
+       again on the route of ``b9fc8db``. Hold is repaired a second time at
+       FF on the routed wires, and nets over 280 ps on their routed wires
+       are buffered before ``repair_design``. Sign-off reads hold +2.9 ps at
+       FF and worst data slew 299.7 ps, where the run of ``b9fc8db`` (record
+       ``release_1_1``) had left hold -1.2 ps on 2 endpoints and 2 pins over
+       the slew limit. A ``make signoff`` run from an empty build folder is
+       awaited
 
 Review of the clock tree
 ========================
@@ -275,9 +270,12 @@ that build had started. Rows marked open are not covered by a passing run.
      - The chains keep each group together, so few ``SI`` paths cross
        groups, and the flow's hold repair covers those that do. The
        specification states the repair and its target.
-     - hold buffers by class (``scripts/check_clock_tree.py``, item 4):
+     - hold buffers by class (``scripts/check_clock_tree.py``, item 4).
        ``SI`` violators before repair fell from 2,424 to 124 when the chains
-       were grouped (record ``top_clock_tree``)
+       were grouped (record ``top_clock_tree``). Sign-off hold passes at
+       +2.9 ps at FF with 679 hold buffers on ``SI`` pins on record
+       ``top_eco_rerun``, and awaits a ``make signoff`` run from an empty
+       build folder
    * - C2
      - The lead is set at FF only; the top's paths and the tile's tree scale
        differently between corners, which puts E3 to E4 at SS at +27.1 to
@@ -285,15 +283,20 @@ that build had started. Rows marked open are not covered by a passing run.
      - high
      - The lead is checked at SS in flat timing; a miss is repaired on the
        routed database.
-     - ``scripts/check_flat_timing.py`` at SS and FF (record
-       ``top_clock_tree``)
+     - ``scripts/check_flat_timing.py`` at SS and FF; open: E3 to E4 is
+       over 30 ps at SS at tiles 1, 4, 5, 8 and 9, up to +45.3 ps at tile 8
+       (record ``top_eco_rerun``)
    * - C3
      - E3 to E4 has no direction: the tile and the feed registers part at
        the port, and a tile 30 ps late misses hold by 14.5 ps at FF.
      - medium
      - The specification states that a late tile is the worse case. No
        tighter window has been set.
-     - open: flat timing at FF gives the direction per tile
+     - flat timing at FF gives the direction per tile. Tile 3 is 12.6 ps
+       early and the other tiles 1.8 to 30.0 ps late (tile 8), with hold
+       slack into every tile at least +6.7 ps (tile 9). This passes at FF on
+       record ``top_eco_rerun`` and awaits a ``make signoff`` run from an
+       empty build folder
    * - C4
      - Registers that capture from a port, 30 ps early, launch into the next
        stage early: direct paths out of them miss hold by 25.3 ps at FF.
@@ -318,26 +321,27 @@ that build had started. Rows marked open are not covered by a passing run.
      - medium
      - No change yet. The clock script lists every memory that stays later
        than its goal.
-     - open: in the first build the memories stayed 9 to 36 ps later than
-       their goal at FF (``4_1_cts.log``), so some memory inputs need hold
-       buffers
+     - open: the clock stage of the run of ``b9fc8db`` (record
+       ``release_1_1``), whose route record ``top_eco_rerun`` reuses, leaves
+       four memories 9.7 to 14.3 ps later than their goal (``4_1_cts.log``),
+       and that top has 45 hold buffers on memory inputs alone
    * - C8
      - No skew limit inside a group: a 15.9 ps leaf skew is the most a
        direct path affords at FF (5.9 ps without hold buffers).
      - medium
      - No change: the tree builder's leaves are taken as they come, and
        hold repair covers the paths.
-     - open: register skew at FF, item 1 of the clock-tree check, 108.9 ps
-       in release 1.0 (record ``release_1_0``). The leaves spread because the
-       tree builder's last-level nets join up to fifteen leaf buffers over
-       up to 114 um; padding each leaf to its group's latest cuts the skew at
-       the tree from 81.6 to 62.4 ps at FF (record ``top_leaf_balance``)
+     - open: register skew at FF, item 1 of the clock-tree check, reads
+       108.8 ps against 40 ps, with each leaf padded to its group's latest
+       (record ``top_eco_rerun``)
    * - C9
      - ``ICGx1`` into 23 fF takes 61.1 ps at FF and 133.7 ps at SS, so gated
        groups drift at SS from a balance set at FF.
      - low
      - No change; the drift is within the SS skew limit.
-     - register skew at SS, item 1 of the clock-tree check
+     - open: register skew at SS, item 1 of the clock-tree check, reads
+       135.7 ps against 60 ps, and 68.3 ps among the gated registers alone
+       (record ``top_eco_rerun``)
    * - C10
      - Shift mode: nothing states that ``clk`` and ``ring_clk`` stay
        asynchronous.
@@ -354,12 +358,9 @@ that build had started. Rows marked open are not covered by a passing run.
        to one arrival, the tiles on their own branch, chains grouped by
        gate, hold repair at the tool's default buffer limit.
      - ``scripts/check_clock_tree.py`` item 4 (at most one hold buffer per
-       flop); open: 8,339 at the tree and 9,501 in the routed rebuild, 1.09
-       a flop (record ``top_clock_tree``), and 11,267 after the ECO of
-       release 1.0, 1.29 a flop (record ``release_1_0``). Leaf balance with
-       the scan chains ordered by leaf needs 7,837 at the tree and 9,036
-       after global route, 1.03 a flop, not yet routed (record
-       ``top_leaf_balance``)
+       flop); open: 12,633 hold buffers, 1.34 a flop (record
+       ``top_eco_rerun``), up from 12,157, 1.29 a flop, in the run of
+       ``b9fc8db`` (record ``release_1_1``)
    * - C11
      - The global router takes leaf nets as signal nets on M2 and M3. A leaf
        buffer of ``u_shuffle.g_word[7]`` that legalization left 66 um from
@@ -371,7 +372,11 @@ that build had started. Rows marked open are not covered by a passing run.
      - Tree buffers more than 40 um from the centre of their loads move
        there, and a register more than 40 um from its leaf gets a leaf of
        its own (specification, Leaves).
-     - sign-off clock slew at TT and port skew (record ``top_closure``)
+     - sign-off clock slew at TT and port skew. Both pass on record
+       ``top_eco_rerun`` (clock slew 37.0 ps, port skew 25.0 ps at SS and
+       TT and 27.4 ps at FF) and await a ``make signoff`` run from an empty
+       build folder. The run of ``b9fc8db`` (record ``release_1_1``) failed
+       port skew at SS with 50.1 ps
    * - C12
      - A memory's leaf buffer placed just past the memory's halo draws its
        current over 4 um of M1 rail: 2.04% of ground drop at
@@ -379,4 +384,7 @@ that build had started. Rows marked open are not covered by a passing run.
      - medium
      - The buffer sits on the channel's nearest ground strap
        (specification, Leaves).
-     - sign-off IR (record ``top_closure``)
+     - sign-off IR passes on record ``top_eco_rerun`` (VSS 1.43%, worst
+       at ``clock_memory_10``, and VDD 1.88%), with the same figures as the
+       run of ``b9fc8db`` (record ``release_1_1``), and awaits a ``make
+       signoff`` run of the present ECO from an empty build folder

@@ -215,7 +215,8 @@ The rails are M1 and M2 at the 0.54 um row pitch. M5 straps (0.12 um, every
 2.16 um) join them, and M6 straps (0.288 um, every 4.32 um) join the M5
 straps. The M6 straps are the tile's supply pins, and the top reaches them
 with via stacks from its M9 straps. The tile takes 1% of the 3% drop budget,
-6.3 mV at 0.63 V.
+7.0 mV at the 0.70 V of the typical corner at which sign-off analyses the
+drop.
 
 Clock
 -----
@@ -236,8 +237,8 @@ balanced tree, and no branch needs its own buffers. Sign-off holds every port
 register within 5% of the period or 30 ps of the mean register arrival,
 whichever is larger, which is 44.4 ps at 889 ps, and the plan allows 30 ps
 between E3 and E4. The arrivals below are read one corner at a time, midway
-between early and late, on the routed tile with its extracted parasitics
-and the clock port's driving cell:
+between early and late, on the first routed tile (record ``tile_base``) with
+its extracted parasitics and the clock port's driving cell:
 
 ==================  ==============  ==============
 Arrival (ps)        SS              FF
@@ -248,7 +249,9 @@ gated registers     178 to 195      104 to 116
 free registers      185 to 195      109 to 117
 ==================  ==============  ==============
 
-Sign-off measures a port skew of 7.6 ps and a clock skew of 17 ps.
+Sign-off measured a port skew of 7.6 ps and a clock skew of 17 ps on that
+tile. On the tile of record ``release_1_1`` it reads 13.8 ps and 31.4 ps, with
+a mean arrival of 177.8 ps at SS and 105.9 ps at FF.
 
 With both corners loaded in one session, ``report_clock_latency`` sets the
 fast corner's earliest arrival (102 ps) against the slow corner's latest
@@ -257,7 +260,8 @@ flow reports latency one corner at a time. The mean arrival at each corner is
 the tile's insertion delay, which the view script writes beside the views
 (``wge_tile_slow.latency``, ``wge_tile_fast.latency``) for the top's clock
 script. It is measured there without the port's driving cell, because the
-top's tree drives the pin: 171.4 ps at SS and 103.7 ps at FF. The views
+top's tree drives the pin: 162.4 ps at SS and 99.0 ps at FF on the tile of
+record ``release_1_1`` (the base layout of record ``tile_rebuild``). The views
 (``flow/views.tcl``) are written one corner a session and
 without any driving cell, because ``write_timing_model`` counts the clock
 port's driving cell into every arc.
@@ -285,7 +289,10 @@ remaining repair moves, and all signal wires routed again from their guides
 (rerouting only the touched nets stopped with DRT-1231 on a neighbouring
 flop's pin). The repair's own moves cannot fix the path: a net whose pins
 change is estimated again from placement, which hides its routed delay.
-The routed tile after the ECO is signed off (record ``tile_eco``).
+An earlier tile passed sign-off after this ECO (record ``tile_eco``). The
+tile of record is the base layout of record ``tile_rebuild``, which passes
+sign-off without an ECO, so ``make signoff`` runs no tile ECO (record
+``release_1_1``).
 
 Top floorplan
 =============
@@ -356,11 +363,13 @@ itself for pairs 0, 2 and 4, and at the mouth of the middle channel for pairs
 polygon core (GPL-0304, with the fences' free area miscounted), so the feeds
 are left to the timing-driven placer, and the floorplan check requires each
 feed's cells to lie within 60 um of the middle of its pair's pin edges on
-average. Five feeds meet that. The placer draws the feed of pair 3 into the
-left bar, 147 um short of its pins, which still keeps both of its stages
-under 300 um. Moving its cells into the north-west channel after global
-placement left the inverters that drive the tile pins behind and cost 148 ps
-on E3 to E4, so the move was dropped and the miss is listed as open.
+average. In the first builds the placer drew the feed of pair 3 into the
+left bar, 147 um short of its pins, and moving its cells into the north-west
+channel after global placement left the inverters that drive the tile pins
+behind and cost 148 ps on E3 to E4, so that move was dropped. Since the
+feed registers are kept per pair (record ``top_closure``), every feed meets
+the rule, and the floorplan check passes 16 of 16 items on the top of record
+``top_eco_rerun``.
 
 Memories
 --------
@@ -412,10 +421,12 @@ Ports                        Edge                      Layer   Order
 Pins are four tracks apart. The pin placer snaps a pin to the die's bounding
 box, so pins on the notch edges are placed by their own box, 0.084 um deep,
 inside the L. The top routes signals on M1 to M7. The detailed router
-once used the last M3 track beside the notch, which left an M2 via cover
-touching the notch's obstruction (one
-spacing marker at ``dw_data[21]`` in release 1.0). M2 and M3 therefore keep
-a strip of 45 nm clear along both notch edges, set at the floorplan and
+takes wire ends up to the notch and can leave them touching its
+obstruction: an M2 via cover at ``dw_data[21]`` in release 1.0, and a shape
+on M4 at ``dw_data[19]`` once only M2 and M3 were kept clear. Every routing
+layer from M2 to M7 therefore keeps a strip of 45 nm clear along both notch
+edges, open only at the pins on that layer
+(``flow/wge_top/notch_keepout.tcl``). The strip is set at macro placement and
 again for the ECO's route, since the final report deletes routing
 obstructions.
 
@@ -482,7 +493,8 @@ tiles' clock pins are detached before it runs
    100 um) and a driver beside each tile's ``clk`` pin.
 #. Tile lead. Where the slowest tile is late against its pair's feed
    registers, the tree builder's two roots on the port's net are padded;
-   then the branch's root and each early tile's driver are padded, at FF.
+   then the branch's root and each early tile's driver are padded, for both
+   corners with ``CLOCK_LEAF_BALANCE`` (below) and at FF without it.
 #. Constraints. The SDC is read again, so that port budgets count from the
    built tree, and timing is repaired at the tool's default buffer limit.
 
@@ -490,23 +502,28 @@ The scan chains keep each gate's registers together
 (``SCAN_GROUP_BY_GATE``), so that few ``SI`` paths cross between groups. The
 figures of the first build are in record ``top_clock_tree``.
 
-Two settings of the clock stage are off in the flow and serve the next
-closure (record ``top_leaf_balance``). ``CLOCK_LEAF_BALANCE=1`` pads the
+Two settings of the clock stage are on by default in
+``flow/wge_top/config.mk`` since the closure rebuild (records
+``top_leaf_balance`` and ``top_closure``). ``CLOCK_LEAF_BALANCE=1`` pads the
 leaves inside each group before the groups are balanced, gives a tree
 buffer that also drives registers a separate leaf for them, and sets the tile
 leads for both corners. ``SCAN_LEAF_ORDER=1`` orders the flops of each chain
 by clock leaf inside each gate's run before hold repair
-(``flow/scan_leaf_order.tcl``). With both off the stage runs as described
-above.
+(``flow/scan_leaf_order.tcl``). With both set to 0 the stage runs as
+described above.
 
 ECO
 ---
 
 The routed top's last misses are repaired by one stage, ``make
 top-eco-final``, on the routed database and the flow's own extraction
-(``6_final.spef``; the kit has one rules file, and on the closure rebuild
-that extraction gave sign-off's slack and slew figures to the picosecond,
-record ``top_closure_eco``):
+(``6_final.spef``). The kit has one rules file, and on the closure rebuild
+that extraction gave sign-off's slack and slew figures to the picosecond
+(record ``top_closure_eco``). The flow's own timing report can still differ
+on the X and dY port paths, because its ``6_final.sdc`` keeps the port
+budgets' reference register chosen before the clock tree. In record
+``top_eco_rerun`` it read -4.9 to -7.1 ps of hold there, which sign-off,
+choosing the register per corner, did not see. The stage works as follows:
 
 * the fast corner is judged on each signal net's shorter wire, routed or
   estimated (``flow/eco_estimate.tcl`` writes the placement estimate,
@@ -578,13 +595,14 @@ Level      Chains                                        Length (measured)   Wir
 =========  ============================================  ==================  ===================
 tile       4 on ``clk``                                  863 flops           6.1 mm in all,
                                                                              longest hop 17.7 um
-top        16 on ``clk``, each through three tile        3,115 to 3,123
+top        16 on ``clk``, each through three tile        3,160 to 3,164
            chains and a share of the top's own flops;    flops, ring 217
            1 on ``ring_clk``
 =========  ============================================  ==================  ===================
 
-At the top a tile chain is one unit of the order, entered at its
-``scan_in[k]`` pin, and its length comes from the tile's own stitch report.
+The top's lengths are those of record ``top_eco_rerun``. At the top a tile
+chain is one unit of the order, entered at its ``scan_in[k]`` pin, and its
+length comes from the tile's own stitch report.
 Each top chain opens on its own flop nearest the scan input port, then
 takes its three tile chains, then the rest of its flops. The tiles' clock
 pins lead the top's registers by about 250 ps, so a port wired straight to

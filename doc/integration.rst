@@ -765,7 +765,7 @@ to 28 ps sooner at SS, which the early copies carry for hold. Run on the
 release 1.0 top with its SS and FF models written again with the early
 copies, ``scripts/check_port_model.py`` found the arcs within 4.0 ps of the
 routed database at SS and within 5.3 ps at FF (``dy_ready``, on its long
-output wire), against a 5 ps tolerance. On the top of the ``make signoff``
+output wire), against a 5 ps tolerance, so the check failed on that top. On the top of the ``make signoff``
 run of ``b9fc8db`` (record ``release_1_1``; ``make handoff`` and ``make
 handoff-check`` in that build), every arc is within 1.8 ps at SS and 1.5 ps
 at FF without derating, and 1.9 and 1.6 ps with it (``dw_valid``, clock to

@@ -56,8 +56,9 @@ they alone drive, would read zero activity (6,026 pins at the top). The top
 session therefore reads generated copies of the memory and tile views in
 which those arcs start from a data input (``ce_in``, ``ren_in``,
 ``op_load``). Their output slew tables depend on the load alone, so the slews
-at the loads are unchanged. The copies serve power only. With them the top's
-own cells read 0.05 mW more at TT (19.15 instead of 19.10 mW).
+at the loads are unchanged. The copies serve power only. On an earlier top, the
+first on which they were used, the top's own cells read 0.05 mW more at TT
+with them (19.15 instead of 19.10 mW).
 
 Classes
 =======

@@ -551,10 +551,10 @@ driver within 3 um of every tile's ``clk`` pin. Each tile's ``clk`` pin
 leads the feed registers of its pair by the tile's own insertion delay,
 162.4 ps at SS and 99.0 ps at FF in the tile's views, so that E3 and E4 are
 clocked together (E3 to E4 within 30 ps at both corners). The lead is set
-at FF by pads at the branch's root and in front of each driver, and is
-checked at SS in flat timing. Because the tile and the feed registers part
-at the port, the derate applies to both whole clock paths, so a tile
-clocked late is worse for hold than one clocked early. Where the
+for both corners by pads at the branch's root and in front of each driver,
+and is checked at both corners in flat timing. Because the tile and the feed
+registers part at the port, the derate applies to both whole clock paths,
+so a tile clocked late is worse for hold than one clocked early. Where the
 branch is slower than the lead, the register tree's roots are padded
 instead.
 

@@ -321,70 +321,73 @@ information. At the top it leaves out the wire inside the tiles.
 Result
 ------
 
-The tile passes on ``4_cts.odb`` in 22 s, 21 s of it in the simulation of
-1,045 shift cycles. The placed database ``3_place.odb`` gives the same
-figures.
+The tile passes on its routed ``6_final.odb`` in the run of record
+``release_1_1`` (the base layout of record ``tile_rebuild``), in 43 s for
+1,214 shift cycles.
 
 .. code-block:: none
 
-   scripts/check_scan.py wge_tile
+   scripts/check_scan.py wge_tile \
+       --odb build/flow/results/asap7/wge_tile/base/6_final.odb
 
 ==========  ===========  =====  ========  ========  ===========
 Scan input  Scan output  Flops  Measured  Polarity  Wire (um)
 ==========  ===========  =====  ========  ========  ===========
-0           0            693    693       inverted  8,671
-1           1            694    694       true      12,138
-2           2            693    693       inverted  9,842
-3           3            694    694       true      9,816
+0           0            863    863       inverted  1,464
+1           1            863    863       inverted  1,635
+2           2            863    863       inverted  1,457
+3           3            863    863       inverted  1,480
 ==========  ===========  =====  ========  ========  ===========
 
-The tile has no synchronizer. The four chains hold 40.5 mm of flop-to-flop
-wire. An order by band of rows and then by x, cut into four, would give about
-5.0 mm for the same flops.
+The tile has no synchronizer. The chains follow the order by band of rows
+and then by x (record ``tile_scan_order``) and hold 6.0 mm of flop-to-flop
+wire, with hops of at most 15.6 um.
 
-The top passes on the first stitched ``3_place.odb``, copied to
-``build/scan/top_3_place.odb`` while the flow went on, with the tile's
-``3_place.odb``, in 70 s for 2,925 shift cycles. Every chain comes out after
-exactly the length that the database holds, with no unknown bit. The same
-run with ``--flat`` took 24 minutes and gave the same figures.
+The top passes on the routed ``6_final.odb`` of record ``top_eco_rerun``,
+with the tile's ``6_final.odb``, in 153 s for 3,515 shift cycles. Every chain
+comes out after exactly the length that the database holds, with no unknown
+bit. On the first stitched placement of the top, a run with ``--flat`` took
+24 minutes and agreed with the run on tile models.
 
 .. code-block:: none
 
-   scripts/check_scan.py wge_top --odb build/scan/top_3_place.odb \
-       --tile-odb build/flow/results/asap7/wge_tile/base/3_place.odb
+   scripts/check_scan.py wge_top --odb build/flow/results/asap7/wge_top/base/6_final.odb \
+       --tile-odb build/flow/results/asap7/wge_tile/base/6_final.odb
 
 ===========  ========  ===================  =====  ========  ========
 Chains       Clock     Content              Flops  Measured  Polarity
 ===========  ========  ===================  =====  ========  ========
-0 to 14      clk       three tile chains    2,574  2,574     true
+0 to 14      clk       three tile chains    3,164  3,164     true
                        and top flops
-15           clk       three tile chains    2,569  2,569     inverted
+15           clk       three tile chains    3,160  3,160     true
                        and top flops
 ring         ring_clk  top flops            217    217       inverted
 ===========  ========  ===================  =====  ========  ========
 
-The flop-to-flop wire of the top's own flops is 9.9 mm to 49.7 mm a chain,
-with hops of up to 263 um. Each of the eight synchronizer first stages is
-followed on its chain by its own second stage:
+The flop-to-flop wire of the top's own flops is 1.0 mm to 3.5 mm a ``clk``
+chain and 0.4 mm on the ring chain, with hops of up to 213 um. Each of the
+eight synchronizer first stages is followed on its chain by its own second
+stage:
 
 =======================================  ===========  ====
 First stage                              Chain        Flop
 =======================================  ===========  ====
-``u_rst_sync``                           13           2364
-``u_ring.u_start_sync``                  8            2413
-``u_ring.u_stall_sync``                  8            2364
-``u_ring.u_ring_rst_sync``               ring         124
-``u_ring.u_start_ack_sync``              ring         184
-``u_ring.u_stall_ack_sync``              ring         70
-``u_ring.u_busy_sync``                   ring         188
-``u_ring.u_done_sync``                   ring         186
+``u_rst_sync``                           5            2744
+``u_ring.u_start_sync``                  6            3088
+``u_ring.u_stall_sync``                  6            3097
+``u_ring.u_ring_rst_sync``               ring         98
+``u_ring.u_start_ack_sync``              ring         115
+``u_ring.u_stall_ack_sync``              ring         103
+``u_ring.u_busy_sync``                   ring         113
+``u_ring.u_done_sync``                   ring         111
 =======================================  ===========  ====
 
 Failure cases
 -------------
 
-Four broken copies of the databases were made with OpenROAD under
-``build/scan/`` and checked with ``--odb``.
+Four broken copies of the placed databases of that time (tile chains of 693
+and 694 flops) were made with OpenROAD under ``build/scan/`` and checked
+with ``--odb``.
 
 In a copy of the tile's ``3_place.odb`` the SI pins of flop 100 of chain 0
 (``lane[0].datapath.adder.norm_zero``) and flop 300 of chain 1
@@ -437,8 +440,7 @@ The simulation has no delays, so it shows the order and polarity of the
 chains, not their timing. Shift timing at 10 ns is a sign-off check of the
 ``shift`` mode. Capture with ``scan_en`` at 0 is not simulated. A
 synchronizer is found by its instance name only. With the tiles as segments,
-the top's run relies on the tile's own run for the inside of the tiles. No
-routed database of either level existed when the results above were taken.
+the top's run relies on the tile's own run for the inside of the tiles.
 
 Threshold voltage share
 =======================
@@ -468,37 +470,40 @@ clock gate found by tracing back from the clock pins of the flops and macros.
 Result
 ------
 
-The check passes on both levels, in about 2 s for the tile and 3 s for the top.
+The check passes on the routed databases of both levels, the tile of record
+``release_1_1`` and the top of record ``top_eco_rerun``.
 
 .. code-block:: none
 
-   scripts/check_vt_share.py build/flow/results/asap7/wge_tile/base/4_cts.odb
+   scripts/check_vt_share.py build/flow/results/asap7/wge_top/base/6_final.odb
 
 ====================  ======  =====  ==========  =============  ===================
 Database              Cells   SLVT   SLVT share  Flops not LVT  Clock cells not LVT
 ====================  ======  =====  ==========  =============  ===================
-tile ``3_place.odb``  19,177  2,132  11.1%       0 of 2,774     0 of 64
-tile ``4_cts.odb``    21,421  2,363  11.0%       0 of 2,774     0 of 493
-top ``3_place.odb``   35,304  1,045  3.0%        0 of 8,108     0 of 98
+tile ``6_final.odb``  20,602  626    3.0%        0 of 3,452     0 of 556
+top ``6_final.odb``   54,512  1,675  3.1%        0 of 9,413     3 of 4,409
 ====================  ======  =====  ==========  =============  ===================
 
-The other cells are LVT, and no RVT or SRAM cell is used. The tile has 722 tap cells and the top 12,045,
-which are not counted. The top's figures are those of the copy of its first
-stitched ``3_place.odb`` in ``build/scan/``, and count the top's own cells
-only.
+The other cells are LVT, and no RVT or SRAM cell is used. The tile has 722
+tap cells and the top 12,045, which are not counted. The top's figures count
+the top's own cells only. The three clock cells of the top that are not LVT
+are SLVT buffers (``max_length12207``, ``max_length12209`` and
+``wire12208``).
 
 Failure cases
 -------------
 
-In a copy of the tile's placed netlist every LVT cell of the AO, OA, NAND
-and NOR families was renamed to its SLVT twin:
+The failure cases were run on the tile's first placed database
+(``3_place.odb`` of that time, 19,177 cells, 11.1% SLVT). In a copy of its
+netlist every LVT cell of the AO, OA, NAND and NOR families was renamed to its
+SLVT twin:
 
 .. code-block:: none
 
    error: SLVT is 59.1% of 19177 cells, over the limit of 35%
    VT FAIL
 
-The unchanged tile database fails with ``--limit 10``:
+The unchanged database fails with ``--limit 10``:
 
 .. code-block:: none
 
@@ -530,27 +535,21 @@ Mutants caught, all         26 of 30      29 of 30
 Mutants caught, control     14 of 20      20 of 20
 ==========================  ============  =================================
 
-The figures are those of the top's whole sign-off run on the RTL of commit
-``de8464c`` (record ``top_route``); coverage joins CI at RTL freeze. The
-tile's own sign-off run catches all of its mutants and 95% of its control
-mutants; its survivor (control mutant 109) holds
+The figures are those of the top's sign-off in record ``top_eco_rerun``
+(993 of 995 lines and 373 of 375 branches), and coverage joins CI at RTL
+freeze. The tile's own sign-off in record ``release_1_1`` catches all 30
+mutants of its draw over all modules and 19 of its 20 control mutants (95%).
+The survivor, control mutant 109, holds
 ``lane[0].datapath.adder.reset`` at 0 in the term ``write | reset`` of the
 enable of ``lane[3].datapath.entry[2].gate``. The mutant changes only what
 that entry loads during reset, and reset loads the adder's unreset result,
 not a defined value. Every unit's first slot adds to negative zero instead
 of the entry (``op_first``), and after a compute reset the hub loads no tile
 before a new job starts, so no port of the top can show the entry's value.
-A probe added to a scratch copy of the RTL flagged no stale entry read over
-about 1.4 million slots of the nine runs. Only a tile-level bench that loads a
-slot without ``op_first`` right after reset, which the hub never sends,
-makes the mutant visible (lane 3, co 2 of the drain differs), and the
+Only a slot loaded without ``op_first`` right after reset, which the hub never
+sends, would make the mutant visible at the tile's drain, and the
 specification gives no expected value for it. The survivor stays listed as
 a weakness that no test from the specification can catch.
-
-A run of ``signoff run signoff/wge_top.toml --only bench,mutants -j 4`` on the
-RTL and testbench of commit ``8f19adc`` gives the same mutant figures: all
-nine runs pass (39 s), 29 of 30 and 20 of 20 mutants are caught, and mutant 9
-survives (406 s for the mutants).
 
 Surviving mutant of the top
 ---------------------------
@@ -604,17 +603,10 @@ address and bank-port stage,           at the next edge, while the reset clears 
 ``tile_select``, ``x_write_*``         loads and enables
 =====================================  ===============================================
 
-This was checked in a scratch build that simulated the RTL and a copy with
-the mutant side by side and compared every traced signal after every rising
-edge of ``clk``. The memory arrays are not traced, but their enables and
-write strobes are. Over seven of the nine runs (all but ``workload`` and
-``padding``) and over 164 runs of a sweep, no port differed in any cycle. The
-sweep, a scratch copy of the testbench, pulsed ``rst_n`` for one or four
-cycles at 41 offsets around a ``START``, with and without a job in flight.
-Eight of its starts were taken in the first cycle that the copy can take
-after a compute reset, and eight during the reset. All 328 simulations ended
-with ``BENCH PASS``. The registers that differed are those of the table. The
-longest difference lasted 267 cycles, until the next job's dealer.
+Exploratory simulations that ran the mutant beside the RTL, over seven of the
+nine runs and over pulses of ``rst_n`` around a ``START``, saw no port differ.
+They were made in scratch copies of the RTL and the testbench that are not
+kept in the repository, so they cannot be repeated from it.
 
 The mutant is a change of timing only. On silicon it would turn every path
 from the copy into the hub into a half-cycle path, which static timing sees
@@ -627,10 +619,13 @@ IR drop over both levels
 
 ``scripts/check_ir_sum.py`` adds the static drop of each rail in the tile's
 and the top's sign-off reports and fails above 3% on either rail, on a
-missing report or rail, and on an item it cannot read. On the runs of records
-``tile_rebuild`` and ``top_grid`` it fails on VDD (3.19%, of which 3.06% at
-the top) and passes on VSS (2.80%). Failure case: a copy of the tile's report
-with its drops edited to 2.9%, given as the top's, failed on both rails.
+missing report or rail, and on an item it cannot read. On the tile of record
+``release_1_1`` and the top of record ``top_eco_rerun`` it passes with VDD at
+2.01% (tile 0.12%, top 1.88%) and VSS at 1.58% (tile 0.15%, top 1.43%). With
+the top's first grid (records ``tile_rebuild`` and ``top_grid``) it had failed
+on VDD at 3.19%, of which 3.06% at the top. Failure case: a copy of the
+tile's report with its drops edited to 2.9%, given as the top's, failed on
+both rails.
 
 Flat timing
 ===========
@@ -646,16 +641,15 @@ to E4 skew of more than 30 ps at either corner, on a tile count other than
 twelve, and on any path it cannot read. It reads the netlists and parasitics
 that the sign-off runs of both levels leave under ``build/signoff``.
 
-Run on the tile's sign-off (record ``tile_rebuild``) and the sign-off of the
-top of record, after the third round of its ECO (record ``top_rebuild``,
-``runs/top_flat_timing.txt``), it fails four ways: setup -3.2 ps at SS (-33.0
-ps after the second round, on the feed register of pair 3 into tile 6), hold
--25.3 ps at FF, and E3 to E4 skew at tile 7, +60.4 ps at SS and +62.3 ps at
-FF; the eleven other tiles lie within -20.3 to +29.7 ps at SS and -19.8 to
-+26.3 ps at FF.
-On the top's sign-off before its ECO (record ``top_grid``) it had read E3 to
-E4 from -17.8 to +55.4 ps at SS, over 30 ps at seven tiles. The items stand
-in ``signoff/pending``.
+Run on the tile's sign-off of record ``release_1_1`` and the top's of record
+``top_eco_rerun``, it fails on the E3 to E4 skew alone. Setup reads +9.0 ps at
+SS and hold +2.9 ps at FF. E3 to E4 lies within -3.5 to +45.3 ps at SS, over
+30 ps at tiles 1, 4, 5, 8 and 9 (30.6 to 45.3 ps), and within -12.6 to
++30.0 ps at FF, where tile 8 stands at the limit. After the third round of
+the ECO of record ``top_rebuild`` (``runs/top_flat_timing.txt``) it had also
+failed setup (-3.2 ps at SS) and hold (-25.3 ps at FF). The skew miss stands
+in ``signoff/pending`` under ``check_flat_timing``. The only other row there
+is ``check_clock_tree``.
 
 Failure case: ``tests/flat_probe/slow_tile_clock.py`` copies the tile's
 sign-off netlist and parasitics with eight times the capacitance on every

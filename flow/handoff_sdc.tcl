@@ -10,7 +10,7 @@ read_spef $folder/$level.spef
 
 # the mode files count port delays from the register nearest the mean clock arrival, which they find only
 # on a built tree; write_sdc then names that register's clock pin, so the written file needs neither the
-# sign-off's helper nor a new measurement. With all three corners loaded the pin is the one nearest the
+# sign-off's at_mean_arrival nor a new measurement. With all three corners loaded the pin is the one nearest the
 # mean at every corner
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/${level}_$mode.sdc

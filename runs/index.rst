@@ -64,6 +64,7 @@ tile   run b9fc8db      GDS, sign-off PASS       +1.5      0         +6.2       
 top    run b9fc8db      GDS, sign-off FAIL       +19.3     0         -1.2       0         0       7,228.0     ``release_1_1``
 top    ECO trial 1      GDS, sign-off (part)     +6.8      0         +2.7       0         --      --          ``top_eco_rerun``
 top    ECO rerun        GDS, sign-off PASS       +9.0      0         +2.9       0         0       7,267.3     ``top_eco_rerun``
+top    no GRT hold      ECO repair, no route     +18.3     --        +12.0      --        --      --          ``top_grt_hold``
 =====  ===============  =======================  ========  ========  =========  ========  ======  ==========  ===================
 
 The stopped detailed route of the top left 13,629 router violations after

@@ -49,10 +49,10 @@ The top through its ECO
 Figure                                 This run
 =====================================  ==============================
 hold buffers after the tree            8,933
-hold buffers after global route        8,955
+hold buffers after global route        11,225 (the log prints 22)
 before the ECO, extraction             setup -35.8 ps, hold -37.7 ps
                                        (FF on the shorter wires)
-ECO: flavour swaps, then repair        75 swaps; 880 hold buffers;
+ECO: flavour swaps, then repair        75 swaps; 932 hold buffers;
                                        947 cells legalized, 1,872
                                        nets routed again
 after the ECO's route, extraction      setup +19.3 ps, hold -1.23 ps
@@ -99,7 +99,9 @@ top floorplan                  pass: 16 of 16 items, no feed register shared
 clock tree (SS / FF)           fail: register skew 153.8 / 127.6 ps (limits 60,
                                40); E3 to E4 -36.9 to +41.0 ps SS, -30.7 to
                                +23.4 ps FF; 12,157 hold buffers, 1.29 a flop
-                               (10,584 on D and SE pins, 675 on SI pins)
+                               (10,584 on D and SE pins, 675 on SI pins, 45
+                               on memory inputs, 41 on tile inputs, 426
+                               elsewhere, 386 on several classes)
 flat timing                    fail: setup +19.3 ps, hold -1.2 ps (the top's
                                miss); E3 to E4 over 30 ps at tiles 4, 5, 8
                                and 9 at SS (+45.7 ps at tile 8) and at tile 8
@@ -108,11 +110,15 @@ IR sum of both levels          pass: VDD 2.01% (tile 0.12% + top 1.88%), VSS
                                1.58% (0.15% + 1.43%), limit 3%
 =============================  ==================================================
 
-The hold buffers rose from 1.15 a flop in the closure rebuild to 1.29: 8,955
-before the ECO (0.95 a flop) and 880 more from the ECO, whose hold repair
-now judges the shorter wires; the rest are the flow's earlier repair on this
-floorplan. The register skew grew with the notch keep-out on every layer,
-which moves the placement around the notch.
+The hold buffers rose from 1.15 a flop in the closure rebuild to 1.29. The
+tree's repair put 8,933, the global route's repair 2,292 and the ECO 932.
+The global route's log prints ``Inserted 22 hold buffers`` because the
+resizer's count restarts with each legalization inside the repair, so the
+figures above are counts of the ``hold*`` cells in each stage's database,
+taken afterwards on this run's databases, which record ``top_eco_rerun``
+was built from. The ECO's own line reads 880. The register skew grew with
+the notch keep-out on every layer, which moves the placement around the
+notch.
 
 What this run shows: the ECO stage now leaves hold at -1.2 ps (was -14.1 ps)
 and slew on two pins, setup passes with +19.3 ps, and the stage runs once

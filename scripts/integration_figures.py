@@ -166,10 +166,10 @@ def check(corner, data):
         if not values:
             problems.append(f"no register arrival on {clock}")
         elif clock not in data["means"]:
-            problems.append(f"no mean arrival of {clock} from the constraints' helper")
+            problems.append(f"no mean arrival of {clock} from the constraints' at_mean_arrival")
         elif abs(sum(values) / len(values) - data["means"][clock]) > 0.05:
             problems.append(f"{clock} mean {sum(values) / len(values):.2f} ps over the registers, "
-                            f"{data['means'][clock]:.2f} ps from the constraints' helper")
+                            f"{data['means'][clock]:.2f} ps from the constraints' at_mean_arrival")
     if any(not math.isfinite(value) or value <= 0 for _, value in data["arrivals"].values()):
         problems.append("a register arrival that is not a positive number")
     for name in CLASSES:

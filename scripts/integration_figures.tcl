@@ -80,7 +80,7 @@ if {$::env(FIGURES_SPEF) ne ""} {
 }
 puts "figures parasitics end"
 
-# arrival at every register clock pin as the constraints' helper measures it, macros and clock gates left out
+# arrival at every register clock pin as the constraints' at_mean_arrival measures it, macros and clock gates left out
 set registers {}
 dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
   dict for {pin corners} $pins {
