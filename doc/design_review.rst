@@ -80,7 +80,7 @@ Plan review
        reads E3 to E4 over 30 ps at SS at tiles 1, 4, 5, 8 and 9, up to
        +45.3 ps at tile 8, and at most +30.0 ps at FF (tile 8). The
        clock-tree check reads -34.0 to +41.0 ps at SS (record
-       ``top_eco_rerun``)
+       ``release_3564782``)
    * - R9
      - The dY banks (42 um, 46 um with halo) do not fit a 45 um bar.
      - medium
@@ -204,9 +204,10 @@ Design review of the specification
        has its own set at its feed site (specification, Tiles).
      - floorplan check, feeds item (no feed register shared by several
        pairs, each within 60 um of its pair's pins); sign-off setup and
-       slew. They pass on record ``top_eco_rerun`` (16 of 16 floorplan
-       items, setup +9.0 ps at SS, worst data slew 299.7 ps) and await a
-       ``make signoff`` run from an empty build folder
+       slew. They pass in the release run of ``3564782`` (record
+       ``release_3564782``), with 16 of 16 floorplan items, setup
+       +9.0 ps at SS and worst data slew 299.7 ps, as on record
+       ``top_eco_rerun``
    * - D5
      - A top scan chain that begins at a tile's ``scan_in`` pin gives the
        port's functional-mode budget (360 ps) to a tile clocked about 250 ps
@@ -216,10 +217,10 @@ Design review of the specification
      - Each top chain opens on its own flop nearest the scan input port
        (implementation, Scan).
      - sign-off setup in ``func``; scan shift through every chain
-       (``scripts/check_scan.py``). Both pass on record ``top_eco_rerun``
+       (``scripts/check_scan.py``). Both pass in the release run of
+       ``3564782`` (record ``release_3564782``)
        (setup +9.0 ps at SS, 17 chains), as they did in the run of
-       ``b9fc8db`` (record ``release_1_1``, +19.3 ps), and await a ``make
-       signoff`` run of the present ECO from an empty build folder
+       ``b9fc8db`` (record ``release_1_1``, +19.3 ps)
    * - D6
      - The top's ECO judges hold on the routed wires, then routes every net
        again along its guide. A net that the first route drew with a detour
@@ -232,14 +233,14 @@ Design review of the specification
        estimated; after the route, a pass of threshold-voltage swaps on the
        extraction of that route repairs slew and small setup and hold misses
        without moving a wire (implementation, ECO).
-     - passes on record ``top_eco_rerun``, the ECO stage of ``f9c5b06`` run
-       again on the route of ``b9fc8db``. Hold is repaired a second time at
+     - passes in the release run of ``3564782`` (record
+       ``release_3564782``), as first on record ``top_eco_rerun``. Hold is
+       repaired a second time at
        FF on the routed wires, and nets over 280 ps on their routed wires
        are buffered before ``repair_design``. Sign-off reads hold +2.9 ps at
        FF and worst data slew 299.7 ps, where the run of ``b9fc8db`` (record
        ``release_1_1``) had left hold -1.2 ps on 2 endpoints and 2 pins over
-       the slew limit. A ``make signoff`` run from an empty build folder is
-       awaited
+       the slew limit
 
 Review of the clock tree
 ========================
@@ -273,9 +274,8 @@ that build had started. Rows marked open are not covered by a passing run.
      - hold buffers by class (``scripts/check_clock_tree.py``, item 4).
        ``SI`` violators before repair fell from 2,424 to 124 when the chains
        were grouped (record ``top_clock_tree``). Sign-off hold passes at
-       +2.9 ps at FF with 679 hold buffers on ``SI`` pins on record
-       ``top_eco_rerun``, and awaits a ``make signoff`` run from an empty
-       build folder
+       +2.9 ps at FF with 679 hold buffers on ``SI`` pins in
+       the release run of ``3564782`` (record ``release_3564782``)
    * - C2
      - The lead is set at FF only; the top's paths and the tile's tree scale
        differently between corners, which puts E3 to E4 at SS at +27.1 to
@@ -285,7 +285,7 @@ that build had started. Rows marked open are not covered by a passing run.
        routed database.
      - ``scripts/check_flat_timing.py`` at SS and FF; open: E3 to E4 is
        over 30 ps at SS at tiles 1, 4, 5, 8 and 9, up to +45.3 ps at tile 8
-       (record ``top_eco_rerun``)
+       (record ``release_3564782``)
    * - C3
      - E3 to E4 has no direction: the tile and the feed registers part at
        the port, and a tile 30 ps late misses hold by 14.5 ps at FF.
@@ -294,9 +294,8 @@ that build had started. Rows marked open are not covered by a passing run.
        tighter window has been set.
      - flat timing at FF gives the direction per tile. Tile 3 is 12.6 ps
        early and the other tiles 1.8 to 30.0 ps late (tile 8), with hold
-       slack into every tile at least +6.7 ps (tile 9). This passes at FF on
-       record ``top_eco_rerun`` and awaits a ``make signoff`` run from an
-       empty build folder
+       slack into every tile at least +6.7 ps (tile 9). This passes at FF in
+       the release run of ``3564782`` (record ``release_3564782``)
    * - C4
      - Registers that capture from a port, 30 ps early, launch into the next
        stage early: direct paths out of them miss hold by 25.3 ps at FF.
@@ -333,7 +332,7 @@ that build had started. Rows marked open are not covered by a passing run.
        hold repair covers the paths.
      - open: register skew at FF, item 1 of the clock-tree check, reads
        108.8 ps against 40 ps, with each leaf padded to its group's latest
-       (record ``top_eco_rerun``)
+       (record ``release_3564782``)
    * - C9
      - ``ICGx1`` into 23 fF takes 61.1 ps at FF and 133.7 ps at SS, so gated
        groups drift at SS from a balance set at FF.
@@ -341,7 +340,7 @@ that build had started. Rows marked open are not covered by a passing run.
      - No change; the drift is within the SS skew limit.
      - open: register skew at SS, item 1 of the clock-tree check, reads
        135.7 ps against 60 ps, and 68.3 ps among the gated registers alone
-       (record ``top_eco_rerun``)
+       (record ``release_3564782``)
    * - C10
      - Shift mode: nothing states that ``clk`` and ``ring_clk`` stay
        asynchronous.
@@ -359,7 +358,7 @@ that build had started. Rows marked open are not covered by a passing run.
        gate, hold repair at the tool's default buffer limit.
      - ``scripts/check_clock_tree.py`` item 4 (at most one hold buffer per
        flop); open: 12,633 hold buffers, 1.34 a flop (record
-       ``top_eco_rerun``), up from 12,157, 1.29 a flop, in the run of
+       ``release_3564782``), up from 12,157, 1.29 a flop, in the run of
        ``b9fc8db`` (record ``release_1_1``)
    * - C11
      - The global router takes leaf nets as signal nets on M2 and M3. A leaf
@@ -372,10 +371,10 @@ that build had started. Rows marked open are not covered by a passing run.
      - Tree buffers more than 40 um from the centre of their loads move
        there, and a register more than 40 um from its leaf gets a leaf of
        its own (specification, Leaves).
-     - sign-off clock slew at TT and port skew. Both pass on record
-       ``top_eco_rerun`` (clock slew 37.0 ps, port skew 25.0 ps at SS and
-       TT and 27.4 ps at FF) and await a ``make signoff`` run from an empty
-       build folder. The run of ``b9fc8db`` (record ``release_1_1``) failed
+     - sign-off clock slew at TT and port skew. Both pass in
+       the release run of ``3564782`` (record ``release_3564782``),
+       with clock slew 37.0 ps and port skew 25.0 ps at SS and TT and
+       27.4 ps at FF. The run of ``b9fc8db`` (record ``release_1_1``) failed
        port skew at SS with 50.1 ps
    * - C12
      - A memory's leaf buffer placed just past the memory's halo draws its
@@ -384,7 +383,7 @@ that build had started. Rows marked open are not covered by a passing run.
      - medium
      - The buffer sits on the channel's nearest ground strap
        (specification, Leaves).
-     - sign-off IR passes on record ``top_eco_rerun`` (VSS 1.43%, worst
-       at ``clock_memory_10``, and VDD 1.88%), with the same figures as the
-       run of ``b9fc8db`` (record ``release_1_1``), and awaits a ``make
-       signoff`` run of the present ECO from an empty build folder
+     - sign-off IR passes in the release run of ``3564782`` (record
+       ``release_3564782``), VSS 1.43% with its worst point at
+       ``clock_memory_10`` and VDD 1.88%, with the same figures as the run
+       of ``b9fc8db`` (record ``release_1_1``)

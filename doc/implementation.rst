@@ -368,8 +368,8 @@ left bar, 147 um short of its pins, and moving its cells into the north-west
 channel after global placement left the inverters that drive the tile pins
 behind and cost 148 ps on E3 to E4, so that move was dropped. Since the
 feed registers are kept per pair (record ``top_closure``), every feed meets
-the rule, and the floorplan check passes 16 of 16 items on the top of record
-``top_eco_rerun``.
+the rule, and the floorplan check passes 16 of 16 items on the top of the
+release run of ``3564782`` (record ``release_3564782``).
 
 Memories
 --------
@@ -571,7 +571,9 @@ choosing the register per corner, did not see. The stage works as follows:
 The four rounds that brought the earlier top to its record, and what each
 found, are in record ``top_rebuild``. The stage in its present form, run on
 the routed database of the run of ``b9fc8db``, gave the top's first
-``SIGNOFF PASS`` (record ``top_eco_rerun``).
+``SIGNOFF PASS`` (record ``top_eco_rerun``), and the release run of
+``3564782`` repeats it from an empty build folder (record
+``release_3564782``).
 
 Scan
 ====
@@ -600,7 +602,8 @@ top        16 on ``clk``, each through three tile        3,160 to 3,164
            1 on ``ring_clk``
 =========  ============================================  ==================  ===================
 
-The top's lengths are those of record ``top_eco_rerun``. At the top a tile
+The top's lengths are those of the release run of ``3564782`` (record
+``release_3564782``). At the top a tile
 chain is one unit of the order, entered at its ``scan_in[k]`` pin, and its
 length comes from the tile's own stitch report.
 Each top chain opens on its own flop nearest the scan input port, then

@@ -23,21 +23,16 @@ when the top is built again. Each table names its source, one of these:
    * - Source
      - Run
    * - release top
-     - The routed top of the release build (``make signoff`` at commit
-       ``ba01d98``) after its ECO, read from its database.
+     - The routed top of the release 1.1 build (``make signoff`` at commit
+       ``3564782``, record ``release_3564782``) after its ECO, read from its
+       database.
    * - release sign-off
      - The sign-off run of the release top in the same build,
-       ``SIGNOFF FAIL`` (see `Status`_).
+       ``SIGNOFF PASS`` (see `Status`_).
    * - timing sessions
      - ``scripts/integration_figures.py`` on the release top with the SS or
        the FF parasitics of the release sign-off and the functional
        constraints, one OpenROAD session a corner.
-   * - ECO top
-     - The top whose ECO stage (commit ``f9c5b06``) was run again on the
-       routed database of the ``make signoff`` run of ``b9fc8db``, its
-       sign-off (``SIGNOFF PASS``) and ``scripts/integration_figures.py`` on
-       it with that sign-off's parasitics (record ``top_eco_rerun``). The
-       clock and port-timing tables below are from it.
    * - tile sign-off
      - The routed tile of the same build, base layout, ``SIGNOFF PASS``.
    * - plan
@@ -275,9 +270,9 @@ of 0.70 V.
 Level     Share  VDD                         VSS                         Source
 ========  =====  ==========================  ==========================  ===========================
 tile      1%     0.12% (0.86 mV)             0.15% (1.04 mV)             tile sign-off
-top       2%     1.83% (12.8 mV) at          2.04% (14.3 mV) at          release sign-off
-                 ``clock_memory_11``         ``clock_memory_10``
-sum       3%     1.96%                       2.19%                       ``scripts/check_ir_sum.py``
+top       2%     1.88% (13.2 mV) at          1.43% (10.0 mV) at          release sign-off
+                 ``clock_pad_2_225_115149``  ``clock_memory_10``
+sum       3%     2.01%                       1.58%                       ``scripts/check_ir_sum.py``
                                                                          on both sign-off runs
 ========  =====  ==========================  ==========================  ===========================
 
@@ -296,7 +291,7 @@ release sign-off.
 =====================================  ==========  ====================================
 Part                                   Power (mW)  Basis
 =====================================  ==========  ====================================
-top standard cells                     18.8        workload activity
+top standard cells                     24.2        workload activity
 twelve tiles                           109.6       9.129 mW each, from the tile
                                                    sign-off
 fourteen memories, from the models     56.6        clock-pin energy in the kit's memory
@@ -305,8 +300,8 @@ fourteen memories, from the models     56.6        clock-pin energy in the kit's
                                                    accumulator bank)
 fourteen memories, added               25.2        1.8 mW each, the specification's
                                                    figure
-total                                  210.2
-current per rail at 0.70 V             300 mA      ``VDD`` in, the same on ``VSS``
+total                                  215.5
+current per rail at 0.70 V             308 mA      ``VDD`` in, the same on ``VSS``
 =====================================  ==========  ====================================
 
 Note that the memory models are abstract, so each memory figure here is an
@@ -339,8 +334,8 @@ and late, with each clock pin driven by a ``BUFx4_ASAP7_75t_L`` as the
 constraints state. The tiles and memories are clocked from the same tree and
 are not counted as registers. A row of port registers holds the registers
 that its ports reach, or that drive its ports, in functional mode. The
-figures are from the ECO top. The means of all registers agree with those of
-its sign-off at SS and FF (518.5 and 308.0 ps).
+figures are from the release top. The means of all registers agree with
+those of its sign-off at SS and FF (518.5 and 308.0 ps).
 
 .. list-table::
    :header-rows: 1
@@ -545,7 +540,7 @@ Measured port slack
 -------------------
 
 Setup is given at SS and hold at FF, the corners at which each is worst, on
-the ECO top in functional mode, from the timing sessions. The output hold of
+the release top in functional mode, from the timing sessions. The output hold of
 the dW port agrees with its sign-off (31.6 ps at FF, 70.2 ps at SS).
 
 ==========================  ===========  ======================================  =========
@@ -573,19 +568,19 @@ ports from ``clk``. Inputs are driven by a ``BUFx4_ASAP7_75t_L`` and each
 output drives 5 fF. The resets and the crossings keep their 889 ps maximum
 delays. ``scan_en`` is timed in shift mode only, so it must settle within
 3 ns of a shift edge and is not meant to switch at speed. In the release
-sign-off, shift mode reads setup +671.2 ps at SS, output setup +6,604 ps at
-SS, and hold +7.1 ps at FF, the same as functional mode.
+sign-off, shift mode reads setup +666.4 ps at SS, output setup +6,585.7 ps
+at SS, and hold +2.9 ps at FF, the same hold as functional mode.
 
 Test
 ====
 
 All flops of both levels are mux-D scan flops (``SDFH``, with a QN output,
-so each stage inverts). The top stitches the tiles' chains and its
+so each stage inverts and a chain of even length reads true). The top stitches the tiles' chains and its
 ``clk`` flops into 16 chains and its ``ring_clk`` flops into one more. Each
 ``clk`` chain holds three tile chains and a share of the top's flops. No
 chain ends on a synchronizer's first stage. The tester shifts at 100 MHz on
-both clocks with ``scan_en`` at 1, so filling the longest chain takes 3,123
-cycles (31.2 us).
+both clocks with ``scan_en`` at 1, so filling the longest chain takes 3,164
+cycles (31.6 us).
 
 The lengths and polarities below are those of ``scripts/check_scan.py``,
 which traced and simulated all chains of the release top and of the tile
@@ -606,14 +601,14 @@ the scan input after the chain has filled.
      - ``scan_in[k]``, ``scan_out[k]``
      - ``clk``
      - three tile chains and top flops
-     - 3,123
-     - inverted
+     - 3,164
+     - true
    * - top, 15
      - ``scan_in[15]``, ``scan_out[15]``
      - ``clk``
      - three tile chains and top flops
-     - 3,115
-     - inverted
+     - 3,160
+     - true
    * - top, ring
      - ``scan_ring_in``, ``scan_ring_out``
      - ``ring_clk``
@@ -627,7 +622,8 @@ the scan input after the chain has filled.
      - 863
      - inverted
 
-The top holds 8,753 scan flops outside the tiles, and each tile 3,452.
+The top holds 9,413 scan flops outside the tiles, 217 of them on
+``ring_clk``, and each tile 3,452.
 A capture cycle, with ``scan_en`` at 0, is covered by the functional
 timing. No test patterns or fault coverage have been produced.
 
@@ -664,10 +660,9 @@ registers are cleared too, unless a start handshake was still open, so
 Status
 ======
 
-Both levels read ``SIGNOFF PASS``: the tile in the run of ``b9fc8db`` and
-the ECO top (29 checks). The project's clock-tree and flat-timing checks
-still fail, and one ``make signoff`` run from an empty build folder has not
-yet given both results, so the block is not signed off. The open items are
+Both levels read ``SIGNOFF PASS`` in the release 1.1 build, one ``make
+signoff`` run from an empty build folder. The project's clock-tree and
+flat-timing checks fail, so the block is not signed off. The open items are
 listed in ``signoff/pending``.
 
 .. list-table::
@@ -688,30 +683,29 @@ listed in ``signoff/pending``.
        slew 299.7 ps at SS (limit 320 ps), clock-pin slew 37.0 ps at TT,
        port skew 27.4 ps at FF, IR drop 1.88% (``VDD``), DRC, LVS and
        routing clean
-     - ECO top
+     - release sign-off
    * - clock tree
      - open
      - register skew 135.7 ps at SS and 108.8 ps at FF (limits 60 ps and
        40 ps), 12,633 hold buffers, 1.34 a flop (limit 1.0)
-     - ``scripts/check_clock_tree.py`` on the ECO top
+     - ``scripts/check_clock_tree.py`` on the release top
    * - flat timing with the tiles' netlists
      - open
      - setup +9.0 ps at SS and hold +2.9 ps at FF pass; E3 to E4 skew over
        30 ps at SS at tiles 1, 4, 5, 8 and 9 (up to 45.3 ps at tile 8)
-     - ``scripts/check_flat_timing.py`` on the ECO top
+     - ``scripts/check_flat_timing.py`` on the release top
    * - IR drop over both levels
      - pass
      - ``VDD`` 2.01%, ``VSS`` 1.58% (limit 3%)
-     - ``scripts/check_ir_sum.py`` on the ECO top
+     - ``scripts/check_ir_sum.py`` on the release top
    * - feeds and channels
      - pass
      - 16 of 16
-     - ``scripts/check_floorplan.tcl`` on the ECO top's placement
+     - ``scripts/check_floorplan.tcl`` on the release top's placement
 
 The open items do not change the block's pins, and the pin map and port
-budgets above hold on the ECO top. The tables marked release top or release
-sign-off were not read again from the ECO top. A further build will change
-the insertion delays, the port slack and the power, and the tables of this
+budgets above hold on the release top. A further build will change the
+insertion delays, the port slack and the power, and the tables of this
 document are then read again from the new database and its sign-off.
 
 These figures are estimates:
@@ -759,19 +753,19 @@ The models are written without derating. The integrator's own OCV
 derate reaches the models' delay arcs but not their setup and hold tables,
 so the top's input arcs leave out the top's own 5% derate on its internal
 input and clock paths, up to 44 ps at SS and 16 to 31 ps at FF on the
-release top. The write fills each clock-to-output table from the latest
+release 1.0 top. The write fills each clock-to-output table from the latest
 arrival, and the kit's pin capacitance ranges make the earliest arrival up
 to 28 ps sooner at SS, which the early copies carry for hold. Run on the
 release 1.0 top with its SS and FF models written again with the early
 copies, ``scripts/check_port_model.py`` found the arcs within 4.0 ps of the
 routed database at SS and within 5.3 ps at FF (``dy_ready``, on its long
-output wire), against a 5 ps tolerance, so the check failed on that top. On the top of the ``make signoff``
-run of ``b9fc8db`` (record ``release_1_1``; ``make handoff`` and ``make
+output wire), against a 5 ps tolerance, so the check failed on that top. On the top of
+the ``make signoff`` run of ``b9fc8db`` (record ``release_1_1``; ``make handoff`` and ``make
 handoff-check`` in that build), every arc is within 1.8 ps at SS and 1.5 ps
 at FF without derating, and 1.9 and 1.6 ps with it (``dw_valid``, clock to
-output): ``port model: PASS``. On the ECO top the check gave the same
-figures. The clock and port-timing tables of these notes are the ECO top's;
-the others are release 1.0's and were not read again.
+output): ``port model: PASS``. On the release 1.1 top (``make handoff``
+and ``make handoff-check`` in the release build) the check gave the same
+figures.
 
 The kit's technology LEF has no overlap layer, so the top's abstract gives
 the bounding box as its size and obstructs the notch on all routing layers.

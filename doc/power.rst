@@ -136,7 +136,9 @@ build/flow/results/asap7/wge_top/base/6_final.odb --top-spef
 'build/signoff/wge_top/parasitics/{corner}.spef' --threads 2``, run on
 2026-12-24 on the top whose ECO stage was run again on the route of
 ``b9fc8db`` (record ``top_eco_rerun``), the database that read ``SIGNOFF
-PASS``, with the SPEF files that its sign-off extracted. Its workload
+PASS``, with the SPEF files that its sign-off extracted. The release run of
+``3564782`` (record ``release_3564782``) rebuilt the same top, with every
+sign-off figure equal, and was not analysed again. Its workload
 simulation ran on its own routed netlists. The tile is the tile of the run
 of ``b9fc8db`` (``build/flow/results/asap7/wge_tile/base/6_final.odb`` with
 its sign-off's SPEF). The extraction gives one set of parasitics for every

@@ -1,6 +1,108 @@
-===================
-Aeolian-WGE 1.0
-===================
+====================
+Aeolian-WGE releases
+====================
+
+Release 1.1
+===========
+
+Release 1.1 delivers ``wge_top``, the 3D convolution weight-gradient engine,
+as one hard block for the compute cluster: twelve hardened ``wge_tile``
+instances, ten line and dY buffers and four accumulator banks under an
+L-shaped top level, on ASAP7 at 1.125 GHz (889 ps). Both levels read
+``SIGNOFF PASS`` from one ``make signoff`` run. The design is not signed
+off, because two of the project's own checks fail: the top's clock tree
+(register skew and hold buffers per flop) and flat timing (E3 to E4 at five
+tiles at SS). Each has had three attempts and stands in ``signoff/pending``
+with its figure and cause.
+
+Run of record
+-------------
+
+The release run is one ``make signoff`` from a clean checkout of commit
+``3564782`` with an empty build folder, on 15 cores and 47 GiB, from
+2026-12-24 21:20:19 to 2026-12-25 03:02:06 UTC. The tag ``v1.1`` stands on a later commit that adds the
+documents and records of this run. Of the files that the build reads, only
+the reasons in ``signoff/pending`` differ from ``3564782``, with the same
+keys, so the verdicts and figures stand. The run record is
+``runs/release_3564782.rst``.
+
+The run took 5 h 42 min, more than the five hours that the release build is
+allowed. Its stages are in the record. The top's global route spends 53
+minutes in a hold repair whose buffers the ECO judges again, and record
+``top_grt_hold`` shows that leaving it out saves about 55 minutes.
+
+Targets
+-------
+
+===========================================  =======================  ==========================================
+Target                                       Limit                    Release 1.1
+===========================================  =======================  ==========================================
+tile sign-off                                ``SIGNOFF PASS``         ``SIGNOFF PASS``, 28 checks
+tile setup and hold, SS and FF               >= 0                     +1.5 ps, +6.2 ps
+tile die area                                <= 4,484 um2             4,483.6 um2
+top sign-off                                 ``SIGNOFF PASS``         ``SIGNOFF PASS``, 30 checks
+top die area                                 <= 147,830 um2           147,825 um2
+top setup, SS                                >= 0                     +9.0 ps
+top hold, FF and TT                          >= 0                     +2.9 ps, +11.9 ps
+top data slew, SS                            <= 320 ps                299.7 ps
+top port skew, worst corner                  <= 44.45 ps              27.4 ps (FF)
+IR drop at the top, worst rail               <= 2%                    1.88% (``VDD``)
+IR drop, both levels summed                  <= 3% a rail             2.01% VDD, 1.58% VSS
+throughput, sustained workload               >= 90%                   92.2%
+operand latency, every tile                  4 edges                  4 edges at all twelve tiles
+SLVT share, tile and top                     <= 35%                   3.0%, 3.1%
+scan shift, every chain                      all chains               4 tile chains, 17 top chains
+feeds and channels                           floorplan rules          16 of 16
+DRC and LVS, both levels                     clean                    clean (DRC on sign-off's windows)
+register clock skew, SS and FF               <= 60 ps, 40 ps          135.7 ps, 108.8 ps (open)
+hold buffers at the top                      <= 1 a flop              12,633, 1.34 a flop (open)
+E3 to E4 in flat timing, SS and FF           <= 30 ps                 +45.3 ps SS at tile 8 (open)
+===========================================  =======================  ==========================================
+
+Every figure is from the release run (``runs/release_3564782.rst``).
+
+Open items
+----------
+
+=====================  =========================================  ===================================================
+Item                   Figure                                     Cause
+=====================  =========================================  ===================================================
+register skew          135.7 ps SS, 108.8 ps FF (60, 40 ps)       the tree builder's last-level nets spread the
+                                                                  leaves inside each group
+hold buffers           12,633, 1.34 a flop (limit 1.0)            the leaf spread, the repair at the clock stage on
+                                                                  placement estimates, a second repair at global
+                                                                  route, and the ECO's repair of the port paths
+                                                                  against a reference register about 19 ps early
+E3 to E4               +45.3 ps SS at tile 8, five tiles over     the tile leads are set on placement estimates,
+                       30 ps at SS, none at FF                    and the feed registers' leaves drift once routed
+release build time     5 h 42 min against about 5 h               a probe beside the top's detailed route, and the
+                                                                  hold repair at global route (record
+                                                                  ``top_grt_hold``)
+=====================  =========================================  ===================================================
+
+The first three stand in ``signoff/pending`` under the project's checks
+``check_clock_tree`` and ``check_flat_timing``.
+
+Known limitations
+-----------------
+
+* A job is limited to W and W_out of at most 64 and to K_t times NQ of at
+  most 8, and a start beyond either is refused with ``CONFIG_ERROR``
+  (specification, Job limits).
+* The SRAM views are typical-only abstracts. Their power is the
+  specification's 1.8 mW a macro, an estimate, and their timing is the same
+  at every corner.
+* The top's Liberty models are written without derating. On this top they
+  match the routed database within 1.8 ps at SS and 1.5 ps at FF (integration
+  notes, Views).
+* One mutant of the top survives, an inverted clock at the
+  configuration-copy gate, which no port or register can observe
+  (verification, Surviving mutant of the top).
+* Sign-off's DRC runs on 305 of the top's 1,521 windows, as the command
+  does by default. Current density in the grid is not judged.
+
+Release 1.0
+===========
 
 Release 1.0 delivers ``wge_top``, the 3D convolution weight-gradient engine,
 as one hard block for the compute cluster: twelve hardened ``wge_tile``
@@ -10,7 +112,7 @@ The top is routed to GDS with its one ECO stage and is not signed off. Its
 open items are listed below with their figures and causes.
 
 Run of record
-=============
+-------------
 
 The release run is one ``make signoff`` from a clean checkout of commit
 ``ba01d98`` with an empty build folder, on 15 cores and 47 GiB, from
@@ -27,7 +129,7 @@ sign-off, with the tile's sign-off and the simulations beside the top's
 flow.
 
 Contents
-========
+--------
 
 ==============================  ===============================================================
 Item                            Where
@@ -45,7 +147,7 @@ hand-off views                  ``make handoff`` (generated, not committed)
 ==============================  ===============================================================
 
 Targets
-=======
+-------
 
 ===========================================  =======================  ==========================================
 Target                                       Limit                    Release 1.0
@@ -68,7 +170,7 @@ DRC and LVS, both levels                     clean                    clean
 Every figure is from the release run (``runs/release_1_0.rst``).
 
 Open items
-==========
+----------
 
 Each item stands in ``signoff/pending`` with its figure from the release
 run, except the record of figures, which fails the top's sign-off outright.
@@ -104,7 +206,7 @@ ordered by clock leaf, is the next step for the register skew, the hold
 buffers and the tile leads.
 
 Known limitations
-=================
+-----------------
 
 * A job is limited to W and W_out of at most 64 and to K_t times NQ of at
   most 8; a start beyond either is refused with ``CONFIG_ERROR``

@@ -65,6 +65,8 @@ top    run b9fc8db      GDS, sign-off FAIL       +19.3     0         -1.2       
 top    ECO trial 1      GDS, sign-off (part)     +6.8      0         +2.7       0         --      --          ``top_eco_rerun``
 top    ECO rerun        GDS, sign-off PASS       +9.0      0         +2.9       0         0       7,267.3     ``top_eco_rerun``
 top    no GRT hold      ECO repair, no route     +18.3     --        +12.0      --        --      --          ``top_grt_hold``
+tile   release 1.1      GDS, sign-off PASS       +1.5      0         +6.2       0         0       2,846.5     ``release_3564782``
+top    release 1.1      GDS, sign-off PASS       +9.0      0         +2.9       0         0       7,267.3     ``release_3564782``
 =====  ===============  =======================  ========  ========  =========  ========  ======  ==========  ===================
 
 The stopped detailed route of the top left 13,629 router violations after
