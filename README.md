@@ -68,8 +68,9 @@ review row D4.
   floorplan and IR sum in the release run; the hand-off views of both
   levels (`make handoff`, about 7 minutes) and the top's Liberty models
   against its routed database (`make handoff-check`: every arc within
-  1.8 ps at SS and 1.5 ps at FF); the power split by class (`doc/power.rst`,
-  158.7 mW at TT with the memory estimate); CI (`make ci`: 18 passed,
+  1.8 ps at SS and 1.5 ps at FF); the power split by class on the same top in
+  record `top_eco_rerun` (`doc/power.rst`, 158.7 mW at TT with the memory
+  estimate); CI (`make ci`: 18 passed,
   0 failed in a fresh clone with an empty HOME, the last of `238e39c`).
 * **Open,** each with its figure and cause in `signoff/pending` and
   `runs/release_3564782.rst`, three attempts each: register skew
@@ -77,7 +78,7 @@ review row D4.
   flat timing (five tiles over 30 ps at SS, up to 45.3 ps). Also open: the
   release build's wall time (5 h 42 min against about 5 h); the surviving
   mutant at the configuration-copy gate of the top and control mutant 109
-  of the tile (`doc/verification.rst`); review rows C7 and C8 to C9
+  of the tile (`doc/verification.rst`); review rows R8, C2, C7, C8, C9 and H1
   (`doc/design_review.rst`); the flow's `6_final.sdc`, which keeps the port
   budgets' reference register chosen before the clock tree, so the flow's
   own report reads up to -7.1 ps of hold on X and dY port paths that
