@@ -57,6 +57,9 @@ export SCAN_LEAF_ORDER ?= 1
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
+# the global route stage repairs setup alone; hold is left to the clock stage and the ECO
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
+
 # notch keep-out for the ECO's route; the final report keeps the notch's system obstruction
 export ROUTE_KEEPOUT_TCL = $(BLOCK_DIR)/notch_keepout.tcl
 export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final.tcl
