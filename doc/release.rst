@@ -2,6 +2,105 @@
 Aeolian-WGE releases
 ====================
 
+Release 1.2
+===========
+
+Release 1.2 delivers ``wge_top``, the 3D convolution weight-gradient engine,
+as one hard block for the compute cluster: twelve hardened ``wge_tile``
+instances, ten line and dY buffers and four accumulator banks under an
+L-shaped top level, on ASAP7 at 1.125 GHz (889 ps). Both levels read
+``SIGNOFF PASS`` from one ``make signoff`` run of 4 h 22 min. The design is
+not signed off, because two of the project's own checks fail: the top's
+clock tree (register skew and hold buffers per flop) and flat timing (E3 to
+E4 at five tiles at SS and one at FF). Each has had three attempts and
+stands in ``signoff/pending`` with its figure and cause.
+
+The one change from release 1.1 is in the top's flow: its global route
+stage repairs setup alone, and hold is repaired in the clock stage and the
+ECO (implementation, Global route). That takes about 55 minutes off the
+build and 545 hold buffers off the top, for less margin at sign-off.
+
+Run of record
+-------------
+
+The release run is one ``make signoff`` from a clean checkout of commit
+``6abb23e`` with an empty build folder, on 15 cores and 47 GiB, from
+2026-12-25 03:25:56 to 07:47:32 UTC. The tag ``v1.2`` stands on a later
+commit that adds the documents and records of this run. None of the files
+that the build reads differs from ``6abb23e`` except the reasons in
+``signoff/pending``, with the same keys, so the verdicts and figures stand.
+The run record is ``runs/release_6abb23e.rst``, with the stage times.
+
+Targets
+-------
+
+===========================================  =======================  ==========================================
+Target                                       Limit                    Release 1.2
+===========================================  =======================  ==========================================
+tile sign-off                                ``SIGNOFF PASS``         ``SIGNOFF PASS``, 28 checks
+tile setup and hold, SS and FF               >= 0                     +1.5 ps, +6.2 ps
+tile die area                                <= 4,484 um2             4,483.6 um2
+top sign-off                                 ``SIGNOFF PASS``         ``SIGNOFF PASS``, 30 checks
+top die area                                 <= 147,830 um2           147,825 um2
+top setup, SS                                >= 0                     +3.7 ps
+top hold, FF and TT                          >= 0                     +0.6 ps, +13.4 ps
+top data slew, SS                            <= 320 ps                303.1 ps
+top port skew, worst corner                  <= 44.45 ps              24.7 ps (SS)
+IR drop at the top, worst rail               <= 2%                    1.88% (``VDD``)
+IR drop, both levels summed                  <= 3% a rail             2.01% VDD, 1.58% VSS
+throughput, sustained workload               >= 90%                   92.2%
+operand latency, every tile                  4 edges                  4 edges at all twelve tiles
+SLVT share, tile and top                     <= 35%                   3.0%, 3.1%
+scan shift, every chain                      all chains               4 tile chains, 17 top chains
+feeds and channels                           floorplan rules          16 of 16
+DRC and LVS, both levels                     clean                    clean (DRC on sign-off's windows)
+release build time                           about 5 h                4 h 22 min
+register clock skew, SS and FF               <= 60 ps, 40 ps          129.9 ps, 106.3 ps (open)
+hold buffers at the top                      <= 1 a flop              12,088, 1.28 a flop (open)
+E3 to E4 in flat timing, SS and FF           <= 30 ps                 +46.1 ps SS, +30.2 ps FF at tile 8 (open)
+===========================================  =======================  ==========================================
+
+Every figure is from the release run (``runs/release_6abb23e.rst``).
+
+Open items
+----------
+
+=====================  =========================================  ===================================================
+Item                   Figure                                     Cause
+=====================  =========================================  ===================================================
+register skew          129.9 ps SS, 106.3 ps FF (60, 40 ps)       the tree builder's last-level nets spread the
+                                                                  leaves inside each group
+hold buffers           12,088, 1.28 a flop (limit 1.0)            the leaf spread, the repair at the clock stage on
+                                                                  placement estimates (8,933 buffers), and the
+                                                                  ECO's repair of the port paths against a
+                                                                  reference register about 19 ps early
+E3 to E4               +46.1 ps SS at tile 8, five tiles over     the tile leads are set on placement estimates,
+                       30 ps at SS, tile 8 at +30.2 ps at FF      and the feed registers' leaves drift once routed
+=====================  =========================================  ===================================================
+
+All three stand in ``signoff/pending`` under the project's checks
+``check_clock_tree`` and ``check_flat_timing``.
+
+Known limitations
+-----------------
+
+* A job is limited to W and W_out of at most 64 and to K_t times NQ of at
+  most 8, and a start beyond either is refused with ``CONFIG_ERROR``
+  (specification, Job limits).
+* The SRAM views are typical-only abstracts. Their power is the
+  specification's 1.8 mW a macro, an estimate, and their timing is the same
+  at every corner.
+* The top's Liberty models are written without derating. On this top they
+  match the routed database within 1.8 ps at SS and 1.4 ps at FF (integration
+  notes, Views).
+* One mutant of the top survives, an inverted clock at the
+  configuration-copy gate, which no port or register can observe
+  (verification, Surviving mutant of the top).
+* Sign-off's DRC runs on 305 of the top's 1,521 windows, as the command
+  does by default. Current density in the grid is not judged.
+* The top meets sign-off with little margin (setup +3.7 ps at SS, hold
+  +0.6 ps at FF).
+
 Release 1.1
 ===========
 

@@ -67,6 +67,8 @@ top    ECO rerun        GDS, sign-off PASS       +9.0      0         +2.9       
 top    no GRT hold      ECO repair, no route     +18.3     --        +12.0      --        --      --          ``top_grt_hold``
 tile   release 1.1      GDS, sign-off PASS       +1.5      0         +6.2       0         0       2,846.5     ``release_3564782``
 top    release 1.1      GDS, sign-off PASS       +9.0      0         +2.9       0         0       7,267.3     ``release_3564782``
+tile   release 1.2      GDS, sign-off PASS       +1.5      0         +6.2       0         0       2,846.5     ``release_6abb23e``
+top    release 1.2      GDS, sign-off PASS       +3.7      0         +0.6       0         0       7,226.6     ``release_6abb23e``
 =====  ===============  =======================  ========  ========  =========  ========  ======  ==========  ===================
 
 The stopped detailed route of the top left 13,629 router violations after
