@@ -78,9 +78,9 @@ Plan review
      - the top's clock script leads each tile's ``clk`` pin by the tile's
        insertion delay; open: flat timing (``scripts/check_flat_timing.py``)
        reads E3 to E4 over 30 ps at SS at tiles 1, 4, 5, 8 and 9, up to
-       +45.3 ps at tile 8, and at most +30.0 ps at FF (tile 8). The
-       clock-tree check reads -34.0 to +41.0 ps at SS (record
-       ``release_3564782``)
+       +46.1 ps at tile 8, and +30.2 ps at FF (tile 8). The
+       clock-tree check reads -33.6 to +41.2 ps at SS (record
+       ``release_6abb23e``)
    * - R9
      - The dY banks (42 um, 46 um with halo) do not fit a 45 um bar.
      - medium
@@ -204,10 +204,10 @@ Design review of the specification
        has its own set at its feed site (specification, Tiles).
      - floorplan check, feeds item (no feed register shared by several
        pairs, each within 60 um of its pair's pins); sign-off setup and
-       slew. They pass in the release run of ``3564782`` (record
-       ``release_3564782``), with 16 of 16 floorplan items, setup
-       +9.0 ps at SS and worst data slew 299.7 ps, as on record
-       ``top_eco_rerun``
+       slew. They pass in the release run of ``6abb23e`` (record
+       ``release_6abb23e``), with 16 of 16 floorplan items, setup
+       +3.7 ps at SS and worst data slew 303.1 ps, as they did on record
+       ``top_eco_rerun`` (+9.0 ps and 299.7 ps)
    * - D5
      - A top scan chain that begins at a tile's ``scan_in`` pin gives the
        port's functional-mode budget (360 ps) to a tile clocked about 250 ps
@@ -218,8 +218,8 @@ Design review of the specification
        (implementation, Scan).
      - sign-off setup in ``func``; scan shift through every chain
        (``scripts/check_scan.py``). Both pass in the release run of
-       ``3564782`` (record ``release_3564782``)
-       (setup +9.0 ps at SS, 17 chains), as they did in the run of
+       ``6abb23e`` (record ``release_6abb23e``)
+       (setup +3.7 ps at SS, 17 chains), as they did in the run of
        ``b9fc8db`` (record ``release_1_1``, +19.3 ps)
    * - D6
      - The top's ECO judges hold on the routed wires, then routes every net
@@ -233,12 +233,12 @@ Design review of the specification
        estimated; after the route, a pass of threshold-voltage swaps on the
        extraction of that route repairs slew and small setup and hold misses
        without moving a wire (implementation, ECO).
-     - passes in the release run of ``3564782`` (record
-       ``release_3564782``), as first on record ``top_eco_rerun``. Hold is
-       repaired a second time at
-       FF on the routed wires, and nets over 280 ps on their routed wires
-       are buffered before ``repair_design``. Sign-off reads hold +2.9 ps at
-       FF and worst data slew 299.7 ps, where the run of ``b9fc8db`` (record
+     - passes in the release run of ``6abb23e`` (record
+       ``release_6abb23e``), as first on record ``top_eco_rerun``. Hold is
+       repaired a second time at FF on the routed wires, and nets over
+       280 ps on their routed wires are buffered before ``repair_design``.
+       Sign-off reads hold +0.6 ps at FF and worst data slew 303.1 ps,
+       where the run of ``b9fc8db`` (record
        ``release_1_1``) had left hold -1.2 ps on 2 endpoints and 2 pins over
        the slew limit
 
@@ -274,8 +274,8 @@ that build had started. Rows marked open are not covered by a passing run.
      - hold buffers by class (``scripts/check_clock_tree.py``, item 4).
        ``SI`` violators before repair fell from 2,424 to 124 when the chains
        were grouped (record ``top_clock_tree``). Sign-off hold passes at
-       +2.9 ps at FF with 679 hold buffers on ``SI`` pins in
-       the release run of ``3564782`` (record ``release_3564782``)
+       +0.6 ps at FF with 689 hold buffers on ``SI`` pins in
+       the release run of ``6abb23e`` (record ``release_6abb23e``)
    * - C2
      - The lead is set at FF only; the top's paths and the tile's tree scale
        differently between corners, which puts E3 to E4 at SS at +27.1 to
@@ -284,18 +284,20 @@ that build had started. Rows marked open are not covered by a passing run.
      - The lead is checked at SS in flat timing; a miss is repaired on the
        routed database.
      - ``scripts/check_flat_timing.py`` at SS and FF; open: E3 to E4 is
-       over 30 ps at SS at tiles 1, 4, 5, 8 and 9, up to +45.3 ps at tile 8
-       (record ``release_3564782``)
+       over 30 ps at SS at tiles 1, 4, 5, 8 and 9, up to +46.1 ps at tile 8
+       (record ``release_6abb23e``)
    * - C3
      - E3 to E4 has no direction: the tile and the feed registers part at
        the port, and a tile 30 ps late misses hold by 14.5 ps at FF.
      - medium
      - The specification states that a late tile is the worse case. No
        tighter window has been set.
-     - flat timing at FF gives the direction per tile. Tile 3 is 12.6 ps
-       early and the other tiles 1.8 to 30.0 ps late (tile 8), with hold
-       slack into every tile at least +6.7 ps (tile 9). This passes at FF in
-       the release run of ``3564782`` (record ``release_3564782``)
+     - flat timing at FF gives the direction per tile; open: in the
+       release run of ``6abb23e`` (record ``release_6abb23e``) tile 3 is
+       6.3 ps early and the other tiles 2.4 to 30.2 ps late, with hold
+       slack into every tile at least +7.4 ps (tile 9). Tile 8 is 0.2 ps
+       over the limit, where the release run of ``3564782`` (record
+       ``release_3564782``) had it at 30.0 ps and passed at FF
    * - C4
      - Registers that capture from a port, 30 ps early, launch into the next
        stage early: direct paths out of them miss hold by 25.3 ps at FF.
@@ -331,16 +333,16 @@ that build had started. Rows marked open are not covered by a passing run.
      - No change: the tree builder's leaves are taken as they come, and
        hold repair covers the paths.
      - open: register skew at FF, item 1 of the clock-tree check, reads
-       108.8 ps against 40 ps, with each leaf padded to its group's latest
-       (record ``release_3564782``)
+       106.3 ps against 40 ps, with each leaf padded to its group's latest
+       (record ``release_6abb23e``)
    * - C9
      - ``ICGx1`` into 23 fF takes 61.1 ps at FF and 133.7 ps at SS, so gated
        groups drift at SS from a balance set at FF.
      - low
-     - No change; the drift is within the SS skew limit.
+     - No change; the drift was expected to stay within the SS skew limit.
      - open: register skew at SS, item 1 of the clock-tree check, reads
-       135.7 ps against 60 ps, and 68.3 ps among the gated registers alone
-       (record ``release_3564782``)
+       129.9 ps against 60 ps, and 60.1 ps among the gated registers alone
+       (record ``release_6abb23e``)
    * - C10
      - Shift mode: nothing states that ``clk`` and ``ring_clk`` stay
        asynchronous.
@@ -355,11 +357,17 @@ that build had started. Rows marked open are not covered by a passing run.
      - high
      - The tree described in the specification (Clock tree): groups padded
        to one arrival, the tiles on their own branch, chains grouped by
-       gate, hold repair at the tool's default buffer limit.
+       gate, hold repair at the tool's default buffer limit in the clock
+       stage and the ECO. The global route stage repairs setup alone
+       (implementation, Global route).
      - ``scripts/check_clock_tree.py`` item 4 (at most one hold buffer per
-       flop); open: 12,633 hold buffers, 1.34 a flop (record
-       ``release_3564782``), up from 12,157, 1.29 a flop, in the run of
-       ``b9fc8db`` (record ``release_1_1``)
+       flop); open: 12,088 hold buffers, 1.28 a flop (record
+       ``release_6abb23e``), 8,933 from the clock stage, none at global
+       route and 3,155 from the ECO. With hold repaired at global route as
+       well, the run of ``3564782`` had 12,633, 1.34 a flop (record
+       ``release_3564782``), and that of ``b9fc8db`` 12,157, 1.29 a flop
+       (record ``release_1_1``). Repairing setup alone there was first
+       tried in the probe of record ``top_grt_hold``
    * - C11
      - The global router takes leaf nets as signal nets on M2 and M3. A leaf
        buffer of ``u_shuffle.g_word[7]`` that legalization left 66 um from
@@ -372,9 +380,9 @@ that build had started. Rows marked open are not covered by a passing run.
        there, and a register more than 40 um from its leaf gets a leaf of
        its own (specification, Leaves).
      - sign-off clock slew at TT and port skew. Both pass in
-       the release run of ``3564782`` (record ``release_3564782``),
-       with clock slew 37.0 ps and port skew 25.0 ps at SS and TT and
-       27.4 ps at FF. The run of ``b9fc8db`` (record ``release_1_1``) failed
+       the release run of ``6abb23e`` (record ``release_6abb23e``),
+       with clock slew 36.3 ps and port skew 24.7 ps at SS, 20.0 ps at TT
+       and 18.7 ps at FF. The run of ``b9fc8db`` (record ``release_1_1``) failed
        port skew at SS with 50.1 ps
    * - C12
      - A memory's leaf buffer placed just past the memory's halo draws its
@@ -383,7 +391,8 @@ that build had started. Rows marked open are not covered by a passing run.
      - medium
      - The buffer sits on the channel's nearest ground strap
        (specification, Leaves).
-     - sign-off IR passes in the release run of ``3564782`` (record
-       ``release_3564782``), VSS 1.43% with its worst point at
-       ``clock_memory_10`` and VDD 1.88%, with the same figures as the run
-       of ``b9fc8db`` (record ``release_1_1``)
+     - sign-off IR passes in the release run of ``6abb23e`` (record
+       ``release_6abb23e``), VSS 1.43% with its worst point at
+       ``clock_memory_10`` and VDD 1.88%, with the same figures as the runs
+       of ``b9fc8db`` and ``3564782`` (records ``release_1_1`` and
+       ``release_3564782``)

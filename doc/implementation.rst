@@ -369,7 +369,7 @@ channel after global placement left the inverters that drive the tile pins
 behind and cost 148 ps on E3 to E4, so that move was dropped. Since the
 feed registers are kept per pair (record ``top_closure``), every feed meets
 the rule, and the floorplan check passes 16 of 16 items on the top of the
-release run of ``3564782`` (record ``release_3564782``).
+release run of ``6abb23e`` (record ``release_6abb23e``).
 
 Memories
 --------
@@ -512,6 +512,23 @@ by clock leaf inside each gate's run before hold repair
 (``flow/scan_leaf_order.tcl``). With both set to 0 the stage runs as
 described above.
 
+Global route
+------------
+
+The top's global route stage repairs setup alone: its hook
+(``flow/wge_top/global_route.tcl``, ``PRE_GLOBAL_ROUTE_TCL``) sets the hold
+margin to -1000 ps inside that stage, so that ``repair_timing`` finds no
+hold endpoint under it. Hold is repaired in the clock stage, on placement
+estimates, and in the ECO stage, at FF on the routed and extracted wires.
+The repair in between, on the global router's parasitics with the 10 ps
+margin, took 53 to 66 minutes in the runs of ``b9fc8db`` and ``3564782``,
+still ended at -13.6 ps and put 2,292 hold buffers that the ECO then judged
+again (record ``top_grt_hold``). Without it the stage took 7 min 49 s in
+the release run of ``6abb23e``, and the top ended with 545 fewer hold
+buffers, but the ECO started from -83.1 ps of hold at FF instead of
+-37.7 ps and sign-off read less margin (setup +3.7 ps, hold +0.6 ps,
+record ``release_6abb23e``).
+
 ECO
 ---
 
@@ -572,8 +589,13 @@ The four rounds that brought the earlier top to its record, and what each
 found, are in record ``top_rebuild``. The stage in its present form, run on
 the routed database of the run of ``b9fc8db``, gave the top's first
 ``SIGNOFF PASS`` (record ``top_eco_rerun``), and the release run of
-``3564782`` repeats it from an empty build folder (record
-``release_3564782``).
+``3564782`` repeated it from an empty build folder (record
+``release_3564782``). The release run of ``6abb23e``, in which the global
+route stage repaired setup alone in 7 min 49 s, passes as well (record
+``release_6abb23e``). Its ECO finds more hold to repair (1,864 endpoints,
+-83.1 ps at FF, against 1,211 and -37.7 ps in the run of ``3564782``), and
+it legalizes 3,204 cells and routes 5,900 nets again, against 1,463 and
+2,899.
 
 Scan
 ====
@@ -602,8 +624,8 @@ top        16 on ``clk``, each through three tile        3,160 to 3,164
            1 on ``ring_clk``
 =========  ============================================  ==================  ===================
 
-The top's lengths are those of the release run of ``3564782`` (record
-``release_3564782``). At the top a tile
+The top's lengths are those of the release run of ``6abb23e`` (record
+``release_6abb23e``). At the top a tile
 chain is one unit of the order, entered at its ``scan_in[k]`` pin, and its
 length comes from the tile's own stitch report.
 Each top chain opens on its own flop nearest the scan input port, then

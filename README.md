@@ -82,7 +82,7 @@ repairs setup and leaves hold to the clock stage and the ECO
   flat timing (five tiles over 30 ps at SS, up to 46.1 ps, and tile 8 at
   +30.2 ps at FF). Also open: the surviving mutant at the
   configuration-copy gate of the top and control mutant 109 of the tile
-  (`doc/verification.rst`); review rows R8, C2, C7, C8, C9 and H1
+  (`doc/verification.rst`); review rows R8, C2, C3, C7, C8, C9 and H1
   (`doc/design_review.rst`); the flow's `6_final.sdc`, which keeps the port
   budgets' reference register chosen before the clock tree, so the flow's
   own report read up to -7.1 ps of hold on X and dY port paths in record
