@@ -23,8 +23,8 @@ when the top is built again. Each table names its source, one of these:
    * - Source
      - Run
    * - release top
-     - The routed top of the release 1.1 build (``make signoff`` at commit
-       ``3564782``, record ``release_3564782``) after its ECO, read from its
+     - The routed top of the release 1.2 build (``make signoff`` at commit
+       ``6abb23e``, record ``release_6abb23e``) after its ECO, read from its
        database.
    * - release sign-off
      - The sign-off run of the release top in the same build,
@@ -335,7 +335,7 @@ constraints state. The tiles and memories are clocked from the same tree and
 are not counted as registers. A row of port registers holds the registers
 that its ports reach, or that drive its ports, in functional mode. The
 figures are from the release top. The means of all registers agree with
-those of its sign-off at SS and FF (518.5 and 308.0 ps).
+those of its sign-off at SS and FF (517.3 and 307.2 ps).
 
 .. list-table::
    :header-rows: 1
@@ -349,48 +349,48 @@ those of its sign-off at SS and FF (518.5 and 308.0 ps).
    * - ``clk``
      - all registers
      - 9,196
-     - 518.5 (480.4 to 615.9)
-     - 308.0 (289.1 to 397.8)
+     - 517.3 (483.4 to 613.2)
+     - 307.2 (288.3 to 394.6)
    * - ``clk``
      - X inputs (``x_data``, ``x_valid``)
      - 258
-     - 497.2 (494.6 to 528.7)
-     - 291.5 (289.1 to 312.2)
+     - 496.9 (494.4 to 528.7)
+     - 291.3 (288.9 to 312.3)
    * - ``clk``
      - dY inputs (``dy_data``, ``dy_valid``)
      - 258
-     - 501.7 (498.9 to 530.0)
-     - 295.3 (292.8 to 312.2)
+     - 499.9 (497.3 to 529.8)
+     - 294.2 (291.7 to 312.5)
    * - ``clk``
      - ``dw_ready``
      - 4
-     - 504.5 (498.5 to 513.8)
-     - 296.6 (293.5 to 304.0)
+     - 504.3 (497.8 to 513.9)
+     - 296.5 (293.1 to 304.1)
    * - ``clk``
      - ``x_ready``, ``dy_ready``
      - 2
-     - 529.3 (528.6 to 530.0)
+     - 529.2 (528.6 to 529.8)
      - 312.1 (312.1 to 312.1)
    * - ``clk``
      - dW outputs (``dw_data``, ``dw_valid``)
      - 129
-     - 506.6 (493.6 to 512.2)
-     - 300.9 (292.4 to 304.5)
+     - 505.7 (492.6 to 511.2)
+     - 300.4 (291.8 to 303.9)
    * - ``ring_clk``
      - all registers
      - 217
-     - 138.2 (128.1 to 143.2)
-     - 81.1 (75.7 to 84.3)
+     - 139.0 (128.3 to 143.9)
+     - 81.7 (75.9 to 84.6)
    * - ``ring_clk``
      - ring inputs
      - 158
-     - 137.8 (128.1 to 140.3)
-     - 80.8 (75.7 to 82.7)
+     - 138.6 (128.3 to 141.2)
+     - 81.4 (75.9 to 83.3)
    * - ``ring_clk``
      - ring outputs
      - 50
-     - 139.0 (129.2 to 140.1)
-     - 81.7 (76.7 to 82.7)
+     - 139.9 (129.4 to 141.1)
+     - 82.3 (76.9 to 83.3)
 
 Sign-off holds each port register within 5% of the period, or 30 ps, of the
 mean, whichever is larger. The figures are from the sign-off of the ECO
@@ -409,16 +409,16 @@ earliest port registers at SS.
      - Worst register
    * - ``clk``
      - 44.45
-     - 25.0
-     - 25.0
-     - 27.4
-     - ``u_drain.dw_data[11]``, early (SS); ``g_feed[1].u_feed.op_x[104]``,
-       late (TT, FF)
+     - 24.7
+     - 20.0
+     - 18.7
+     - ``u_drain.dw_data[11]``, early (SS); ``u_ingest.x_beat_data[167]``,
+       early (TT); ``g_feed[1].u_feed.op_x[104]``, late (FF)
    * - ``ring_clk``
      - 250
-     - 10.1
-     - 7.0
-     - 5.4
+     - 10.6
+     - 7.5
+     - 5.8
      - ``u_ring.stall_request``, early
 
 Resets
@@ -541,20 +541,20 @@ Measured port slack
 
 Setup is given at SS and hold at FF, the corners at which each is worst, on
 the release top in functional mode, from the timing sessions. The output hold of
-the dW port agrees with its sign-off (31.6 ps at FF, 70.2 ps at SS).
+the dW port agrees with its sign-off (33.2 ps at FF, 70.8 ps at SS).
 
 ==========================  ===========  ======================================  =========
 Ports                       Setup, SS    Worst setup endpoint                    Hold, FF
 ==========================  ===========  ======================================  =========
-X inputs                    114.3 ps     ``u_ingest.x_ready`` register           8.8 ps
-dY inputs                   178.2 ps     ``u_ingest.dy_ready`` register          11.9 ps
-``dw_ready``                92.2 ps      enable of the dW output clock gate      24.2 ps
-``x_ready``, ``dy_ready``   85.9 ps      ``dy_ready``                            151.5 ps
-dW outputs                  176.1 ps     ``dw_data[110]``                        31.6 ps
-ring inputs                 2,243.8 ps   enable of the frame register's clock    13.7 ps
-                                         gate
-ring outputs                2,827.6 ps   ``ring_out_data[11]``                   49.3 ps
-resets, maximum delay       774.8 ps     first stage of ``u_rst_sync``           not checked
+X inputs                    131.8 ps     ``u_ingest.x_ready`` register           7.0 ps
+dY inputs                   178.8 ps     ``u_ingest.dy_ready`` register          12.0 ps
+``dw_ready``                91.9 ps      enable of the dW output clock gate      22.4 ps
+``x_ready``, ``dy_ready``   86.3 ps      ``dy_ready``                            151.5 ps
+dW outputs                  177.3 ps     ``dw_data[110]``                        33.2 ps
+ring inputs                 2,244.4 ps   enable of the channels register's       13.9 ps
+                                         clock gate
+ring outputs                2,828.9 ps   ``ring_out_data[11]``                   49.2 ps
+resets, maximum delay       774.0 ps     first stage of ``u_rst_sync``           not checked
 ==========================  ===========  ======================================  =========
 
 Shift mode
@@ -568,8 +568,8 @@ ports from ``clk``. Inputs are driven by a ``BUFx4_ASAP7_75t_L`` and each
 output drives 5 fF. The resets and the crossings keep their 889 ps maximum
 delays. ``scan_en`` is timed in shift mode only, so it must settle within
 3 ns of a shift edge and is not meant to switch at speed. In the release
-sign-off, shift mode reads setup +666.4 ps at SS, output setup +6,585.7 ps
-at SS, and hold +2.9 ps at FF, the same hold as functional mode.
+sign-off, shift mode reads setup +665.4 ps at SS, output setup +6,591.5 ps
+at SS, and hold +0.6 ps at FF, the same hold as functional mode.
 
 Test
 ====
@@ -660,7 +660,7 @@ registers are cleared too, unless a start handshake was still open, so
 Status
 ======
 
-Both levels read ``SIGNOFF PASS`` in the release 1.1 build, one ``make
+Both levels read ``SIGNOFF PASS`` in the release 1.2 build, one ``make
 signoff`` run from an empty build folder. The project's clock-tree and
 flat-timing checks fail, so the block is not signed off. The open items are
 listed in ``signoff/pending``.
@@ -679,20 +679,21 @@ listed in ``signoff/pending``.
      - tile sign-off
    * - top sign-off
      - pass
-     - ``SIGNOFF PASS``, 29 checks: setup +9.0 ps at SS, hold +2.9 ps at FF,
-       slew 299.7 ps at SS (limit 320 ps), clock-pin slew 37.0 ps at TT,
-       port skew 27.4 ps at FF, IR drop 1.88% (``VDD``), DRC, LVS and
+     - ``SIGNOFF PASS``, 30 checks: setup +3.7 ps at SS, hold +0.6 ps at FF,
+       slew 303.1 ps at SS (limit 320 ps), clock-pin slew 36.3 ps at TT,
+       port skew 24.7 ps at SS, IR drop 1.88% (``VDD``), DRC, LVS and
        routing clean
      - release sign-off
    * - clock tree
      - open
-     - register skew 135.7 ps at SS and 108.8 ps at FF (limits 60 ps and
-       40 ps), 12,633 hold buffers, 1.34 a flop (limit 1.0)
+     - register skew 129.9 ps at SS and 106.3 ps at FF (limits 60 ps and
+       40 ps), 12,088 hold buffers, 1.28 a flop (limit 1.0)
      - ``scripts/check_clock_tree.py`` on the release top
    * - flat timing with the tiles' netlists
      - open
-     - setup +9.0 ps at SS and hold +2.9 ps at FF pass; E3 to E4 skew over
-       30 ps at SS at tiles 1, 4, 5, 8 and 9 (up to 45.3 ps at tile 8)
+     - setup +3.7 ps at SS and hold +0.6 ps at FF pass. The E3 to E4 skew
+       is over 30 ps at SS at tiles 1, 4, 5, 8 and 9 (up to 46.1 ps at
+       tile 8) and at FF at tile 8 (30.2 ps)
      - ``scripts/check_flat_timing.py`` on the release top
    * - IR drop over both levels
      - pass
@@ -763,9 +764,10 @@ output wire), against a 5 ps tolerance, so the check failed on that top. On the 
 the ``make signoff`` run of ``b9fc8db`` (record ``release_1_1``; ``make handoff`` and ``make
 handoff-check`` in that build), every arc is within 1.8 ps at SS and 1.5 ps
 at FF without derating, and 1.9 and 1.6 ps with it (``dw_valid``, clock to
-output): ``port model: PASS``. On the release 1.1 top (``make handoff``
-and ``make handoff-check`` in the release build) the check gave the same
-figures.
+output): ``port model: PASS``. On the release 1.2 top (``make handoff``
+and ``make handoff-check`` in the release build) the check gave 1.8 ps at SS
+and 1.4 ps at FF without derating, and 1.9 and 1.5 ps with it, at the same
+arc.
 
 The kit's technology LEF has no overlap layer, so the top's abstract gives
 the bounding box as its size and obstructs the notch on all routing layers.

@@ -41,7 +41,7 @@ matches by name. The scope is ``power_bench/bench/dut`` for the top and
 Level     Pins     From SAIF  Clock pins, see below  Not annotated
 ========  =======  =========  =====================  ===============
 wge_tile  69,692   67,766     1,926                  0
-wge_top   176,819  172,331    4,488                  0
+wge_top   166,392  155,925    10,467                 0
 ========  =======  =========  =====================  ===============
 
 OpenSTA gives a clock pin that its activity propagation never reaches the
@@ -131,18 +131,16 @@ activity.
 Results
 =======
 
-The figures come from ``scripts/power_report.py --top-odb
+The figures come from ``python3 scripts/power_report.py --top-odb
 build/flow/results/asap7/wge_top/base/6_final.odb --top-spef
-'build/signoff/wge_top/parasitics/{corner}.spef' --threads 2``, run on
-2026-12-24 on the top whose ECO stage was run again on the route of
-``b9fc8db`` (record ``top_eco_rerun``), the database that read ``SIGNOFF
-PASS``, with the SPEF files that its sign-off extracted. The release run of
-``3564782`` (record ``release_3564782``) rebuilt the same top, with every
-sign-off figure equal, and was not analysed again. Its workload
-simulation ran on its own routed netlists. The tile is the tile of the run
-of ``b9fc8db`` (``build/flow/results/asap7/wge_tile/base/6_final.odb`` with
-its sign-off's SPEF). The extraction gives one set of parasitics for every
-corner, so SS and TT differ in their cells only.
+'build/signoff/wge_top/parasitics/{corner}.spef' --out build/power
+--threads 2``, run on 2026-12-25 on the release top of the ``make signoff``
+run of ``6abb23e`` (record ``release_6abb23e``), with the SPEF files that
+its sign-off extracted. The workload simulation ran on the routed netlists
+of that build. The tile is the tile of the same build
+(``build/flow/results/asap7/wge_tile/base/6_final.odb`` with its sign-off's
+SPEF). The extraction gives one set of parasitics for every corner, so SS
+and TT differ in their cells only.
 
 The tile, as the mean of its twelve instances:
 
@@ -166,21 +164,24 @@ The top:
 Class                   SS, mW   TT, mW   Instances
 ======================  =======  =======  =========
 tiles                   92.20    109.67   12
-logic                   4.18     4.80     27,273
+logic                   4.17     4.79     27,267
 flops, data and output  1.26     1.28     9,413
 flops, clock pins       4.40     5.39     9,413
-clock tree              9.81     12.00    5,193
-hold buffers            0.39     0.38     12,633
+clock tree              9.79     11.97    5,193
+hold buffers            0.40     0.39     12,088
 memories (estimate)     25.20    25.20    14
-total                   137.45   158.71
+total                   137.42   158.69
 ======================  =======  =======  =========
 
-Outside the tiles the top draws 45.24 mW at SS and 49.04 mW at TT, and its
-own cells 20.04 and 23.84 mW. Clock power (tree and flop clock pins) is 73%
+Outside the tiles the top draws 45.22 mW at SS and 49.02 mW at TT, and its
+own cells 20.02 and 23.82 mW. Clock power (tree and flop clock pins) is 73%
 of the top's own cells at TT: 5,193 tree cells, with the leaf pads and the
 far registers' own leaves, against 2,203 in the earlier top of record
-(``top_rebuild``, 7.90 mW of tree at TT). The 12,633 hold buffers are 23% of
-the top's cells but draw 0.38 mW, since their outputs change on few cycles.
+(``top_rebuild``, 7.90 mW of tree at TT). The top has 12,088 hold buffers
+(1.28 a flop), against 12,633 in the release 1.1 top, because its global
+route stage no longer repairs hold, as described in the implementation
+(Global route). They are 22% of the top's cells but draw 0.39 mW, since
+their outputs change on few cycles.
 The closure rebuild's top (record ``top_closure``, 4,466 tree cells and
 10,863 hold buffers) read 157.33 mW at TT in the same split.
 
@@ -205,11 +206,11 @@ Part of the top at TT                           This script mW
 twelve tiles                                    109.67
 memory views, clock-pin energy and leakage      56.53
 memory estimate, 1.8 mW per macro               25.20
-the top's own cells                             23.84
-total                                           215.25
+the top's own cells                             23.82
+total                                           215.22
 ==============================================  ==============
 
-Sign-off's total for the same database is 215.48 mW. So 81.7 mW of the
+Sign-off's total for the same database is 215.45 mW. So 81.7 mW of the
 105.6 mW outside the tiles are the 14 memories, counted once from the
 views' fixed energy at the full clock rate and once more as the estimate.
 The top's own cells draw 21.7% of what the tiles draw; neither the clock
