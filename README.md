@@ -74,8 +74,8 @@ repairs setup and leaves hold to the clock stage and the ECO
   7 minutes) and the top's Liberty models against its routed database
   (`make handoff-check`: every arc within 1.8 ps at SS and 1.4 ps at FF on
   the release 1.2 top); the power split by class (`doc/power.rst`);
-  CI (`make ci`: 18 passed, 0 failed in a fresh clone with an empty HOME,
-  the last of `238e39c`).
+  CI (`make ci`: 18 passed, 0 failed in a fresh clone of `e4a266a` with
+  an empty HOME).
 * **Open,** each with its figure and cause in `signoff/pending` and
   `runs/release_6abb23e.rst`, three attempts each: register skew
   (129.9 ps SS, 106.3 ps FF), hold buffers per flop (1.28), and E3 to E4 in
