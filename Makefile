@@ -109,7 +109,12 @@ tile-eco-final:
 # pass then judges FF on the routed wires: the shorter wire is not always the faster one, and the run of
 # b9fc8db read -1.2 ps at sign-off on a path that the first pass had seen at +12.7 ps. Nets over 280 ps of
 # slew on their routed wires get a strong buffer at their driver before repair_design, which judges a net
-# on its estimate, and the X and dY beat gates take one more pad buffer each, for port skew at SS
+# on its estimate, and the X and dY beat gates take one more pad buffer each, for port skew at SS. Before
+# any repair, the clock is set again on the routed parasitics, since the clock stage balanced it on the
+# placement estimate and the routed leaves arrive -31 to +88 ps from it at SS (runs/top_tile_lead.rst): the
+# register tree's leaves toward their group's median by the pads in front of each leaf
+# (flow/eco_leaf_balance.tcl), and each tile's lead over its pair's feed registers by the pads in front of
+# its driver (flow/eco_tile_lead.tcl)
 TOP_ECO_SPEF = $(CURDIR)/build/eco_spef/top
 ECO_THREADS ?= 4
 ECO_ROUTE_THREADS ?= 12
@@ -125,7 +130,8 @@ top-eco-final:
 	  ECO_SPEF_SLOW=build/eco_spef/top/SS.spef ECO_SPEF_FAST=build/eco_spef/top/FF.spef \
 	  ECO_MOVES=all ECO_VT_FIRST=1 ECO_VT_MARGIN=35 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=12 ECO_REROUTE=guides \
 	  ECO_SPEF_FAST_ROUTED=$(TOP_ECO_SPEF)/SS.spef ECO_SLEW_LIMIT_PS=280 \
-	  'ECO_CLOCK_PAD=u_ingest.u_x_beat_gate.gate:1 u_ingest.u_dy_beat_gate.gate:1' $(ECO_EXTRA)
+	  'ECO_CLOCK_PAD=u_ingest.u_x_beat_gate.gate:1 u_ingest.u_dy_beat_gate.gate:1' ECO_LEAF_BALANCE=1 ECO_TILE_LEAD=1 \
+	  $(ECO_EXTRA)
 	$(MAKE) top-eco-route
 	cp $(TOP_RESULTS)/6_1_eco.odb $(TOP_RESULTS)/6_1_fill.odb
 	$(TOP) NUM_CORES=$(ECO_ROUTE_THREADS) do-6_report

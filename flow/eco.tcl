@@ -495,6 +495,22 @@ if {[info exists ::env(ECO_LEAD)]} {
   report_checks -path_delay max -group_path_count 8 -format end
 }
 
+# ECO_LEAF_BALANCE = 1: the register tree's leaves balanced again on the routed parasitics
+# (flow/eco_leaf_balance.tcl, planned here and made after the tile lead has read the parasitics);
+# ECO_TILE_LEAD = 1: each tile's clock lead set again on them (flow/eco_tile_lead.tcl)
+set leaf_balance_nets {}
+set tile_lead_nets {}
+set leaf_balance [expr {[info exists ::env(ECO_LEAF_BALANCE)] && $::env(ECO_LEAF_BALANCE)}]
+if {$leaf_balance} {
+  source $eco_dir/eco_leaf_balance.tcl
+}
+if {[info exists ::env(ECO_TILE_LEAD)] && $::env(ECO_TILE_LEAD)} {
+  source $eco_dir/eco_tile_lead.tcl
+}
+if {$leaf_balance} {
+  leaf_balance_apply
+}
+
 # ECO_CLOCK_PAD: pad buffers put in front of a clock gate's CLK pin, as GATE:COUNT. The port registers
 # behind the X and dY beat gates read 48 and 42 ps before the mean of all registers at SS in the run of
 # b9fc8db, where sign-off allows 44.45 ps (runs/top_closure_eco.rst)
@@ -580,7 +596,8 @@ if {[info exists ::env(ECO_SHIFT)]} {
 # sign-off read -201 ps. So the placement estimate is made for every net, once the clock edits above are
 # done (the estimator refuses edits made behind its back, EST-0104), and sign-off's parasitics replace it
 # on every net whose pins stayed as they were
-set edited [concat [dict keys $reclocked_nets] [dict keys $leads] [dict keys $padded_nets]]
+set edited [concat [dict keys $reclocked_nets] [dict keys $leads] [dict keys $padded_nets] [dict keys $tile_lead_nets] \
+  [dict keys $leaf_balance_nets]]
 if {[info exists ::env(ECO_SHIFT)]} {
   foreach spec $::env(ECO_SHIFT) {
     foreach iterm [[$block findInst [lindex [split $spec :] 0]] getITerms] {
@@ -636,6 +653,14 @@ read_sdc $::env(WGE_SDC)
 unset_case_analysis [get_ports scan_en]
 report_worst_slack -max
 report_worst_slack -min
+if {$leaf_balance} {
+  leaf_balance_spread "after the edits"
+}
+if {[info exists tile_lead_before]} {
+  # the arrivals are now read on the edited tree, so the leaf balance's expected shifts are no longer added
+  set leaf_balance_shift {}
+  tile_lead_report [tile_lead_offsets] "after the edits"
+}
 if {$reroute eq "touched"} {
   global_route -start_incremental
 }
@@ -965,7 +990,7 @@ if {$neighbour > 0} {
   }
   puts "eco: nets of $neighbours cells beside the changed ones routed again too"
 }
-foreach name [concat [dict keys $reclocked_nets] [dict keys $leads]] {
+foreach name [concat [dict keys $reclocked_nets] [dict keys $leads] [dict keys $tile_lead_nets] [dict keys $leaf_balance_nets]] {
   dict set touched $name 1
 }
 dict for {name record} $before {

@@ -1,0 +1,328 @@
+# flow/eco.tcl with ECO_LEAF_BALANCE = 1: the leaves of the top's register tree balanced again on the routed
+# database.
+#
+# The clock stage pads each leaf toward its group's latest leaf on the placement estimate, and at the end of
+# the clock stage the registers read 65.9 ps of skew at SS and 40.5 ps at FF on that estimate. Routed and
+# extracted, the leaves' arrivals move by -31 to +88 ps at SS against the estimate, and the registers read
+# 129.9 and 106.3 ps (run release_6abb23e, record top_tile_lead): the leaf of u_addrgen.dybank_address and
+# part of g_feed[0].op_dy hangs on a 13-load net whose routed wire gives 97.8 ps where the estimate gave
+# 55.7 ps. Here each leaf buffer that drives registers is compared with the median of its group's leaves
+# (the group is the clock gate in front of it, or the ungated register tree), on the parasitics that the ECO
+# reads, at both corners. Pads are taken out of the chain in front of the leaf buffer (the clock stage's
+# clock_leaf_* cells) or added to it, the count that gives the smallest error at SS or FF, each weighed by
+# that corner's skew limit (60 and 40 ps). Sourced at global level before flow/eco_tile_lead.tcl, it only
+# plans: each moved register clock pin's expected shift goes into leaf_balance_shift ({pin {corner ps}}),
+# which the tile lead adds to the feed registers' arrivals, and leaf_balance_apply makes the edits once the
+# tile lead has read the unchanged parasitics, leaving the nets it changes in leaf_balance_nets.
+
+set leaf_balance_nets {}
+set leaf_balance_shift {}
+set leaf_balance_pad BUFx2_ASAP7_75t_L
+set leaf_balance_corners {slow fast}
+set leaf_balance_limits {slow 60.0 fast 40.0}
+source /opt/signoff/sdc.tcl
+
+proc leaf_balance_arrival {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "eco: no timing pin for $name"
+  }
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  set times {}
+  foreach corner $::leaf_balance_corners {
+    if {![dict exists $found clk $corner]} {
+      error "eco: no arrival of clk at $name at corner $corner"
+    }
+    dict set times $corner [expr {1e12 * [dict get $found clk $corner]}]
+  }
+  return $times
+}
+
+proc leaf_balance_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# the group of a leaf buffer: the clock gate above it, "tree" for a leaf reached from the clk port through
+# buffers alone, or "" for anything else (a memory's or a tile's branch)
+proc leaf_balance_group {inst} {
+  set group ""
+  set net [[$inst findITerm A] getNet]
+  for {set step 0} {$step < 60} {incr step} {
+    if {[llength [$net getBTerms]]} {
+      if {[[lindex [$net getBTerms] 0] getName] ne "clk"} {
+        return ""
+      }
+      return [expr {$group eq "" ? "tree" : $group}]
+    }
+    set source [leaf_balance_driver $net]
+    if {$source eq ""} {
+      return ""
+    }
+    set master [[$source getMaster] getName]
+    if {[string match ICG* $master]} {
+      # the nearest gate names the group; the walk goes on to the port through the gate's clock pin
+      if {$group eq ""} {
+        set group [$source getName]
+      }
+      set net [[$source findITerm CLK] getNet]
+      continue
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  return ""
+}
+
+# the pads in front of a leaf buffer, nearest first: BUFx2 cells named clock_leaf_* that drive nothing but
+# the next cell
+proc leaf_balance_chain {inst} {
+  set chain {}
+  set input [$inst findITerm A]
+  while {1} {
+    set pad [leaf_balance_driver [$input getNet]]
+    if {$pad eq "" || ![string match clock_leaf_* [$pad getName]]
+        || [[$pad getMaster] getName] ne $::leaf_balance_pad
+        || [llength [[$input getNet] getITerms]] != 2} {
+      break
+    }
+    lappend chain $pad
+    set input [$pad findITerm A]
+  }
+  return $chain
+}
+
+proc leaf_balance_median {values} {
+  set sorted [lsort -real $values]
+  set count [llength $sorted]
+  if {$count % 2} {
+    return [lindex $sorted [expr {$count / 2}]]
+  }
+  return [expr {([lindex $sorted [expr {$count / 2 - 1}]] + [lindex $sorted [expr {$count / 2}]]) / 2.0}]
+}
+
+# the spread of the clock arrival over the registers that clk reaches, at each corner
+proc leaf_balance_spread {label} {
+  sta::worst_slack_cmd max
+  set low {}
+  set high {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {[$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set found [::clock_arrival::at_vertex [lindex [[sta::find_pin "[$inst getName]/CLK"] vertices] 0] rise]
+    if {![dict exists $found clk]} {
+      continue
+    }
+    foreach corner $::leaf_balance_corners {
+      set time [expr {1e12 * [dict get $found clk $corner]}]
+      if {![dict exists $low $corner] || $time < [dict get $low $corner]} {
+        dict set low $corner $time
+      }
+      if {![dict exists $high $corner] || $time > [dict get $high $corner]} {
+        dict set high $corner $time
+      }
+    }
+  }
+  foreach corner $::leaf_balance_corners {
+    puts [format "eco: leaf balance %s, registers at %s from %.1f to %.1f ps, skew %.1f ps" $label $corner \
+      [dict get $low $corner] [dict get $high $corner] [expr {[dict get $high $corner] - [dict get $low $corner]}]]
+  }
+}
+leaf_balance_spread before
+
+sta::worst_slack_cmd max
+# leaves: buffers that drive register clock pins, with those pins
+set leaf_balance_pins {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set leaf [leaf_balance_driver [$clock_pin getNet]]
+  if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
+    continue
+  }
+  dict lappend leaf_balance_pins [$leaf getName] $clock_pin
+}
+set leaf_balance_mean {}
+set leaf_balance_members {}
+dict for {name pins} $leaf_balance_pins {
+  set inst [$block findInst $name]
+  # a buffer that also drives further tree cells is no leaf: a change in front of it moves its subtree
+  set subtree 0
+  foreach load [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$load isInputSignal] || [string match SDFH* [[[$load getInst] getMaster] getName]]} {
+      continue
+    }
+    # the tree builder's dummy loads drive nothing
+    foreach out [[$load getInst] getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        set subtree 1
+      }
+    }
+  }
+  set group [leaf_balance_group $inst]
+  if {$subtree || $group eq ""} {
+    continue
+  }
+  set sums {}
+  foreach iterm $pins {
+    dict for {corner time} [leaf_balance_arrival $iterm] {
+      dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $time}]
+    }
+  }
+  dict set leaf_balance_mean $name [dict map {corner sum} $sums {expr {$sum / [llength $pins]}}]
+  dict lappend leaf_balance_members $group $name
+}
+
+# each pad's delay at each corner, read from the inner pads of the leaves' chains
+set leaf_balance_steps {}
+set leaf_balance_samples 0
+foreach name [dict keys $leaf_balance_mean] {
+  set chain [leaf_balance_chain [$block findInst $name]]
+  for {set index 0} {$index < [llength $chain] - 1 && $leaf_balance_samples < 400} {incr index} {
+    set downstream [leaf_balance_arrival [[lindex $chain $index] findITerm Y]]
+    set upstream [leaf_balance_arrival [[lindex $chain [expr {$index + 1}]] findITerm Y]]
+    foreach corner $leaf_balance_corners {
+      set sum [expr {[dict exists $leaf_balance_steps $corner] ? [dict get $leaf_balance_steps $corner] : 0.0}]
+      dict set leaf_balance_steps $corner [expr {$sum + [dict get $downstream $corner] - [dict get $upstream $corner]}]
+    }
+    incr leaf_balance_samples
+  }
+}
+if {$leaf_balance_samples < 20} {
+  error "eco: only $leaf_balance_samples inner pads in the leaves' chains to read a pad's delay from"
+}
+set leaf_balance_steps [dict map {corner sum} $leaf_balance_steps {expr {$sum / $leaf_balance_samples}}]
+puts [format "eco: leaf balance, %d leaves in %d groups; a pad gives %.1f ps at SS and %.1f ps at FF (%d pads read)" \
+  [dict size $leaf_balance_mean] [dict size $leaf_balance_members] [dict get $leaf_balance_steps slow] \
+  [dict get $leaf_balance_steps fast] $leaf_balance_samples]
+
+proc leaf_balance_error {deviation count} {
+  set worst 0.0
+  foreach corner $::leaf_balance_corners {
+    set value [expr {abs([dict get $deviation $corner] + $count * [dict get $::leaf_balance_steps $corner])}]
+    set worst [expr {max($worst, $value / [dict get $::leaf_balance_limits $corner])}]
+  }
+  return $worst
+}
+
+# a leaf within a quarter of the limits of its group's median keeps its chain; a change must gain a tenth
+set leaf_balance_plan {}
+dict for {group names} $leaf_balance_members {
+  set medians {}
+  foreach corner $leaf_balance_corners {
+    dict set medians $corner [leaf_balance_median [lmap name $names {dict get $leaf_balance_mean $name $corner}]]
+  }
+  set spread_before {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    set deviation [dict map {corner median} $medians {expr {[dict get $leaf_balance_mean $name $corner] - $median}}]
+    set now [leaf_balance_error $deviation 0]
+    if {$now <= 0.25} {
+      continue
+    }
+    # the net above the chain keeps its pins and its routed wire: the first pad stays, and a leaf
+    # without pads gets none. Changed, that net would be judged on its placement estimate, which
+    # reads the long tree nets up to 42 ps faster than their routes
+    set chain [leaf_balance_chain $inst]
+    if {[llength $chain] == 0} {
+      continue
+    }
+    set best 0
+    set best_error $now
+    for {set count [expr {1 - [llength $chain]}]} {$count <= 4} {incr count} {
+      set error [leaf_balance_error $deviation $count]
+      if {$error < $best_error - 0.1} {
+        set best $count
+        set best_error $error
+      }
+    }
+    if {$best == 0} {
+      continue
+    }
+    lappend leaf_balance_plan [list $name $best]
+    foreach iterm [dict get $leaf_balance_pins $name] {
+      set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      foreach corner $leaf_balance_corners {
+        dict set leaf_balance_shift $pin $corner [expr {$best * [dict get $leaf_balance_steps $corner]}]
+      }
+    }
+    puts [format "eco: leaf balance, %s (%s): %+.1f ps at SS and %+.1f ps at FF from its group's median, %+d pads (of %d)" \
+      $name $group [dict get $deviation slow] [dict get $deviation fast] $best [llength $chain]]
+  }
+}
+
+# the edits, made once the tile lead has read the unchanged parasitics (flow/eco.tcl calls this)
+proc leaf_balance_apply {} {
+  upvar #0 leaf_balance_plan plan leaf_balance_nets nets leaf_balance_pad pad_cell block block dbu_per_um dbu_per_um
+  set added 0
+  set removed 0
+  foreach entry $plan {
+    lassign $entry name best
+    set inst [$block findInst $name]
+    set chain [leaf_balance_chain $inst]
+    set input [$inst findITerm A]
+    if {$best < 0} {
+      for {set index 0} {$index < -$best} {incr index} {
+        set pad [lindex $chain $index]
+        set upstream [[$pad findITerm A] getNet]
+        set old [$input getNet]
+        $input disconnect
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $old
+        $input connect $upstream
+        if {[$upstream getWire] ne "NULL"} {
+          odb::dbWire_destroy [$upstream getWire]
+        }
+        dict set nets [$upstream getName] 1
+        incr removed
+      }
+    } else {
+      lassign [$inst getLocation] x y
+      set location [list [expr {$x / double($dbu_per_um)}] [expr {$y / double($dbu_per_um)}]]
+      for {set index 0} {$index < $best} {incr index} {
+        set net [$input getNet]
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        dict set nets [$net getName] 1
+        set pad_name clock_leaf_eco_$added
+        insert_buffer -buffer_cell $pad_cell -net [$net getName] -load_pins [list $name/A] \
+          -location $location -buffer_name $pad_name -net_name ${pad_name}_net
+        [$input getNet] setSigType CLOCK
+        dict set nets [[$input getNet] getName] 1
+        incr added
+      }
+    }
+  }
+  if {$added} {
+    set held {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && ![string match clock_leaf_eco_* [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+    detailed_placement
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  puts "eco: leaf balance, [llength $plan] leaves changed, $removed pads taken out, $added added, [dict size $nets] clock nets changed"
+}
