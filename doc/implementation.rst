@@ -33,6 +33,7 @@ clock tree, before       memory clock pins detached (top)               ``flow/w
 clock tree, after        constraints read again, repair                 ``flow/<level>/clock.tcl``
 timing views             abstract LEF, one Liberty view a session       ``flow/views.tcl``
 ECO                      repair round on the routed database            ``flow/eco.tcl``
+ECO, clock               leaves and tile leads on routed wires          ``flow/eco_leaf_balance.tcl``, ``flow/eco_tile_lead.tcl``
 ECO, fast corner         shorter of routed and estimated wire           ``flow/eco_estimate.tcl``, ``flow/spef_min_nets.py``
 ECO, after its route     flavour swaps on the route's extraction        ``flow/eco_swap.tcl``
 =======================  =============================================  ====================================================
@@ -551,6 +552,15 @@ choosing the register per corner, did not see. The stage works as follows:
 * setup by threshold-voltage swaps to a 35 ps margin (``ECO_VT_FIRST``,
   ``ECO_VT_MARGIN``), judged on the extracted parasitics of wires that do not
   change;
+* the clock set again on the extraction (``ECO_LEAF_BALANCE``,
+  ``ECO_TILE_LEAD``, record ``top_tile_lead``): each register leaf toward
+  its group's median and each tile's lead toward its pair's feed registers,
+  at SS and FF, by pads taken out of or added to the chains that the clock
+  stage put in front of the leaf buffers and the tile drivers. The clock
+  stage balanced the tree on the placement estimate, and the routed leaves
+  of release 1.2 arrived -31 to +88 ps from it at SS. The first pad of each
+  chain stays, so that no tree net changes its pins and loses its routed
+  wire;
 * one more pad buffer (BUFx2) in front of the X and dY beat gates
   (``ECO_CLOCK_PAD``), legalized before its nets are estimated. The port
   registers behind those gates read 48 and 42 ps before the mean of all

@@ -535,6 +535,16 @@ gives the smaller error at SS or FF, each weighed by that corner's skew
 limit. After the tree, each scan chain's registers are ordered by leaf
 inside each clock gate's run, so that few ``SI`` paths cross between leaves.
 
+The clock stage balances the leaves on the placement estimate, and the
+routed wires of the long tree nets read up to twice the estimate's delay:
+in release 1.2 the routed leaves arrived -31 to +88 ps from the estimate at
+SS. So the ECO, before any repair, compares each leaf with the median of its
+group's leaves on the routed database's extraction, at SS and FF, and takes
+pads out of the chain in front of the leaf or adds them, with the same
+weighing by the corners' skew limits. The first pad of each chain stays, so
+that the tree net above keeps its routed wire (``flow/eco_leaf_balance.tcl``,
+record ``top_tile_lead``).
+
 A memory's leaf buffer sits on the nearest ground strap of the channel
 beside the memory's clock pins. Placed just past the memory's halo, it drew
 its current over 4 um of M1 rail, which gave the top's worst ground drop in
@@ -552,7 +562,11 @@ leads the feed registers of its pair by the tile's own insertion delay,
 162.4 ps at SS and 99.0 ps at FF in the tile's views, so that E3 and E4 are
 clocked together (E3 to E4 within 30 ps at both corners). The lead is set
 for both corners by pads at the branch's root and in front of each driver,
-and is checked at both corners in flat timing. Because the tile and the feed
+and is checked at both corners in flat timing. The ECO sets each lead again
+on the routed database's extraction, against both the mean of the pair's
+feed registers and the register that launches the tile's ``op_load`` pin, by
+pads taken out of or added to the chain in front of the tile's driver
+(``flow/eco_tile_lead.tcl``). Because the tile and the feed
 registers part at the port, the derate applies to both whole clock paths,
 so a tile clocked late is worse for hold than one clocked early. Where the
 branch is slower than the lead, the register tree's roots are padded
