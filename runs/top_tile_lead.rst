@@ -117,6 +117,41 @@ back at SS by pads that give only 10 ps each at FF, and the first pad of
 every chain stays. ``clkbuf_leaf_65_clk_regs`` keeps one of its five pads
 and reads about +47 ps at FF after the edits.
 
+Where the clock stage's hold buffers go
+---------------------------------------
+
+Even on its own estimate, the clock stage puts 8,933 hold buffers (0.95 a
+flop), so the limit of one a flop cannot be met by the ECO's share alone.
+``scripts/hold_buffer_paths.tcl`` follows each of them to the register or
+macro inputs it feeds and classes the worst hold path through each input,
+on the clock stage's database of the release 1.2 run at FF, with the SDC's
+derates and ``scan_en`` free, as the stage's repair saw it
+(``runs/top_tile_lead_hold.txt``). Of 5,877 inputs, 5,654 have a hold path:
+
+==========================================  ===========
+Path                                        inputs
+==========================================  ===========
+between two clock groups (D, SI)            3,066
+from an input port (SE from ``scan_en``)    1,070
+from an input port (D, SI, enables)         631
+inside one clock group (SI, D)              515
+into a memory or tile, or out of one        372
+==========================================  ===========
+
+Most run between two groups, such as the X write registers behind
+``u_ingest.u_x_write_gate`` into the X bank data registers behind
+``u_addrgen.u_x_data_gate`` (257 inputs), or the ``u_shuffle`` words into
+the ungated feed registers. Each clock gate has a subtree of its own from the
+port, so two groups share only the first two tree buffers, and the 5% derate
+applies to almost the whole clock path on both sides. On
+``u_ingest.x_write_data[256]`` to ``u_addrgen.xbank_write_data[0]`` the
+launch clock reads 291.1 ps and the capture clock 328.6 ps with derates, the
+reconvergence credit is 7.5 ps, and clock-to-output plus an inverter give
+48.5 ps: without its one hold buffer (15.3 ps) the path has 5.7 ps of slack
+against the flow's 10 ps margin. A tree whose groups part later would earn
+more of that credit back; that is a change to the tree's plan, not tried
+here.
+
 The skew limit and the leads
 ----------------------------
 
