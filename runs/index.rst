@@ -69,6 +69,9 @@ tile   release 1.1      GDS, sign-off PASS       +1.5      0         +6.2       
 top    release 1.1      GDS, sign-off PASS       +9.0      0         +2.9       0         0       7,267.3     ``release_3564782``
 tile   release 1.2      GDS, sign-off PASS       +1.5      0         +6.2       0         0       2,846.5     ``release_6abb23e``
 top    release 1.2      GDS, sign-off PASS       +3.7      0         +0.6       0         0       7,226.6     ``release_6abb23e``
+top    ECO clock (dry)  ECO repair, no route     +16.1     --        +12.0      --        --      --          ``top_tile_lead``
+tile   release 1.3      GDS, sign-off PASS       +1.5      0         +6.2       0         0       2,846.5     ``release_6100a76``
+top    release 1.3      GDS, sign-off PASS       +11.5     0         +5.7       0         0       7,137.2     ``release_6100a76``
 =====  ===============  =======================  ========  ========  =========  ========  ======  ==========  ===================
 
 The stopped detailed route of the top left 13,629 router violations after

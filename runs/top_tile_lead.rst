@@ -165,5 +165,27 @@ stays; the conflict is listed in ``signoff/pending``.
 Release run
 -----------
 
-The ECO with both steps runs in ``make signoff`` from commit ``6100a76``
-(record ``release_6100a76``).
+The ECO with both steps ran in ``make signoff`` from commit ``6100a76``
+(record ``release_6100a76``), and did exactly what dry run A had done.
+Read by the project's checks on sign-off's parasitics:
+
+=====================================  ======================  ======================
+Figure                                 release 1.2             release 1.3
+=====================================  ======================  ======================
+register skew SS / FF                  129.9 / 106.3 ps        59.2 / 64.1 ps
+E3 to E4, clock script, SS             -33.6 to +41.2 ps       -7.8 to +12.4 ps
+E3 to E4, clock script, FF             -26.7 to +23.4 ps       -6.8 to +11.1 ps
+E3 to E4, flat timing, SS              -3.1 to +46.1 ps        -5.2 to +20.9 ps
+E3 to E4, flat timing, FF              -6.3 to +30.2 ps        -1.0 to +13.3 ps
+flat setup SS / hold FF                +3.7 / +0.6 ps          +11.5 / +4.1 ps
+hold buffers                           12,088 (1.28 a flop)    11,065 (1.18 a flop)
+sign-off setup SS / hold FF            +3.7 / +0.6 ps          +11.5 / +5.7 ps
+=====================================  ======================  ======================
+
+Flat timing passes, and with it the E3 to E4 class (review row R8). The
+register skew passes at SS. At FF it fails on one leaf: the ten latest
+registers all hang on ``clkbuf_leaf_65_clk_regs`` (353.5 ps against a mean
+of 305.1 ps), which kept its first pad, while the gated registers alone
+read 32.7 ps. Bringing that leaf back needs its tree net changed, which this
+step leaves alone on purpose. The hold buffers stay over one a flop, as the
+clock stage's share alone predicted.
