@@ -76,11 +76,13 @@ Plan review
      - The top's tree reaches each tile's ``clk`` pin earlier by the tile's
        insertion delay, E3 and E4 within 30 ps at both corners.
      - the top's clock script leads each tile's ``clk`` pin by the tile's
-       insertion delay; open: flat timing (``scripts/check_flat_timing.py``)
-       reads E3 to E4 over 30 ps at SS at tiles 1, 4, 5, 8 and 9, up to
-       +46.1 ps at tile 8, and +30.2 ps at FF (tile 8). The
-       clock-tree check reads -33.6 to +41.2 ps at SS (record
-       ``release_6abb23e``)
+       insertion delay, and the ECO sets each lead again on the routed
+       parasitics (record ``top_tile_lead``). Flat timing
+       (``scripts/check_flat_timing.py``) passes in the release run of
+       ``6100a76`` (record ``release_6100a76``), E3 to E4 -5.2 to +20.9 ps
+       at SS and -1.0 to +13.3 ps at FF at all twelve tiles, and the
+       clock-tree check reads -7.8 to +12.4 ps at SS and -6.8 to +11.1 ps
+       at FF
    * - R9
      - The dY banks (42 um, 46 um with halo) do not fit a 45 um bar.
      - medium
@@ -204,9 +206,9 @@ Design review of the specification
        has its own set at its feed site (specification, Tiles).
      - floorplan check, feeds item (no feed register shared by several
        pairs, each within 60 um of its pair's pins); sign-off setup and
-       slew. They pass in the release run of ``6abb23e`` (record
-       ``release_6abb23e``), with 16 of 16 floorplan items, setup
-       +3.7 ps at SS and worst data slew 303.1 ps, as they did on record
+       slew. They pass in the release run of ``6100a76`` (record
+       ``release_6100a76``), with 16 of 16 floorplan items, setup
+       +11.5 ps at SS and worst data slew 318.6 ps, as they did on record
        ``top_eco_rerun`` (+9.0 ps and 299.7 ps)
    * - D5
      - A top scan chain that begins at a tile's ``scan_in`` pin gives the
@@ -218,8 +220,8 @@ Design review of the specification
        (implementation, Scan).
      - sign-off setup in ``func``; scan shift through every chain
        (``scripts/check_scan.py``). Both pass in the release run of
-       ``6abb23e`` (record ``release_6abb23e``)
-       (setup +3.7 ps at SS, 17 chains), as they did in the run of
+       ``6100a76`` (record ``release_6100a76``)
+       (setup +11.5 ps at SS, 17 chains), as they did in the run of
        ``b9fc8db`` (record ``release_1_1``, +19.3 ps)
    * - D6
      - The top's ECO judges hold on the routed wires, then routes every net
@@ -233,11 +235,11 @@ Design review of the specification
        estimated; after the route, a pass of threshold-voltage swaps on the
        extraction of that route repairs slew and small setup and hold misses
        without moving a wire (implementation, ECO).
-     - passes in the release run of ``6abb23e`` (record
-       ``release_6abb23e``), as first on record ``top_eco_rerun``. Hold is
+     - passes in the release run of ``6100a76`` (record
+       ``release_6100a76``), as first on record ``top_eco_rerun``. Hold is
        repaired a second time at FF on the routed wires, and nets over
        280 ps on their routed wires are buffered before ``repair_design``.
-       Sign-off reads hold +0.6 ps at FF and worst data slew 303.1 ps,
+       Sign-off reads hold +5.7 ps at FF and worst data slew 318.6 ps,
        where the run of ``b9fc8db`` (record
        ``release_1_1``) had left hold -1.2 ps on 2 endpoints and 2 pins over
        the slew limit
@@ -274,8 +276,8 @@ that build had started. Rows marked open are not covered by a passing run.
      - hold buffers by class (``scripts/check_clock_tree.py``, item 4).
        ``SI`` violators before repair fell from 2,424 to 124 when the chains
        were grouped (record ``top_clock_tree``). Sign-off hold passes at
-       +0.6 ps at FF with 689 hold buffers on ``SI`` pins in
-       the release run of ``6abb23e`` (record ``release_6abb23e``)
+       +5.7 ps at FF with 654 hold buffers on ``SI`` pins in
+       the release run of ``6100a76`` (record ``release_6100a76``)
    * - C2
      - The lead is set at FF only; the top's paths and the tile's tree scale
        differently between corners, which puts E3 to E4 at SS at +27.1 to
@@ -283,21 +285,21 @@ that build had started. Rows marked open are not covered by a passing run.
      - high
      - The lead is checked at SS in flat timing; a miss is repaired on the
        routed database.
-     - ``scripts/check_flat_timing.py`` at SS and FF; open: E3 to E4 is
-       over 30 ps at SS at tiles 1, 4, 5, 8 and 9, up to +46.1 ps at tile 8
-       (record ``release_6abb23e``)
+     - ``scripts/check_flat_timing.py`` at SS and FF passes in the release
+       run of ``6100a76`` (record ``release_6100a76``), the ECO having set
+       each tile's lead on the routed parasitics at both corners (record
+       ``top_tile_lead``): E3 to E4 at most +20.9 ps at SS and +13.3 ps at
+       FF
    * - C3
      - E3 to E4 has no direction: the tile and the feed registers part at
        the port, and a tile 30 ps late misses hold by 14.5 ps at FF.
      - medium
      - The specification states that a late tile is the worse case. No
        tighter window has been set.
-     - flat timing at FF gives the direction per tile; open: in the
-       release run of ``6abb23e`` (record ``release_6abb23e``) tile 3 is
-       6.3 ps early and the other tiles 2.4 to 30.2 ps late, with hold
-       slack into every tile at least +7.4 ps (tile 9). Tile 8 is 0.2 ps
-       over the limit, where the release run of ``3564782`` (record
-       ``release_3564782``) had it at 30.0 ps and passed at FF
+     - flat timing at FF gives the direction per tile. In the release run
+       of ``6100a76`` (record ``release_6100a76``) tile 3 is 1.0 ps early
+       and the other tiles 1.2 to 13.3 ps late, with hold slack into every
+       tile at least +26.9 ps (tile 9)
    * - C4
      - Registers that capture from a port, 30 ps early, launch into the next
        stage early: direct paths out of them miss hold by 25.3 ps at FF.
@@ -333,16 +335,19 @@ that build had started. Rows marked open are not covered by a passing run.
      - No change: the tree builder's leaves are taken as they come, and
        hold repair covers the paths.
      - open: register skew at FF, item 1 of the clock-tree check, reads
-       106.3 ps against 40 ps, with each leaf padded to its group's latest
-       (record ``release_6abb23e``)
+       64.1 ps against 40 ps in the release run of ``6100a76`` (record
+       ``release_6100a76``), after the ECO's leaf balance on the routed
+       parasitics; the ten latest registers are on one leaf that kept one
+       of its pads, and the gated registers alone read 32.7 ps
    * - C9
      - ``ICGx1`` into 23 fF takes 61.1 ps at FF and 133.7 ps at SS, so gated
        groups drift at SS from a balance set at FF.
      - low
      - No change; the drift was expected to stay within the SS skew limit.
-     - open: register skew at SS, item 1 of the clock-tree check, reads
-       129.9 ps against 60 ps, and 60.1 ps among the gated registers alone
-       (record ``release_6abb23e``)
+     - register skew at SS, item 1 of the clock-tree check, passes in the
+       release run of ``6100a76`` (record ``release_6100a76``) with 59.2 ps
+       against 60 ps, the gated registers reading 59.2 ps and the ungated
+       ones 54.0 ps
    * - C10
      - Shift mode: nothing states that ``clk`` and ``ring_clk`` stay
        asynchronous.
@@ -361,9 +366,13 @@ that build had started. Rows marked open are not covered by a passing run.
        stage and the ECO. The global route stage repairs setup alone
        (implementation, Global route).
      - ``scripts/check_clock_tree.py`` item 4 (at most one hold buffer per
-       flop); open: 12,088 hold buffers, 1.28 a flop (record
-       ``release_6abb23e``), 8,933 from the clock stage, none at global
-       route and 3,155 from the ECO. With hold repaired at global route as
+       flop); open: 11,065 hold buffers, 1.18 a flop, in the release run of
+       ``6100a76`` (record ``release_6100a76``), 8,933 from the clock stage
+       and 2,132 from the ECO once its clock balance had brought the routed
+       leaves back. The clock stage's buffers lie mostly on paths between
+       clock groups that share only the first tree buffers (record
+       ``top_tile_lead``). Release 1.2 had 12,088, 1.28 a flop (record
+       ``release_6abb23e``). With hold repaired at global route as
        well, the run of ``3564782`` had 12,633, 1.34 a flop (record
        ``release_3564782``), and that of ``b9fc8db`` 12,157, 1.29 a flop
        (record ``release_1_1``). Repairing setup alone there was first
@@ -380,9 +389,9 @@ that build had started. Rows marked open are not covered by a passing run.
        there, and a register more than 40 um from its leaf gets a leaf of
        its own (specification, Leaves).
      - sign-off clock slew at TT and port skew. Both pass in
-       the release run of ``6abb23e`` (record ``release_6abb23e``),
-       with clock slew 36.3 ps and port skew 24.7 ps at SS, 20.0 ps at TT
-       and 18.7 ps at FF. The run of ``b9fc8db`` (record ``release_1_1``) failed
+       the release run of ``6100a76`` (record ``release_6100a76``),
+       with clock slew 37.4 ps and port skew 21.3 ps at SS, 16.6 ps at TT
+       and 15.2 ps at FF. The run of ``b9fc8db`` (record ``release_1_1``) failed
        port skew at SS with 50.1 ps
    * - C12
      - A memory's leaf buffer placed just past the memory's halo draws its
@@ -391,8 +400,25 @@ that build had started. Rows marked open are not covered by a passing run.
      - medium
      - The buffer sits on the channel's nearest ground strap
        (specification, Leaves).
-     - sign-off IR passes in the release run of ``6abb23e`` (record
-       ``release_6abb23e``), VSS 1.43% with its worst point at
+     - sign-off IR passes in the release run of ``6100a76`` (record
+       ``release_6100a76``), VSS 1.43% with its worst point at
        ``clock_memory_10`` and VDD 1.88%, with the same figures as the runs
-       of ``b9fc8db`` and ``3564782`` (records ``release_1_1`` and
-       ``release_3564782``)
+       of ``b9fc8db``, ``3564782`` and ``6abb23e`` (records ``release_1_1``,
+       ``release_3564782`` and ``release_6abb23e``)
+
+   * - C13
+     - The clock stage balances the tree on the placement estimate, and the
+       routed wires of its long tree nets read up to twice the estimate's
+       delay: in release 1.2 the routed leaves arrived -31 to +88 ps from
+       the estimate at SS, the registers read 129.9 ps of skew where the
+       clock stage had read 65.9 ps, and E3 to E4 reached +46.1 ps.
+     - high
+     - The ECO sets the clock again on the routed parasitics before any
+       repair: each leaf toward its group's median and each tile's lead
+       toward its pair's feed registers, by the pads of the clock stage's
+       chains (specification, Leaves and Tiles).
+     - ``scripts/check_clock_tree.py`` and ``scripts/check_flat_timing.py``
+       in the release run of ``6100a76`` (record ``release_6100a76``): skew
+       59.2 ps at SS passes, E3 to E4 and flat timing pass; open: skew
+       64.1 ps at FF on one leaf whose first pad stays (record
+       ``top_tile_lead``)

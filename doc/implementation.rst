@@ -370,7 +370,7 @@ channel after global placement left the inverters that drive the tile pins
 behind and cost 148 ps on E3 to E4, so that move was dropped. Since the
 feed registers are kept per pair (record ``top_closure``), every feed meets
 the rule, and the floorplan check passes 16 of 16 items on the top of the
-release run of ``6abb23e`` (record ``release_6abb23e``).
+release run of ``6100a76`` (record ``release_6100a76``).
 
 Memories
 --------
@@ -605,7 +605,11 @@ route stage repaired setup alone in 7 min 49 s, passes as well (record
 ``release_6abb23e``). Its ECO finds more hold to repair (1,864 endpoints,
 -83.1 ps at FF, against 1,211 and -37.7 ps in the run of ``3564782``), and
 it legalizes 3,204 cells and routes 5,900 nets again, against 1,463 and
-2,899.
+2,899. In the release run of ``6100a76`` (record ``release_6100a76``) the
+ECO first sets the clock again on the routed parasitics (116 leaves and 8
+tiles changed); its repair then finds 1,813 endpoints at -46.7 ps,
+legalizes 2,194 cells and routes 4,581 nets again, and the top passes with
+setup +11.5 ps at SS and hold +5.7 ps at FF.
 
 Scan
 ====
@@ -634,8 +638,8 @@ top        16 on ``clk``, each through three tile        3,160 to 3,164
            1 on ``ring_clk``
 =========  ============================================  ==================  ===================
 
-The top's lengths are those of the release run of ``6abb23e`` (record
-``release_6abb23e``). At the top a tile
+The top's lengths are those of the release run of ``6100a76`` (record
+``release_6100a76``). At the top a tile
 chain is one unit of the order, entered at its ``scan_in[k]`` pin, and its
 length comes from the tile's own stitch report.
 Each top chain opens on its own flop nearest the scan input port, then

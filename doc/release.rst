@@ -2,6 +2,108 @@
 Aeolian-WGE releases
 ====================
 
+Release 1.3
+===========
+
+Release 1.3 delivers ``wge_top``, the 3D convolution weight-gradient engine,
+as one hard block for the compute cluster: twelve hardened ``wge_tile``
+instances, ten line and dY buffers and four accumulator banks under an
+L-shaped top level, on ASAP7 at 1.125 GHz (889 ps). Both levels read
+``SIGNOFF PASS`` from one ``make signoff`` run of 4 h 31 min, and every
+project check passes but the top's clock-tree check, which fails on register
+skew at FF and on hold buffers per flop. The design is not signed off.
+
+The one change from release 1.2 is in the top's ECO: before any repair it
+sets the clock again on the routed parasitics, each register leaf toward its
+group's median and each tile's lead toward its pair's feed registers
+(implementation, ECO). The clock stage balances the tree on the placement
+estimate, and the routed leaves of release 1.2 arrived -31 to +88 ps from
+it. With the change, flat timing passes at every tile, the register skew at
+SS falls from 129.9 to 59.2 ps, and the top carries 1,023 fewer hold
+buffers.
+
+Run of record
+-------------
+
+The release run is one ``make signoff`` from a clean checkout of commit
+``6100a76`` with an empty build folder, on 15 cores and 47 GiB, from
+2026-12-25 08:59:15 to 13:30:07 UTC. The tag ``v1.3`` stands on a later
+commit that adds the documents and records of this run. None of the files
+that the build reads differs from ``6100a76`` except ``signoff/pending``,
+whose keys are one fewer, so the verdicts and figures stand. The run
+record is ``runs/release_6100a76.rst``, with the stage times.
+
+Targets
+-------
+
+===========================================  =======================  ==========================================
+Target                                       Limit                    Release 1.3
+===========================================  =======================  ==========================================
+tile sign-off                                ``SIGNOFF PASS``         ``SIGNOFF PASS``, 28 checks
+tile setup and hold, SS and FF               >= 0                     +1.5 ps, +6.2 ps
+tile die area                                <= 4,484 um2             4,483.6 um2
+top sign-off                                 ``SIGNOFF PASS``         ``SIGNOFF PASS``, 30 checks
+top die area                                 <= 147,830 um2           147,825 um2
+top setup, SS                                >= 0                     +11.5 ps
+top hold, FF and TT                          >= 0                     +5.7 ps, +14.1 ps
+top data slew, SS                            <= 320 ps                318.6 ps
+top port skew, worst corner                  <= 44.45 ps              21.3 ps (SS)
+IR drop at the top, worst rail               <= 2%                    1.88% (``VDD``)
+IR drop, both levels summed                  <= 3% a rail             2.01% VDD, 1.58% VSS
+throughput, sustained workload               >= 90%                   92.2%
+operand latency, every tile                  4 edges                  4 edges at all twelve tiles
+SLVT share, tile and top                     <= 35%                   3.0%, 3.2%
+scan shift, every chain                      all chains               4 tile chains, 17 top chains
+feeds and channels                           floorplan rules          16 of 16
+DRC and LVS, both levels                     clean                    clean (DRC on sign-off's windows)
+E3 to E4 in flat timing, SS and FF           <= 30 ps                 +20.9 ps SS, +13.3 ps FF
+flat setup SS and hold FF                    >= 0                     +11.5 ps, +4.1 ps
+register clock skew at SS                    <= 60 ps                 59.2 ps
+release build time                           about 5 h                4 h 31 min
+register clock skew at FF                    <= 40 ps                 64.1 ps (open)
+hold buffers at the top                      <= 1 a flop              11,065, 1.18 a flop (open)
+===========================================  =======================  ==========================================
+
+Every figure is from the release run (``runs/release_6100a76.rst``).
+
+Open items
+----------
+
+=====================  =========================================  ===================================================
+Item                   Figure                                     Cause
+=====================  =========================================  ===================================================
+register skew at FF    64.1 ps (limit 40 ps)                      the ten latest registers hang on one leaf, whose
+                                                                  lag is the routed wire of the tree net above it;
+                                                                  the ECO's leaf balance keeps that net as routed
+                                                                  and could take out four of the leaf's five pads
+hold buffers           11,065, 1.18 a flop (limit 1.0)            8,933 from the clock stage, mostly on paths
+                                                                  between clock groups that share only the first
+                                                                  tree buffers, so the 5% derate takes almost their
+                                                                  whole clock paths
+=====================  =========================================  ===================================================
+
+Both stand in ``signoff/pending`` under the project's check
+``check_clock_tree``, after four attempts (record ``top_tile_lead``).
+
+Known limitations
+-----------------
+
+* A job is limited to W and W_out of at most 64 and to K_t times NQ of at
+  most 8, and a start beyond either is refused with ``CONFIG_ERROR``
+  (specification, Job limits).
+* The SRAM views are typical-only abstracts. Their power is the
+  specification's 1.8 mW a macro, an estimate, and their timing is the same
+  at every corner.
+* The top's Liberty models are written without derating. On this top they
+  match the routed database within 1.8 ps at SS and 1.5 ps at FF (integration
+  notes, Views).
+* One mutant of the top survives, an inverted clock at the
+  configuration-copy gate, which no port or register can observe
+  (verification, Surviving mutant of the top).
+* Sign-off's DRC runs on 305 of the top's 1,521 windows, as the command
+  does by default. Current density in the grid is not judged.
+* The worst data slew at SS is 318.6 ps, 1.4 ps under its limit.
+
 Release 1.2
 ===========
 

@@ -344,7 +344,7 @@ and then by x (record ``tile_scan_order``) and hold 6.0 mm of flop-to-flop
 wire, with hops of at most 15.6 um.
 
 The top passes on the routed ``6_final.odb`` of the release run of
-``6abb23e`` (record ``release_6abb23e``), as on record ``top_eco_rerun``,
+``6100a76`` (record ``release_6100a76``), as on record ``top_eco_rerun``,
 with the tile's ``6_final.odb``, in 86 s for 3,515 shift cycles. Every chain
 comes out after exactly the length that the database holds, with no unknown
 bit. On the first stitched placement of the top, a run with ``--flat`` took
@@ -473,7 +473,7 @@ Result
 
 The check passes on the routed databases of both levels, the tile of record
 ``release_1_1`` and the top of record ``top_eco_rerun``, and again in the
-release run of ``6abb23e`` (record ``release_6abb23e``), whose figures are
+release run of ``6100a76`` (record ``release_6100a76``), whose figures are
 given below.
 
 .. code-block:: none
@@ -484,7 +484,7 @@ given below.
 Database              Cells   SLVT   SLVT share  Flops not LVT  Clock cells not LVT
 ====================  ======  =====  ==========  =============  ===================
 tile ``6_final.odb``  20,602  626    3.0%        0 of 3,452     0 of 556
-top ``6_final.odb``   53,961  1,670  3.1%        0 of 9,413     3 of 4,409
+top ``6_final.odb``   52,734  1,669  3.2%        0 of 9,413     3 of 4,205
 ====================  ======  =====  ==========  =============  ===================
 
 The other cells are LVT, and no RVT or SRAM cell is used. The tile has 722
@@ -623,8 +623,8 @@ IR drop over both levels
 ``scripts/check_ir_sum.py`` adds the static drop of each rail in the tile's
 and the top's sign-off reports and fails above 3% on either rail, on a
 missing report or rail, and on an item it cannot read. On the tile of record
-``release_1_1`` and the top of the release run of ``6abb23e`` (record
-``release_6abb23e``) it passes with VDD at
+``release_1_1`` and the top of the release run of ``6100a76`` (record
+``release_6100a76``) it passes with VDD at
 2.01% (tile 0.12%, top 1.88%) and VSS at 1.58% (tile 0.15%, top 1.43%). With
 the top's first grid (records ``tile_rebuild`` and ``top_grid``) it had failed
 on VDD at 3.19%, of which 3.06% at the top. Failure case: a copy of the
@@ -645,19 +645,17 @@ to E4 skew of more than 30 ps at either corner, on a tile count other than
 twelve, and on any path it cannot read. It reads the netlists and parasitics
 that the sign-off runs of both levels leave under ``build/signoff``.
 
-Run on both levels of the release run of ``6abb23e`` (record
-``release_6abb23e``), it fails on the E3 to E4 skew alone. Setup reads
-+3.7 ps at SS and hold +0.6 ps at FF. E3 to E4 lies within -3.1 to
-+46.1 ps at SS, over 30 ps at tiles 1, 4, 5, 8 and 9 (30.3 to 46.1 ps), and
-within -6.3 to +30.2 ps at FF, where tile 8 is 0.2 ps over the limit. In the
-release run of ``3564782`` (record ``release_3564782``), as on record
-``top_eco_rerun``, setup had read +9.0 ps and hold +2.9 ps, and tile 8 had
-read +45.3 ps at SS and 30.0 ps at FF, which remains the best figure of the
-check. After the third round of
-the ECO of record ``top_rebuild`` (``runs/top_flat_timing.txt``) it had also
-failed setup (-3.2 ps at SS) and hold (-25.3 ps at FF). The skew miss stands
-in ``signoff/pending`` under ``check_flat_timing``. The only other row there
-is ``check_clock_tree``.
+Run on both levels of the release run of ``6100a76`` (record
+``release_6100a76``), it passes. Setup reads +11.5 ps at SS and hold
++4.1 ps at FF. E3 to E4 lies within -5.2 to +20.9 ps at SS and within -1.0
+to +13.3 ps at FF, and hold into every tile is at least +26.9 ps at FF. The
+ECO of that run set each tile's lead again on the routed parasitics (record
+``top_tile_lead``). In the release run of ``6abb23e`` (record
+``release_6abb23e``), whose ECO did not, the check had failed on the skew
+alone, with +46.1 ps at SS and +30.2 ps at FF at tile 8. After the third
+round of the ECO of record ``top_rebuild`` (``runs/top_flat_timing.txt``) it
+had also failed setup (-3.2 ps at SS) and hold (-25.3 ps at FF). The only
+row left in ``signoff/pending`` is ``check_clock_tree``.
 
 Failure case: ``tests/flat_probe/slow_tile_clock.py`` copies the tile's
 sign-off netlist and parasitics with eight times the capacitance on every
