@@ -23,8 +23,8 @@ when the top is built again. Each table names its source, one of these:
    * - Source
      - Run
    * - release top
-     - The routed top of the release 1.2 build (``make signoff`` at commit
-       ``6abb23e``, record ``release_6abb23e``) after its ECO, read from its
+     - The routed top of the release 1.3 build (``make signoff`` at commit
+       ``6100a76``, record ``release_6100a76``) after its ECO, read from its
        database.
    * - release sign-off
      - The sign-off run of the release top in the same build,
@@ -271,7 +271,7 @@ Level     Share  VDD                         VSS                         Source
 ========  =====  ==========================  ==========================  ===========================
 tile      1%     0.12% (0.86 mV)             0.15% (1.04 mV)             tile sign-off
 top       2%     1.88% (13.2 mV) at          1.43% (10.0 mV) at          release sign-off
-                 ``clock_pad_2_225_115149``  ``clock_memory_10``
+                 ``clock_memory_13``         ``clock_memory_10``
 sum       3%     2.01%                       1.58%                       ``scripts/check_ir_sum.py``
                                                                          on both sign-off runs
 ========  =====  ==========================  ==========================  ===========================
@@ -291,17 +291,17 @@ release sign-off.
 =====================================  ==========  ====================================
 Part                                   Power (mW)  Basis
 =====================================  ==========  ====================================
-top standard cells                     24.2        workload activity
+top standard cells                     23.8        workload activity
 twelve tiles                           109.6       9.129 mW each, from the tile
                                                    sign-off
-fourteen memories, from the models     56.6        clock-pin energy in the kit's memory
+fourteen memories, from the models     56.5        clock-pin energy in the kit's memory
                                                    models (3.17 to 3.19 mW a line or
                                                    dY bank, 6.19 to 6.20 mW an
                                                    accumulator bank)
 fourteen memories, added               25.2        1.8 mW each, the specification's
                                                    figure
-total                                  215.5
-current per rail at 0.70 V             308 mA      ``VDD`` in, the same on ``VSS``
+total                                  215.1
+current per rail at 0.70 V             307 mA      ``VDD`` in, the same on ``VSS``
 =====================================  ==========  ====================================
 
 Note that the memory models are abstract, so each memory figure here is an
@@ -335,7 +335,7 @@ constraints state. The tiles and memories are clocked from the same tree and
 are not counted as registers. A row of port registers holds the registers
 that its ports reach, or that drive its ports, in functional mode. The
 figures are from the release top. The means of all registers agree with
-those of its sign-off at SS and FF (517.3 and 307.2 ps).
+those of its sign-off at SS and FF (513.9 and 305.3 ps).
 
 .. list-table::
    :header-rows: 1
@@ -349,53 +349,53 @@ those of its sign-off at SS and FF (517.3 and 307.2 ps).
    * - ``clk``
      - all registers
      - 9,196
-     - 517.3 (483.4 to 613.2)
-     - 307.2 (288.3 to 394.6)
+     - 513.9 (485.8 to 544.9)
+     - 305.3 (289.6 to 353.6)
    * - ``clk``
      - X inputs (``x_data``, ``x_valid``)
      - 258
-     - 496.9 (494.4 to 528.7)
-     - 291.3 (288.9 to 312.3)
+     - 499.3 (496.8 to 511.9)
+     - 292.5 (290.1 to 302.7)
    * - ``clk``
      - dY inputs (``dy_data``, ``dy_valid``)
      - 258
-     - 499.9 (497.3 to 529.8)
-     - 294.2 (291.7 to 312.5)
+     - 503.8 (501.1 to 511.9)
+     - 296.5 (293.8 to 302.5)
    * - ``clk``
      - ``dw_ready``
      - 4
-     - 504.3 (497.8 to 513.9)
-     - 296.5 (293.1 to 304.1)
+     - 513.9 (507.2 to 517.0)
+     - 301.6 (295.2 to 303.9)
    * - ``clk``
      - ``x_ready``, ``dy_ready``
      - 2
-     - 529.2 (528.6 to 529.8)
-     - 312.1 (312.1 to 312.1)
+     - 511.7 (511.6 to 511.8)
+     - 302.1 (301.9 to 302.4)
    * - ``clk``
      - dW outputs (``dw_data``, ``dw_valid``)
      - 129
-     - 505.7 (492.6 to 511.2)
-     - 300.4 (291.8 to 303.9)
+     - 505.9 (492.5 to 517.0)
+     - 300.5 (291.8 to 304.0)
    * - ``ring_clk``
      - all registers
      - 217
-     - 139.0 (128.3 to 143.9)
-     - 81.7 (75.9 to 84.6)
+     - 138.3 (128.1 to 143.3)
+     - 81.1 (75.7 to 84.3)
    * - ``ring_clk``
      - ring inputs
      - 158
-     - 138.6 (128.3 to 141.2)
-     - 81.4 (75.9 to 83.3)
+     - 137.9 (128.1 to 140.6)
+     - 80.8 (75.7 to 82.8)
    * - ``ring_clk``
      - ring outputs
      - 50
-     - 139.9 (129.4 to 141.1)
-     - 82.3 (76.9 to 83.3)
+     - 139.1 (129.2 to 140.3)
+     - 81.7 (76.7 to 82.8)
 
 Sign-off holds each port register within 5% of the period, or 30 ps, of the
 mean, whichever is larger. The figures are from the sign-off of the ECO
-top. The X and dY beat registers, behind their own clock gates, are the
-earliest port registers at SS.
+top. The earliest port register is a dW output register at SS and TT and
+an X beat register at FF.
 
 .. list-table::
    :header-rows: 1
@@ -409,16 +409,16 @@ earliest port registers at SS.
      - Worst register
    * - ``clk``
      - 44.45
-     - 24.7
-     - 20.0
-     - 18.7
-     - ``u_drain.dw_data[11]``, early (SS); ``u_ingest.x_beat_data[167]``,
-       early (TT); ``g_feed[1].u_feed.op_x[104]``, late (FF)
+     - 21.3
+     - 16.6
+     - 15.2
+     - ``u_drain.dw_data[11]``, early (SS and TT);
+       ``u_ingest.x_beat_data[185]``, early (FF)
    * - ``ring_clk``
      - 250
-     - 10.6
-     - 7.5
-     - 5.8
+     - 10.2
+     - 7.1
+     - 5.4
      - ``u_ring.stall_request``, early
 
 Resets
@@ -541,20 +541,20 @@ Measured port slack
 
 Setup is given at SS and hold at FF, the corners at which each is worst, on
 the release top in functional mode, from the timing sessions. The output hold of
-the dW port agrees with its sign-off (33.2 ps at FF, 70.8 ps at SS).
+the dW port agrees with its sign-off (33.8 ps at FF, 72.1 ps at SS).
 
 ==========================  ===========  ======================================  =========
 Ports                       Setup, SS    Worst setup endpoint                    Hold, FF
 ==========================  ===========  ======================================  =========
-X inputs                    131.8 ps     ``u_ingest.x_ready`` register           7.0 ps
-dY inputs                   178.8 ps     ``u_ingest.dy_ready`` register          12.0 ps
-``dw_ready``                91.9 ps      enable of the dW output clock gate      22.4 ps
-``x_ready``, ``dy_ready``   86.3 ps      ``dy_ready``                            151.5 ps
-dW outputs                  177.3 ps     ``dw_data[110]``                        33.2 ps
-ring inputs                 2,244.4 ps   enable of the channels register's       13.9 ps
+X inputs                    103.5 ps     ``u_ingest.x_ready`` register           8.6 ps
+dY inputs                   173.1 ps     ``u_ingest.dy_ready`` register          11.5 ps
+``dw_ready``                70.9 ps      enable of the dW output clock gate      21.4 ps
+``x_ready``, ``dy_ready``   101.0 ps     ``dy_ready``                            146.1 ps
+dW outputs                  168.8 ps     ``dw_data[110]``                        33.8 ps
+ring inputs                 2,242.5 ps   enable of the frame register's          13.6 ps
                                          clock gate
-ring outputs                2,828.9 ps   ``ring_out_data[11]``                   49.2 ps
-resets, maximum delay       774.0 ps     first stage of ``u_rst_sync``           not checked
+ring outputs                2,830.9 ps   ``ring_out_data[30]``                   49.4 ps
+resets, maximum delay       776.9 ps     first stage of ``u_rst_sync``           not checked
 ==========================  ===========  ======================================  =========
 
 Shift mode
@@ -568,8 +568,8 @@ ports from ``clk``. Inputs are driven by a ``BUFx4_ASAP7_75t_L`` and each
 output drives 5 fF. The resets and the crossings keep their 889 ps maximum
 delays. ``scan_en`` is timed in shift mode only, so it must settle within
 3 ns of a shift edge and is not meant to switch at speed. In the release
-sign-off, shift mode reads setup +665.4 ps at SS, output setup +6,591.5 ps
-at SS, and hold +0.6 ps at FF, the same hold as functional mode.
+sign-off, shift mode reads setup +663.1 ps at SS, output setup +6,583.0 ps
+at SS, and hold +5.7 ps at FF, the same hold as functional mode.
 
 Test
 ====
@@ -660,10 +660,10 @@ registers are cleared too, unless a start handshake was still open, so
 Status
 ======
 
-Both levels read ``SIGNOFF PASS`` in the release 1.2 build, one ``make
-signoff`` run from an empty build folder. The project's clock-tree and
-flat-timing checks fail, so the block is not signed off. The open items are
-listed in ``signoff/pending``.
+Both levels read ``SIGNOFF PASS`` in the release 1.3 build, one ``make
+signoff`` run from an empty build folder. The project's clock-tree check
+fails, so the block is not signed off. The open items are listed in
+``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -679,21 +679,20 @@ listed in ``signoff/pending``.
      - tile sign-off
    * - top sign-off
      - pass
-     - ``SIGNOFF PASS``, 30 checks: setup +3.7 ps at SS, hold +0.6 ps at FF,
-       slew 303.1 ps at SS (limit 320 ps), clock-pin slew 36.3 ps at TT,
-       port skew 24.7 ps at SS, IR drop 1.88% (``VDD``), DRC, LVS and
+     - ``SIGNOFF PASS``, 30 checks: setup +11.5 ps at SS, hold +5.7 ps at FF,
+       slew 318.6 ps at SS (limit 320 ps), clock-pin slew 37.4 ps at TT,
+       port skew 21.3 ps at SS, IR drop 1.88% (``VDD``), DRC, LVS and
        routing clean
      - release sign-off
    * - clock tree
      - open
-     - register skew 129.9 ps at SS and 106.3 ps at FF (limits 60 ps and
-       40 ps), 12,088 hold buffers, 1.28 a flop (limit 1.0)
+     - register skew 59.2 ps at SS and 64.1 ps at FF (limits 60 ps and
+       40 ps), 11,065 hold buffers, 1.18 a flop (limit 1.0)
      - ``scripts/check_clock_tree.py`` on the release top
    * - flat timing with the tiles' netlists
-     - open
-     - setup +3.7 ps at SS and hold +0.6 ps at FF pass. The E3 to E4 skew
-       is over 30 ps at SS at tiles 1, 4, 5, 8 and 9 (up to 46.1 ps at
-       tile 8) and at FF at tile 8 (30.2 ps)
+     - pass
+     - setup +11.5 ps at SS, hold +4.1 ps at FF, E3 to E4 skew at most
+       20.9 ps at SS (tile 3) and 13.3 ps at FF (tile 10), limit 30 ps
      - ``scripts/check_flat_timing.py`` on the release top
    * - IR drop over both levels
      - pass
@@ -764,9 +763,9 @@ output wire), against a 5 ps tolerance, so the check failed on that top. On the 
 the ``make signoff`` run of ``b9fc8db`` (record ``release_1_1``; ``make handoff`` and ``make
 handoff-check`` in that build), every arc is within 1.8 ps at SS and 1.5 ps
 at FF without derating, and 1.9 and 1.6 ps with it (``dw_valid``, clock to
-output): ``port model: PASS``. On the release 1.2 top (``make handoff``
+output): ``port model: PASS``. On the release 1.3 top (``make handoff``
 and ``make handoff-check`` in the release build) the check gave 1.8 ps at SS
-and 1.4 ps at FF without derating, and 1.9 and 1.5 ps with it, at the same
+and 1.5 ps at FF without derating, and 1.9 and 1.6 ps with it, at the same
 arc.
 
 The kit's technology LEF has no overlap layer, so the top's abstract gives

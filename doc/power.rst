@@ -41,7 +41,7 @@ matches by name. The scope is ``power_bench/bench/dut`` for the top and
 Level     Pins     From SAIF  Clock pins, see below  Not annotated
 ========  =======  =========  =====================  ===============
 wge_tile  69,692   67,766     1,926                  0
-wge_top   166,392  155,925    10,467                 0
+wge_top   163,938  153,883    10,055                 0
 ========  =======  =========  =====================  ===============
 
 OpenSTA gives a clock pin that its activity propagation never reaches the
@@ -52,7 +52,7 @@ which all of them do.
 
 OpenSTA also never propagates activity across a clock-to-output arc of a
 macro, so the outputs of the memories and the tiles, and everything that
-they alone drive, would read zero activity (6,026 pins at the top). The top
+they alone drive, would read zero activity (6,026 pins on an earlier top). The top
 session therefore reads generated copies of the memory and tile views in
 which those arcs start from a data input (``ce_in``, ``ren_in``,
 ``op_load``). Their output slew tables depend on the load alone, so the slews
@@ -106,7 +106,7 @@ instead of simulating again, and needs that run's ``run.log`` beside it.
 The script runs ``scripts/power_report.tcl`` in one OpenROAD session for each
 level and corner. A tile session reads the SAIF file once for each of the
 twelve scopes. At most two threads are used. The simulation takes 20 to
-30 minutes, mostly to compile, and the four sessions about 5 minutes.
+30 minutes, mostly to compile, and the four sessions 5 to 7 minutes.
 
 ====================  ===============================================================
 Output                Contents
@@ -135,7 +135,7 @@ The figures come from ``python3 scripts/power_report.py --top-odb
 build/flow/results/asap7/wge_top/base/6_final.odb --top-spef
 'build/signoff/wge_top/parasitics/{corner}.spef' --out build/power
 --threads 2``, run on 2026-12-25 on the release top of the ``make signoff``
-run of ``6abb23e`` (record ``release_6abb23e``), with the SPEF files that
+run of ``6100a76`` (record ``release_6100a76``), with the SPEF files that
 its sign-off extracted. The workload simulation ran on the routed netlists
 of that build. The tile is the tile of the same build
 (``build/flow/results/asap7/wge_tile/base/6_final.odb`` with its sign-off's
@@ -164,31 +164,32 @@ The top:
 Class                   SS, mW   TT, mW   Instances
 ======================  =======  =======  =========
 tiles                   92.20    109.67   12
-logic                   4.17     4.79     27,267
+logic                   4.19     4.81     27,267
 flops, data and output  1.26     1.28     9,413
 flops, clock pins       4.40     5.39     9,413
-clock tree              9.79     11.97    5,193
-hold buffers            0.40     0.39     12,088
+clock tree              9.53     11.65    4,989
+hold buffers            0.33     0.31     11,065
 memories (estimate)     25.20    25.20    14
-total                   137.42   158.69
+total                   137.12   158.32
 ======================  =======  =======  =========
 
-Outside the tiles the top draws 45.22 mW at SS and 49.02 mW at TT, and its
-own cells 20.02 and 23.82 mW. Clock power (tree and flop clock pins) is 73%
-of the top's own cells at TT: 5,193 tree cells, with the leaf pads and the
+Outside the tiles the top draws 44.91 mW at SS and 48.65 mW at TT, and its
+own cells 19.71 and 23.45 mW. Clock power (tree and flop clock pins) is 73%
+of the top's own cells at TT: 4,989 tree cells, with the leaf pads and the
 far registers' own leaves, against 2,203 in the earlier top of record
-(``top_rebuild``, 7.90 mW of tree at TT). The top has 12,088 hold buffers
-(1.28 a flop), against 12,633 in the release 1.1 top, because its global
-route stage no longer repairs hold, as described in the implementation
-(Global route). They are 22% of the top's cells but draw 0.39 mW, since
-their outputs change on few cycles.
+(``top_rebuild``, 7.90 mW of tree at TT). The top has 11,065 hold buffers
+(1.18 a flop), against 12,088 in the release 1.2 top, because its ECO sets
+the clock again on the routed parasitics before the repair, which then finds
+less hold to repair, as described in the implementation (ECO). They are 21%
+of the top's cells but draw 0.31 mW, since their outputs change on few
+cycles.
 The closure rebuild's top (record ``top_closure``, 4,466 tree cells and
 10,863 hold buffers) read 157.33 mW at TT in the same split.
 
 The top's figure at sign-off
 ============================
 
-The sign-off power check reports 215.5 mW for the top at TT, more than the
+The sign-off power check reports 215.1 mW for the top at TT, more than the
 twelve tiles together (109.6 mW at its 9.129 mW per tile). The difference is
 the memories. Their Liberty views are not empty. Every clock pin carries an
 internal energy of 1.345 pJ a transition, and every macro 128.9 uW of
@@ -206,16 +207,16 @@ Part of the top at TT                           This script mW
 twelve tiles                                    109.67
 memory views, clock-pin energy and leakage      56.53
 memory estimate, 1.8 mW per macro               25.20
-the top's own cells                             23.82
-total                                           215.22
+the top's own cells                             23.45
+total                                           214.85
 ==============================================  ==============
 
-Sign-off's total for the same database is 215.45 mW. So 81.7 mW of the
-105.6 mW outside the tiles are the 14 memories, counted once from the
+Sign-off's total for the same database is 215.09 mW. So 81.7 mW of the
+105.2 mW outside the tiles are the 14 memories, counted once from the
 views' fixed energy at the full clock rate and once more as the estimate.
-The top's own cells draw 21.7% of what the tiles draw; neither the clock
-tree (12.0 mW) nor the hold buffers (0.4 mW) explain the figure. With the
-estimate alone, as in the tables above, the top is 158.7 mW at TT. The
+The top's own cells draw 21.4% of what the tiles draw; neither the clock
+tree (11.7 mW) nor the hold buffers (0.3 mW) explain the figure. With the
+estimate alone, as in the tables above, the top is 158.3 mW at TT. The
 memory figure thus rests on an assumption rather than on the layout, and for
 the same run it lies between 25.2 and 81.7 mW. In this run ``ce_in`` of the
 line and dY banks is high for 27.9% of the time, and ``ren_in`` and
