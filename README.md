@@ -79,7 +79,7 @@ ECO).
   top's Liberty models against its routed database (`make handoff-check`:
   every arc within 1.8 ps at SS and 1.5 ps at FF on the release 1.3 top);
   the power split by class (`doc/power.rst`); CI (`make ci`: 18 passed,
-  0 failed in a fresh clone of `b15f914` with an empty HOME).
+  0 failed in a fresh clone of `d1b6bc0`, tag `v1.3`, with an empty HOME).
 * **Open,** with its figures and cause in `signoff/pending` and
   `runs/release_6100a76.rst`, after four attempts: the clock-tree check,
   on register skew at FF (64.1 ps against 40 ps, the ten latest registers
