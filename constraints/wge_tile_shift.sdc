@@ -11,9 +11,6 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# scan enable is held high while shifting
-set_case_analysis 1 [get_ports scan_en]
-
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -21,7 +18,7 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set tester [at_mean_arrival clk]
 
-# every port at 30% of the shift period
+# every port at 30% of the shift period, scan_en included, which is timed like the other inputs
 set_input_delay {*}$tester -max 3000 [all_inputs -no_clocks]
 set_input_delay {*}$tester -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$tester -max 3000 [all_outputs]

@@ -18,9 +18,6 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
 
-# scan enable is held high while shifting
-set_case_analysis 1 [get_ports scan_en]
-
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -43,6 +40,15 @@ set_output_delay {*}$ring -max 3000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 set_input_delay {*}$tester -max 3000 [get_ports {x_data[*] x_valid dy_data[*] dy_valid dw_ready scan_en scan_in[*]}]
 set_input_delay {*}$tester -min 0 [get_ports {x_data[*] x_valid dy_data[*] dy_valid dw_ready scan_en scan_in[*]}]
+
+# scan_en is timed like the other tester inputs, settled 3 ns after a shift edge; it reaches registers of
+# both clocks, so it is given against each, and each of its paths is timed against the clock of the
+# register that it reaches: counted from the other clock's edge, the same tester edge would be taken for
+# a crossing between the domains
+set_input_delay {*}$ring -max 3000 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
 set_output_delay {*}$tester -max 3000 [get_ports {x_ready dy_ready dw_data[*] dw_valid scan_out[*]}]
 set_output_delay {*}$tester -min 0 [get_ports {x_ready dy_ready dw_data[*] dw_valid scan_out[*]}]
 

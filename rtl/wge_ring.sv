@@ -71,6 +71,10 @@ module wge_ring (
   logic stall_ack;
   logic start_ack_sync;
   logic stall_ack_sync;
+  logic start_ready;
+  logic start_ready_sync;
+  logic busy_cross;
+  logic done_cross;
   logic busy_sync;
   logic done_sync;
 
@@ -86,15 +90,21 @@ module wge_ring (
     .q   (stall_ack_sync)
   );
 
+  wge_sync u_start_ready_sync (
+    .clk (ring_clk),
+    .d   (start_ready),
+    .q   (start_ready_sync)
+  );
+
   wge_sync u_busy_sync (
     .clk (ring_clk),
-    .d   (job_busy),
+    .d   (busy_cross),
     .q   (busy_sync)
   );
 
   wge_sync u_done_sync (
     .clk (ring_clk),
-    .d   (job_done),
+    .d   (done_cross),
     .q   (done_sync)
   );
 
@@ -134,15 +144,26 @@ module wge_ring (
   // held requests
   // A START or STALLS request always passes through the held register, so
   // the start decision sees the derived values of every earlier write.
+  // An accepted START stays open in the node until its job has started. Its
+  // request is raised only while the compute side reports itself ready (out
+  // of reset, tiles released, armed), and withdrawn unanswered if the compute
+  // side stops being ready, since that side then takes no request until it
+  // has seen the request low; the node raises it again once the compute side
+  // is ready. A request that the compute side may still take is never
+  // dropped, a ring reset included, so the configuration stays as the job
+  // copies it whatever the ratio of the clocks.
   logic start_request;
+  logic start_open;
   logic start_pending;
   logic stall_request;
   logic config_error;
   logic engine_busy;
   logic start_idle;
+  logic start_accept;
   logic start_raise;
   logic start_refuse;
   logic start_finish;
+  logic start_drop;
   logic stall_raise;
   logic stall_finish;
   logic output_free;
@@ -150,10 +171,12 @@ module wge_ring (
   logic move;
 
   assign engine_busy = busy_sync | start_pending;
-  assign start_idle = held_valid & source_start & ~start_request & ~start_ack_sync;
-  assign start_raise = start_idle & ~config_error & ~engine_busy;
+  assign start_idle = held_valid & source_start & ~start_open & ~start_request & ~start_ack_sync;
+  assign start_accept = start_idle & ~config_error & ~engine_busy;
   assign start_refuse = start_idle & (config_error | engine_busy);
-  assign start_finish = held_valid & source_start & start_request & start_ack_sync;
+  assign start_raise = (start_accept | start_open) & ~start_request & ~start_ack_sync & start_ready_sync;
+  assign start_finish = held_valid & source_start & start_open & start_request & start_ack_sync;
+  assign start_drop = start_ack_sync ? (~start_open | (move & start_finish)) : ~start_ready_sync;
   assign stall_raise = held_valid & source_stalls & ~stall_request & ~stall_ack_sync;
   assign stall_finish = held_valid & source_stalls & stall_request & stall_ack_sync;
   assign output_free = ~ring_out_valid | ring_out_ready;
@@ -161,21 +184,31 @@ module wge_ring (
   assign move = source_valid & output_free & source_done;
 
   always_ff @(posedge ring_clk) begin
-    if (ring_reset) begin
-      start_request <= 1'b0;
-    end else if (start_raise) begin
+    if (start_request) begin
+      if (start_drop) begin
+        start_request <= 1'b0;
+      end
+    end else if (~ring_reset & start_raise) begin
       start_request <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset) begin
+      start_open <= 1'b0;
+    end else if (start_accept) begin
+      start_open <= 1'b1;
     end else if (move & start_finish) begin
-      start_request <= 1'b0;
+      start_open <= 1'b0;
     end
   end
 
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       start_pending <= 1'b0;
-    end else if (start_raise) begin
+    end else if (start_accept) begin
       start_pending <= 1'b1;
-    end else if (~start_request & ~start_ack_sync) begin
+    end else if (~start_open & ~start_request & ~start_ack_sync) begin
       start_pending <= 1'b0;
     end
   end
@@ -438,7 +471,7 @@ module wge_ring (
     if (ring_reset) begin
       config_error_flag <= 1'b0;
       start_dropped <= 1'b0;
-    end else if (start_raise) begin
+    end else if (start_accept) begin
       config_error_flag <= 1'b0;
       start_dropped <= 1'b0;
     end else if (move & start_refuse & config_error) begin
@@ -457,8 +490,11 @@ module wge_ring (
   logic [47:0] forward;
   logic        output_clk;
 
+  // busy_cross falls two clk edges after done_cross rises, so the node reads
+  // both high for a while at a job's end, never both low; it reads that as
+  // busy
   assign status_busy = busy_sync | start_pending;
-  assign status_done = done_sync & ~start_pending;
+  assign status_done = done_sync & ~busy_sync & ~start_pending;
 
   always_comb begin
     case (source_addr)
@@ -497,10 +533,28 @@ module wge_ring (
     ring_out_data <= source_local ? response : forward;
   end
 
+  // job status toward the ring domain
+  // job_busy falls and job_done rises at one edge. The crossing copies hold
+  // busy two edges longer, so done_cross rises two clk periods before
+  // busy_cross falls, more than the 889 ps bound on either path.
+  logic busy_delay_1;
+  logic busy_delay_2;
+
+  always_ff @(posedge clk) begin
+    busy_delay_1 <= job_busy;
+    busy_delay_2 <= busy_delay_1;
+    busy_cross <= job_busy | busy_delay_1 | busy_delay_2;
+    done_cross <= job_done;
+  end
+
   // start handshake, compute side
-  // During a compute reset the acknowledge follows the synchronized request,
-  // so a request raised before or during the reset never starts a job.
+  // The compute side takes a request only once it has seen the request low
+  // since its last reset (armed), so a request that was high through the
+  // reset, such as a ring domain's random state while ring_clk has not yet
+  // run, never starts a job. The reset clears the acknowledge; a request that
+  // meets the reset unanswered is withdrawn by the node and raised again.
   logic start_request_sync;
+  logic start_armed;
   logic start_take;
   logic copy_clk;
 
@@ -510,16 +564,28 @@ module wge_ring (
     .q   (start_request_sync)
   );
 
-  assign start_take = start_request_sync & ~start_ack & tiles_released;
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      start_armed <= 1'b0;
+    end else if (~start_request_sync) begin
+      start_armed <= 1'b1;
+    end
+  end
+
+  assign start_take = start_request_sync & ~start_ack & start_armed & tiles_released;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      start_ack <= start_request_sync;
+      start_ack <= 1'b0;
     end else if (start_take) begin
       start_ack <= 1'b1;
     end else if (~start_request_sync) begin
       start_ack <= 1'b0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    start_ready <= ~core_reset & tiles_released & start_armed;
   end
 
   always_ff @(posedge clk) begin
@@ -602,9 +668,11 @@ module wge_ring (
     end
   end
 
+  // A compute reset clears the snapshot only while no acknowledge is up, so
+  // the held data never change while the node may read them.
   wge_clock_gate u_snapshot_gate (
     .clk         (clk),
-    .enable      (stall_take | core_reset),
+    .enable      (stall_take | (core_reset & ~stall_ack)),
     .test_enable (scan_en),
     .gated_clk   (snapshot_clk)
   );

@@ -41,20 +41,20 @@ reason = "asynchronous reset pins, each through a two-flop synchronizer in its o
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_addrgen.job_busy", "u_addrgen.job_done", "u_ring.start_request", "u_ring.start_ack", "u_ring.stall_request", "u_ring.stall_ack"]
-reason = "levels of the start and stall handshakes and of the job status, each held until the other side has answered, so a two-flop synchronizer takes them"
+from = ["u_ring.start_request", "u_ring.start_ack", "u_ring.start_ready", "u_ring.stall_request", "u_ring.stall_ack", "u_ring.busy_cross", "u_ring.done_cross"]
+reason = "single-bit levels, each through a two-flop synchronizer: the requests and acknowledges of the start and stall handshakes, each held until the other side has answered (the node withdraws a start request unanswered only while the compute side reports itself not ready, and that side then takes no request until it has seen the request low); the compute side's readiness; and the job status copies, of which done_cross rises two clk periods before busy_cross falls at a job's end, more than the 889 ps bound on either path, so the node never reads both low, while at a start the open START hides both"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.frame_w", "u_ring.frame_h", "u_ring.frame_t", "u_ring.kernel_kt", "u_ring.kernel_kh", "u_ring.kernel_kw", "u_ring.kernel_dt", "u_ring.kernel_dh", "u_ring.kernel_dw", "u_ring.kernel_ph", "u_ring.kernel_pw", "u_ring.channels_nq", "u_ring.derived_pt", "u_ring.derived_wout", "u_ring.derived_hout", "u_ring.derived_items", "u_ring.derived_ring_log", "u_ring.derived_chunks"]
 to = ["u_ring.cfg_w", "u_ring.cfg_h", "u_ring.cfg_t", "u_ring.cfg_kt", "u_ring.cfg_kh", "u_ring.cfg_kw", "u_ring.cfg_dt", "u_ring.cfg_dh", "u_ring.cfg_dw", "u_ring.cfg_ph", "u_ring.cfg_pw", "u_ring.cfg_nq", "u_ring.cfg_pt", "u_ring.cfg_wout", "u_ring.cfg_hout", "u_ring.cfg_items", "u_ring.cfg_ring_log", "u_ring.cfg_chunks"]
-reason = "the node holds the START packet, and every write behind it, until the synchronized acknowledge closes the handshake, so the job registers are stable while the copy's clock gate opens on start_take, which follows the synchronized start_request"
+reason = "the node holds the START packet, and every write behind it, until the synchronized acknowledge closes the handshake, and a ring reset clears the registers only once no request is up and no acknowledge is seen, so the job registers are stable while the copy's clock gate opens on start_take, which follows the synchronized start_request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.stall_snapshot"]
 to = ["u_ring.ring_out_data"]
-reason = "the snapshot loads on stall_take and the node sends it only after the synchronized stall acknowledge, and no new snapshot is taken until the node has dropped its request"
+reason = "the snapshot loads on stall_take, or on a compute reset only while the acknowledge is low, so it never changes while the acknowledge is up; the node sends it only after the synchronized acknowledge and drops its request only once it has sent it"
 
 # bump sites, each a 16 um pad over an M9 strap of its rail, taken as five points along the strap under the pad:
 # VDD on every other VDD strap from x = 18.58 um at y = 25 + 50k um, VSS on the VSS straps 12.5 um east of them

@@ -39,11 +39,23 @@ module ring_tb;
   // ring_clk included, so that no crossing relies on the ratio of the clocks
   realtime clk_half = 0.4445;
 
+  // +done_skew=NS: job_done reaches each node this much later than job_busy,
+  // as a routed path may, within the 889 ps bound on every crossing
+  realtime done_skew = 0.8;
+
+  // +late_ring: ring_clk starts only after the compute domain has left
+  // reset, with a start request high in the target node's random state
+  bit late_ring = 1'b0;
+  bit ring_run = 1'b1;
+
   initial begin
     void'($value$plusargs("clk_half=%f", clk_half));
+    void'($value$plusargs("done_skew=%f", done_skew));
+    late_ring = $test$plusargs("late_ring");
+    ring_run = !late_ring;
   end
 
-  always #2.5 ring_clk = ~ring_clk;
+  always #2.5 ring_clk = ring_run ? ~ring_clk : ring_clk;
   always #(clk_half) clk = ~clk;
 
   logic reset_sync;
@@ -73,6 +85,7 @@ module ring_tb;
   logic        job_start [NODES];
   logic        job_busy [NODES];
   logic        job_done [NODES];
+  logic        job_done_late [NODES];
   logic [31:0] stall_count [NODES];
   logic        finish_job [NODES];
   int          start_total [NODES];
@@ -131,7 +144,7 @@ module ring_tb;
       .core_reset     (core_reset),
       .tiles_released (tiles_released),
       .job_busy       (job_busy[node]),
-      .job_done       (job_done[node]),
+      .job_done       (job_done_late[node]),
       .stall_count    (stall_count[node]),
       .job_start      (job_start[node]),
       .cfg_w          (w),
@@ -172,6 +185,10 @@ module ring_tb;
       end
     end
 
+    always @(job_done[node]) begin
+      job_done_late[node] <= #(done_skew) job_done[node];
+    end
+
     always @(posedge clk) begin
       if (job_start[node] === 1'b1) begin
         start_total[node] = start_total[node] + 1;
@@ -210,6 +227,7 @@ module ring_tb;
   logic [47:0] responses [$];
   realtime     response_times [$];
   logic        ring_in_reset = 1'b0;
+  realtime     last_response_time = 0;
 
   initial begin
     link_valid[0] = 1'b0;
@@ -265,7 +283,7 @@ module ring_tb;
       response = 48'hx;
     end else begin
       response = responses.pop_front();
-      void'(response_times.pop_front());
+      last_response_time = response_times.pop_front();
     end
   endtask
 
@@ -341,16 +359,42 @@ module ring_tb;
   int          starts;
 
   initial begin
-    // both domains in reset; ports closed
-    repeat (4) @(negedge ring_clk);
-    ring_in_reset = 1'b1;
-    repeat (4) @(negedge ring_clk);
-    rst_n = 1'b1;
-    ring_rst_n = 1'b1;
-    @(posedge ring_clk);
-    @(posedge ring_clk);
-    #0.1;
-    ring_in_reset = 1'b0;
+    if (late_ring) begin
+      // the ring domain's flops hold what they powered up with, here a start
+      // request, while clk runs and the compute domain leaves reset
+      // (a job_start pulse before the compute reset has taken hold is
+      // aborted by it, so counting starts with the reset)
+      force g_node[TARGET].u_ring.start_request = 1'b1;
+      repeat (20) @(negedge clk);
+      check(core_reset == 1'b1, "compute reset asserted");
+      start_total[TARGET] = 0;
+      rst_n = 1'b1;
+      repeat (100) @(negedge clk);
+      check(start_total[TARGET] == 0, "no job from a request of the ring domain's power-up state");
+      release g_node[TARGET].u_ring.start_request;
+      ring_run = 1'b1;
+      repeat (4) @(negedge ring_clk);
+      ring_in_reset = 1'b1;
+      repeat (8) @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+      @(posedge ring_clk);
+      @(posedge ring_clk);
+      #0.1;
+      ring_in_reset = 1'b0;
+      repeat (20) @(negedge ring_clk);
+      check(start_total[TARGET] == 0, "no job once ring_clk runs and its reset has ended");
+    end else begin
+      // both domains in reset; ports closed
+      repeat (4) @(negedge ring_clk);
+      ring_in_reset = 1'b1;
+      repeat (4) @(negedge ring_clk);
+      rst_n = 1'b1;
+      ring_rst_n = 1'b1;
+      @(posedge ring_clk);
+      @(posedge ring_clk);
+      #0.1;
+      ring_in_reset = 1'b0;
+    end
     ready_percent = 70;
 
     // identification through every hop
@@ -512,17 +556,63 @@ module ring_tb;
     read_check(TARGET, ADDR_STATUS, 32'd0, "STATUS during a compute reset");
     read_check(TARGET, ADDR_FRAME, GOOD_FRAME, "FRAME kept through a compute reset");
 
-    // a start during the compute reset gets its response but no job
+    // a START taken during the compute reset is held until every tile has
+    // left reset, then starts its job, and only then is answered
     starts = start_total[TARGET];
-    write(TARGET, ADDR_CONTROL, 32'h1);
-    repeat (12) @(negedge ring_clk);
-    check(start_total[TARGET] == starts, "no job from a start during the compute reset");
-    rst_n = 1'b1;
-    repeat (12) @(negedge ring_clk);
-    check(start_total[TARGET] == starts, "no job from an old request after the compute reset");
-    read_check(TARGET, ADDR_STATUS, 32'd0, "STATUS after the compute reset");
+    fork
+      begin
+        send(packet(OP_WRITE, TARGET, ADDR_CONTROL, 32'h1));
+      end
+      begin
+        repeat (12) @(negedge ring_clk);
+        check(responses.size() == 0, "START held during the compute reset");
+        check(start_total[TARGET] == starts, "no job during the compute reset");
+        rst_n = 1'b1;
+      end
+    join
+    receive(response);
+    check_response(response, ADDR_CONTROL, 32'd0, "START response after the compute reset");
+    check(start_total[TARGET] == starts + 1, "job of a START taken during the compute reset");
+    check(start_time[TARGET] < last_response_time, "job started before the START response left");
+    read_check(TARGET, ADDR_STATUS, BUSY, "STATUS after a START taken during the compute reset");
+
+    // the same with W 8, H 2, T 1, a 1x1x1 kernel and NQ 1, the START taken
+    // 2 to 23 clk cycles after rst_n falls, rst_n low 200 clk cycles in all
+    ready_percent = 100;
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      end_job(TARGET);
+      write(TARGET, ADDR_FRAME, 32'h0001_0208);
+      write(TARGET, ADDR_KERNEL, 32'h0011_1111);
+      write(TARGET, ADDR_CHANNELS, 32'h0000_0001);
+      starts = start_total[TARGET];
+      @(negedge clk);
+      #(0.17 * attempt);
+      rst_n = 1'b0;
+      fork
+        begin
+          repeat (2 + 4 * attempt) @(negedge clk);
+          send(packet(OP_WRITE, TARGET, ADDR_CONTROL, 32'h1));
+        end
+        begin
+          repeat (200) @(negedge clk);
+          check(responses.size() == 0, $sformatf("START held through the compute reset, attempt %0d", attempt));
+          check(start_total[TARGET] == starts, $sformatf("no job during the compute reset, attempt %0d", attempt));
+          rst_n = 1'b1;
+        end
+      join
+      receive(response);
+      check_response(response, ADDR_CONTROL, 32'd0, "START response after the compute reset");
+      check(start_total[TARGET] == starts + 1, $sformatf("one job after the compute reset, attempt %0d", attempt));
+      check(start_time[TARGET] < last_response_time, "job started before the START response left");
+      check(cfg_w == 7'd8 && cfg_h == 8'd2 && cfg_t == 8'd1 && cfg_items == 6'd1, "configuration copy after the compute reset");
+      read_check(TARGET, ADDR_STATUS, BUSY, $sformatf("STATUS after the compute reset, attempt %0d", attempt));
+    end
+    ready_percent = 70;
+    configure(TARGET);
 
     // start waits for the tiles to be released
+    end_job(TARGET);
+    starts = start_total[TARGET];
     hold_tiles = 1'b1;
     repeat (4) @(negedge ring_clk);
     fork
@@ -539,9 +629,10 @@ module ring_tb;
     receive(response);
     check_response(response, ADDR_CONTROL, 32'd0, "START response after the tiles are released");
     check(start_total[TARGET] == starts + 1, "job started after the tiles are released");
-    read_check(TARGET, ADDR_STATUS, BUSY, "STATUS of the job after the compute reset");
+    read_check(TARGET, ADDR_STATUS, BUSY, "STATUS of the job after the tiles are released");
 
-    // compute reset with a START held in the node
+    // compute reset with a START held in the node: the START stays held and
+    // starts its job once the tiles have left the reset
     end_job(TARGET);
     hold_tiles = 1'b1;
     repeat (4) @(negedge ring_clk);
@@ -554,18 +645,106 @@ module ring_tb;
         repeat (10) @(negedge ring_clk);
         rst_n = 1'b0;
         repeat (10) @(negedge ring_clk);
+        check(responses.size() == 0, "START held through a compute reset");
         hold_tiles = 1'b0;
         rst_n = 1'b1;
       end
     join
     receive(response);
     check_response(response, ADDR_CONTROL, 32'd0, "held START answered after a compute reset");
-    repeat (20) @(negedge ring_clk);
-    check(start_total[TARGET] == starts, "held START does not start a job after a compute reset");
-    read_check(TARGET, ADDR_STATUS, 32'd0, "STATUS after a held START and a compute reset");
+    check(start_total[TARGET] == starts + 1, "held START starts its job after a compute reset");
+    read_check(TARGET, ADDR_STATUS, BUSY, "STATUS after a held START and a compute reset");
+
+    // STATUS read in every ring cycle across a job's end, with job_done
+    // reaching the node done_skew later than job_busy: only BUSY, then DONE
+    ready_percent = 100;
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      logic [31:0] seen [$];
+      seen.delete();
+      end_job(TARGET);
+      write(TARGET, ADDR_CONTROL, 32'h1);
+      fork
+        begin
+          for (int index = 0; index < 24; index++) begin
+            send(packet(OP_READ, TARGET, ADDR_STATUS, 32'd0));
+          end
+        end
+        begin
+          repeat (8 + attempt % 4) @(negedge ring_clk);
+          #(0.047 * attempt);
+          end_job(TARGET);
+        end
+        begin
+          for (int index = 0; index < 24; index++) begin
+            receive(response);
+            seen.push_back(response[31:0]);
+          end
+        end
+      join
+      for (int index = 0; index < 24; index++) begin
+        if (!(seen[index] == BUSY || seen[index] == DONE) || (index > 0 && seen[index - 1] == DONE && seen[index] != DONE)) begin
+          $display("FAIL STATUS at a job's end, attempt %0d read %0d: %h", attempt, index, seen[index]);
+          errors++;
+        end
+      end
+      check(seen[0] == BUSY && seen[23] == DONE, $sformatf("STATUS goes from BUSY to DONE, attempt %0d", attempt));
+    end
+    ready_percent = 70;
+
+    // a ring reset one to four ring cycles after a START: a job that starts
+    // copies the whole configuration, whatever the ratio of the clocks
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      configure(TARGET);
+      starts = start_total[TARGET];
+      send(packet(OP_WRITE, TARGET, ADDR_CONTROL, 32'h1));
+      repeat (attempt % 4) @(negedge ring_clk);
+      ring_reset_pulse(8);
+      repeat (400) @(negedge clk);
+      responses.delete();
+      response_times.delete();
+      if (start_total[TARGET] != starts) begin
+        check(start_total[TARGET] == starts + 1, $sformatf("one job for a START that a ring reset met, attempt %0d", attempt));
+        check(cfg_w == 7'd16 && cfg_h == 8'd8 && cfg_t == 8'd3 && cfg_kt == 3'd3 && cfg_kw == 3'd3
+              && cfg_nq == 6'd1 && cfg_items == 6'd27 && cfg_chunks == 16'd24,
+              $sformatf("whole configuration copied for a START that a ring reset met, attempt %0d", attempt));
+        read_check(TARGET, ADDR_STATUS, BUSY, "STATUS of a START that a ring reset met");
+        end_job(TARGET);
+      end else begin
+        read_check(TARGET, ADDR_STATUS, 32'd0, "STATUS of a START that a ring reset lost");
+      end
+    end
+
+    // a STALLS read whose response waits behind another meets a compute
+    // reset: it returns the snapshot taken at its acknowledge
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      logic [31:0] count_at_reset;
+      configure(NODES - 1);
+      write(NODES - 1, ADDR_CONTROL, 32'h1);
+      repeat (8) @(negedge ring_clk);
+      ready_percent = 0;
+      stalls_before = stall_count[NODES - 1];
+      send(packet(OP_READ, NODES - 1, ADDR_ID, 32'd0));
+      send(packet(OP_READ, NODES - 1, ADDR_STALLS, 32'd0));
+      repeat (20 + 3 * attempt) @(negedge ring_clk);
+      count_at_reset = stall_count[NODES - 1];
+      rst_n = 1'b0;
+      repeat (4 + 3 * attempt) @(negedge clk);
+      rst_n = 1'b1;
+      repeat (10) @(negedge ring_clk);
+      ready_percent = 100;
+      receive(response);
+      check_response(response, ADDR_ID, 32'h5747_4531, "ID response ahead of STALLS");
+      receive(response);
+      check(response[47:32] == {OP_RESPONSE, 6'd0, ADDR_STALLS} && response[31:0] >= stalls_before
+            && response[31:0] <= count_at_reset && response[31:0] != 32'd0,
+            $sformatf("STALLS across a compute reset %0d, between %0d and %0d, attempt %0d",
+                      response[31:0], stalls_before, count_at_reset, attempt));
+      read_check(NODES - 1, ADDR_STALLS, 32'd0, "STALLS read after a compute reset");
+    end
+    ready_percent = 70;
 
     // other nodes never started
-    check(start_total[0] == 0 && start_total[2] == 0, "only the addressed node starts");
+    check(start_total[0] == 0, "only the addressed nodes start");
 
     if (errors == 0) begin
       $display("PASS ring_tb");

@@ -10,3 +10,4 @@ verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-SPECIFYIGN 
   "$root/rtl/wge_clock_gate.sv" "$root/tb/models/ICGx1_ASAP7_75t_L.v" > "$out/build.log" 2>&1 || { cat "$out/build.log"; exit 1; }
 "$out/ring_tb"
 "$out/ring_tb" +clk_half=3.7
+"$out/ring_tb" +late_ring
