@@ -422,3 +422,76 @@ that build had started. Rows marked open are not covered by a passing run.
        59.2 ps at SS passes, E3 to E4 and flat timing pass; open: skew
        64.1 ps at FF on one leaf whose first pad stays (record
        ``top_tile_lead``)
+
+Review of the released ring node
+================================
+
+These cases were worked through the RTL and constraints of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - A ``START`` taken while ``rst_n`` is low is answered within a few ring
+       cycles, because the compute side's acknowledge followed the request
+       during the reset. No job starts, and the ring master waits for a
+       ``DONE`` that never comes.
+     - high
+     - The compute side takes a request only once it has seen it low since
+       its reset, and reports itself ready through a synchronizer. The node
+       raises the request only while the compute side is ready, withdraws it
+       unanswered when it stops being ready, and raises it again
+       (specification, Crossings and Resets).
+     - ring unit bench, ``START`` during a 200-cycle compute reset and
+       ``START`` held through a reset; ``+late_ring`` run for a request in
+       the power-up state
+   * - N2
+     - ``job_busy`` falls and ``job_done`` rises at one edge and cross on two
+       synchronizers. With ``job_done``'s path 0.8 ns longer, ``STATUS`` read
+       ``BUSY`` 0 ``DONE`` 0 at 7 of 100 job ends, the pattern of an aborted
+       job.
+     - medium
+     - The crossing copies hold busy two ``clk`` periods after done rises,
+       and the node reads both high as busy (specification, Crossings).
+     - ring unit bench, ``STATUS`` across 100 job ends
+   * - N3
+     - A compute reset cleared the ``STALLS`` snapshot while the node was
+       waiting to send it, so the read returned 0, and on silicon the
+       capture could mix old and cleared bits.
+     - medium
+     - The reset clears the snapshot only while no acknowledge is up.
+     - ring unit bench, ``STALLS`` across a compute reset
+   * - N4
+     - Both sign-off modes held ``scan_en`` by case analysis, so its paths to
+       every SE pin and clock-gate test enable were timed in no sign-off
+       mode, although the integration notes give it a 3 ns budget.
+     - medium
+     - The shift files time ``scan_en`` with 3 ns of input delay, at the top
+       against both clocks (implementation, Top exceptions).
+     - sign-off's shift mode at both levels in the release run of
+       ``a08f439`` (record ``release_a08f439``)
+   * - N5
+     - A ring reset dropped an accepted start request and cleared the
+       configuration two ring edges later, while a ``clk`` slower than
+       about a third of the ring period could still take the request and
+       copy zero fields.
+     - medium
+     - A ring reset keeps a request that the compute side may still take
+       (row N1's change), so the copy never depends on the clock ratio.
+     - ring unit bench, ring reset after a ``START`` at ``clk`` 889 ps and
+       7.4 ns. The case passes on the release 1.3 RTL too, so it does not
+       show the old fault.
+   * - N6
+     - With ``rst_n`` released before ``ring_clk`` runs, the node's random
+       state in the first ring edges, before its reset takes hold, could
+       raise a start request that the compute side then takes.
+     - low
+     - Integration rule: ``rst_n`` is released only after ``ring_clk`` has
+       run eight edges with ``ring_rst_n`` low (integration notes, Resets).
+     - open: no test, the rule is stated only

@@ -108,9 +108,9 @@ Times are in ps and loads in fF. Each level has one file per mode:
 File                                Mode    Scan enable
 ==================================  ======  ==================================
 ``constraints/wge_tile_func.sdc``   func    held at 0
-``constraints/wge_tile_shift.sdc``  shift   held at 1, clock at 10 ns
+``constraints/wge_tile_shift.sdc``  shift   timed, 3 ns, clock at 10 ns
 ``constraints/wge_top_func.sdc``    func    held at 0
-``constraints/wge_top_shift.sdc``   shift   held at 1, both clocks at 10 ns
+``constraints/wge_top_shift.sdc``   shift   timed, 3 ns, both clocks at 10 ns
 ==================================  ======  ==================================
 
 The flow reads the functional file and releases ``scan_en`` after the
@@ -118,9 +118,10 @@ floorplan and again after the clock tree is built, so hold repair covers the
 shift paths too. For setup the flow gives the shift paths (from ``scan_en``
 and into every SI and tile ``scan_in`` pin) 11 compute cycles, 9.8 ns of the
 10 ns shift period, with hold at the same edge. These multicycle paths exist
-only in the flow's own constraint files. Sign-off reads the mode files, in
-which ``scan_en`` is held and the SI checks (conditioned on SE in the
-Liberty) follow it.
+only in the flow's own constraint files. Sign-off reads the mode files. The
+functional files hold ``scan_en`` at 0. The shift files time it like the other
+tester inputs, 3 ns after the shift edge, and at the top against both clocks,
+each path against the clock of the register that it reaches.
 
 Every file sets 5% derates early and late on cells and nets. The top derates
 the memories a further 10% because their models are typical only. Both top
@@ -156,11 +157,6 @@ tiles. The driver is a ``BUFx4`` and the load 5 fF, the input of the top's
 first repeater and about 20 um of wire. In shift mode every port gets 30% of
 the 10 ns period. The tile's sign-off configuration states these budgets.
 
-Before the shift paths got their multicycle in the flow, ``scan_en`` was timed
-at 889 ps with the 600 ps budget, and its paths to the clock gates' SE pins
-missed by 18 ps after the tree. Those paths exist in neither sign-off mode at
-that period.
-
 Top exceptions
 --------------
 
@@ -171,8 +167,11 @@ Exception                           Reason
 pins, no hold check                 only the first stage of their synchronizers
 ``set_max_delay 889`` between       the clocks are asynchronous, every crossing is a
 ``clk`` and ``ring_clk``, no hold   synchronizer or held data qualified by one
-``set_case_analysis`` on            functional mode holds it at 0, shift mode at 1
+``set_case_analysis 0`` on          functional mode holds it at 0
 ``scan_en``
+``set_false_path`` through          in shift mode ``scan_en`` is given against both clocks;
+``scan_en`` between the clocks      counted from the other clock's edge, the same tester
+                                    edge would be timed as a crossing
 ==================================  ==========================================================
 
 Tile floorplan

@@ -314,8 +314,10 @@ Clocks and resets
 ``clk`` (889 ps) drives the hub, the tiles and the memories. ``ring_clk``
 (5 ns) drives the ring node, the configuration and status registers and the
 ring side of the crossings. The two are asynchronous, and each crossing
-passes a two-flop synchronizer or is held data qualified by one, so the
-integrator may run them from unrelated sources. ``scan_en`` is the test
+passes a two-flop synchronizer or is held data qualified by one. No crossing
+depends on the ratio of the two frequencies, so the integrator may run them
+from unrelated sources. The ring unit bench runs ``clk`` at 889 ps and at
+7.4 ns against a 5 ns ``ring_clk``. ``scan_en`` is the test
 enable of the clock gates and must be held at 0 in functional operation.
 
 Insertion delay
@@ -429,7 +431,14 @@ domain. Both are active low and asynchronous at the pin. Each passes a
 two-flop synchronizer in its domain and is timed only by an 889 ps
 maximum delay from the pin to the synchronizer's first stage. Either may be
 asserted alone, in mid-traffic. At power-up both must be asserted, because
-each clears only its own domain. What each does is specified in the
+each clears only its own domain, and each held for at least eight edges of its
+own clock once that clock runs. The clocks may start in either order. If
+``rst_n`` rises before ``ring_clk`` has run, the node's state is random until
+its reset takes hold, four edges after ``ring_clk`` starts, and a start
+request raised from that state in those edges could start a job. To avoid
+this, ``rst_n`` is released only after ``ring_clk`` has run eight edges with
+``ring_rst_n`` low. A request that is merely high while ``ring_clk`` stands
+starts no job. What each does is specified in the
 specification (Clocks and resets) and the interface (Requests that meet). The
 table counts edges as the specification does, edge 1 being the first rising
 edge of the domain's clock that samples the pin at its new level.
@@ -448,17 +457,19 @@ edge of the domain's clock that samples the pin at its new level.
      - The running job is aborted and sends no further dW beat. The
        configuration in the ring domain is kept. ``STATUS`` reads ``BUSY`` 0
        and ``DONE`` 0 once the crossing has settled.
-     - The first transfer can be at ``clk`` edge 4. The X and dY ports then
-       take and discard all beats until a job starts. A ``START`` is
-       acknowledged only after all tiles have left reset.
+     - The first transfer can be at ``clk`` edge 5. The X and dY ports then
+       take and discard all beats until a job starts. A ``START`` taken
+       during the reset is held, and its job starts and its response leaves
+       once all tiles have left reset.
    * - ``ring_rst_n``
      - ``ring_in_ready`` and ``ring_out_valid`` low from ``ring_clk`` edge 3
        after the fall.
      - A running job goes on with its copy of the configuration. The
-       node and the start request are cleared, and a packet held in the node
-       is lost. The configuration registers are cleared, unless a start
-       handshake is still open.
-     - The first packet can be taken at ``ring_clk`` edge 4. Status reads
+       node is cleared, and a packet held in the node is lost. A start
+       request that is up stays up until the compute side has taken it. The
+       configuration registers are cleared, unless a start handshake is
+       still open, and afterwards they may be kept or cleared.
+     - The first packet can be taken at ``ring_clk`` edge 5. Status reads
        show the job as it is.
 
 Port timing
@@ -503,9 +514,14 @@ Functional mode
      -
      - 2,000 max, 0 min
      - 10 fF
-   * - ``scan_en``, ``scan_in``
+   * - ``scan_in``
      - ``clk``
      - 360 max, 0 min
+     -
+     - ``BUFx4_ASAP7_75t_L``
+   * - ``scan_en``
+     - none
+     - held at 0 by case analysis
      -
      - ``BUFx4_ASAP7_75t_L``
    * - ``scan_out``
@@ -560,16 +576,15 @@ resets, maximum delay       776.9 ps     first stage of ``u_rst_sync``          
 Shift mode
 ----------
 
-In shift mode both clocks run at 10 ns and ``scan_en`` is held at 1. Each
-input has 3,000 ps of input delay and each output 3,000 ps of output delay
-(30% of the period), with minimum delays of 0. The ring ports and
-``scan_ring_in`` and ``scan_ring_out`` count from ``ring_clk``, all other
-ports from ``clk``. Inputs are driven by a ``BUFx4_ASAP7_75t_L`` and each
-output drives 5 fF. The resets and the crossings keep their 889 ps maximum
-delays. ``scan_en`` is timed in shift mode only, so it must settle within
-3 ns of a shift edge and is not meant to switch at speed. In the release
-sign-off, shift mode reads setup +663.1 ps at SS, output setup +6,583.0 ps
-at SS, and hold +5.7 ps at FF, the same hold as functional mode.
+In shift mode both clocks run at 10 ns. Each input has 3,000 ps of input
+delay and each output 3,000 ps of output delay (30% of the period), with
+minimum delays of 0. The ring ports and ``scan_ring_in`` and
+``scan_ring_out`` count from ``ring_clk``, all other ports from ``clk``.
+``scan_en`` counts from both, each of its paths from the clock of the register
+that it reaches, so it must settle within 3 ns of a shift edge of either clock
+and is not meant to switch at speed. Inputs are driven by a
+``BUFx4_ASAP7_75t_L`` and each output drives 5 fF. The resets and the
+crossings keep their 889 ps maximum delays.
 
 Test
 ====
@@ -652,10 +667,11 @@ Around a compute reset software and the router must do the following:
    response has come back on the ring.
 
 A ring reset loses a packet held in the node, and a request lost that way
-gets no response, so the ring master must issue it again. The configuration
-registers are cleared too, unless a start handshake was still open, so
-``FRAME``, ``KERNEL`` and ``CHANNELS`` must be written again before the next
-``START``.
+gets no response, so the ring master must issue it again. A ``START`` lost
+this way may have started its job. Once the ring reset has ended, the ring
+master reads ``STATUS``. ``BUSY`` 1 means that the job runs and its data can
+be sent. The configuration registers may be cleared too, so ``FRAME``,
+``KERNEL`` and ``CHANNELS`` must be written again before the next ``START``.
 
 Status
 ======

@@ -84,8 +84,11 @@ Flow control
 
 While a job is active, the X and dY ports take exactly the job's beats, each
 as soon as its buffer space is free, and then hold ready low until the job
-ends. While no job is active (after a reset, or after a job has ended) both
-ports take and discard every beat offered. The X and dY streams are
+ends. The X port takes at most one beat every second cycle and the dY port one
+every third (two cycles apart only at a job's first beats and after a row's
+one-position beat), and a write waits for a cycle in which none of its banks
+is read. While no job is active (after a reset, or after a job has ended) both
+ports take and discard every beat offered, one a cycle on each port. The X and dY streams are
 independent, and either may pause at any time; the engine stalls until the
 data it needs has arrived. ``dw_ready`` may be held low for any time; the
 engine then stops at the next round whose drain cannot proceed and resumes
@@ -102,7 +105,8 @@ Bits        Field   Meaning
 47:46       op      1 write, 2 read, 3 response (0 is not sent)
 45:40       hop     nodes still to pass before the target
 39:32       addr    register address in the target node
-31:0        data    write data, read data in a response, 0 otherwise
+31:0        data    write data in a write, read data in a read's response,
+                    0 in a read and in a write's response
 ==========  ======  =====================================================
 
 A node forwards every response unchanged, forwards a request with ``hop``
@@ -110,8 +114,10 @@ above zero with ``hop`` one less, and performs a request with ``hop`` zero,
 replacing it by a response with the same ``hop`` and ``addr``. Every request
 gets exactly one response. The node passes one packet per ``ring_clk`` cycle
 with one cycle of latency, and holds a packet (ready low) while it performs a
-request that must wait for the compute domain. A packet in the node when the
-ring reset asserts is lost.
+request that must wait for the compute domain. A ``START`` write is held one
+cycle before the node decides it, so a refused or dropped ``START`` leaves two
+cycles after it was taken, and ``ring_in_ready`` is low for the cycle between.
+A packet in the node when the ring reset asserts is lost.
 
 Registers
 ---------
@@ -123,7 +129,8 @@ Addr     Name          Access  Fields
 0x01     ``CONTROL``   W       bit 0 ``START``: write 1 to start a job; reads 0
 0x02     ``STATUS``    R       bit 0 ``BUSY``, bit 1 ``DONE``, bit 2 ``CONFIG_ERROR``,
                                bit 3 ``START_DROPPED``
-0x03     ``STALLS``    R       stall cycles of the running or last job
+0x03     ``STALLS``    R       stall cycles of the running or last job; a compute reset
+                               clears it
 0x04     ``FRAME``     RW      ``W`` [6:0], ``H`` [15:8], ``T`` [23:16]
 0x05     ``KERNEL``    RW      ``K_t`` [2:0], ``K_h`` [6:4], ``K_w`` [10:8], ``D_t`` [14:12],
                                ``D_h`` [18:16], ``D_w`` [22:20], ``P_h`` [26:24], ``P_w`` [30:28]
@@ -141,18 +148,22 @@ Starting a job
 A write of ``START`` does one of three things:
 
 * The configuration breaks a job limit: the job does not start, and
-  ``CONFIG_ERROR`` is set. The response is sent at once.
+  ``CONFIG_ERROR`` is set. The response leaves two cycles after the write was
+  taken.
 * The engine is busy: the write is dropped, and ``START_DROPPED`` is set. The
-  response is sent at once.
-* Otherwise the node raises the start request, holds the packet until the
-  compute domain has acknowledged it, and then sends the response. The compute
+  response leaves two cycles after the write was taken.
+* Otherwise the node holds the packet and raises the start request once the
+  compute domain is out of reset with every tile released. It sends the
+  response when the compute domain has acknowledged the request. The compute
   domain copies the configuration when it takes the request and sets busy in
   the same cycle, so a status read behind the start write reads busy, and the
   job is active (its ports accept its data) before the response leaves the
   node.
 
 When a START breaks a limit while the engine is busy, ``CONFIG_ERROR`` is
-set and ``START_DROPPED`` is not. An accepted start clears ``CONFIG_ERROR``, ``START_DROPPED`` and ``DONE``.
+set and ``START_DROPPED`` is not. A refused or dropped START changes no other
+``STATUS`` bit. An accepted start clears ``CONFIG_ERROR``, ``START_DROPPED``
+and ``DONE``.
 Configuration writes while a job runs change only the next job's
 configuration. ``BUSY`` reads 1 from the start write onward until the last dW
 beat has been sent, and ``DONE`` then reads 1 until the next accepted start.
@@ -179,7 +190,20 @@ Configuration write during a job                  Takes effect at the next start
 ``START`` during a job                            Dropped, ``START_DROPPED`` set.
 Compute reset during traffic                      Job aborted, no further dW beat; ports stop at
                                                   the edge the synchronized reset is seen.
+``START`` taken during a compute reset            Held until every tile has left reset; the job
+                                                  then starts and the response leaves.
+Compute reset while a ``START`` waits for its     A job it had started is aborted. The node
+response                                          either sends the response (``STATUS`` then
+                                                  reads ``BUSY`` 0 and ``DONE`` 0) or holds the
+                                                  ``START`` and starts the job again once every
+                                                  tile has left reset, then sends the response.
+``STALLS`` read across a compute reset            Returns the snapshot taken at its acknowledge,
+                                                  0 if the reset came first.
 Ring reset during a job                           Job continues; status keeps busy and done.
+Ring reset while a ``START`` waits for its        If its request is up and the compute domain is
+response                                          out of reset, the job starts with the whole
+                                                  configuration and the response is lost.
+                                                  Otherwise the ``START`` is lost.
 Beats offered while no job is active              Taken and discarded.
 ================================================  ==============================================
 
@@ -200,18 +224,23 @@ Port                       Dir   Function
 ``op_first``               in    first slot of a unit: accumulate from -0
 ``op_last``                in    last slot of a unit: results go to the drain buffer
 ``op_stall``               in    stall cycle: no multiply-add, slot does not advance
-``drain_valid``            out   the drain buffer holds a unit's 32 partial sums
+``drain_valid``            out   the drain buffer holds a unit's ``8*LANES`` partial sums
 ``drain_data[63:0]``       out   current word: lane ``k/4``, co ``2(k mod 4)`` in 31:0 and
-                                 ``2(k mod 4)+1`` in 63:32, for word k = 0 .. 15
-``drain_pop``              in    advance to the next word; after word 15 the buffer is empty
+                                 ``2(k mod 4)+1`` in 63:32, for word k = 0 .. ``4*LANES-1``
+``drain_pop``              in    advance to the next word; after the last word the buffer is
+                                 empty
 ``scan_en``                in    scan shift enable
 ``scan_in[3:0]``           in    scan chain inputs
 ``scan_out[3:0]``          out   scan chain outputs
 =========================  ====  ===========================================================
 
 ``op_load`` and ``op_stall`` are never high in the same cycle. After a load,
-the lane performs co 0 .. 7 in the next eight cycles in which ``op_stall`` is
-low, as seen at the tile's inputs one edge earlier. The drain buffer must be
-empty when the last slot's results arrive; the address generator guarantees
-it, and an assertion in the tile checks it. ``drain_pop`` is only high while
+the lane performs co 0 .. 7 in the next eight cycles that are not stalled.
+``op_stall`` sampled high at an edge stops the multiply-add of the cycle after
+that edge. ``drain_valid`` rises six edges after the edge that samples
+``op_stall`` low for the last slot's co 7, at the edge that writes that result
+into the drain buffer. A ``drain_pop`` sampled at one edge replaces the word
+on ``drain_data`` at the next edge. The drain buffer must be empty when the
+last slot's results arrive; the address generator guarantees it, and an
+assertion in the tile checks it. ``drain_pop`` is only high while
 ``drain_valid`` is high.

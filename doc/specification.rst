@@ -125,13 +125,13 @@ to the next tile, so a conflict costs one idle tile for a round and never a
 cycle. The order of units in a round is the tile order, which is also the
 order in which the drain adds them.
 
-For the sustained workload (a 3x3x3 kernel, ``NQ = 1``, unit dilations) any
-two consecutive items of one chunk have different keys, so the key never
+For a 3x3x3 kernel with ``NQ = 1`` and unit dilations (the first job of the
+sustained workload) any two consecutive items of one chunk have different keys, so the key never
 leaves a tile idle. With ``h - P_h`` even the keys in item order are
 0 1 2 3 4 5 0 1 2, 5 6 7 0 1 2 5 6 7, 0 1 2 3 4 5 0 1 2, and with it odd
 3 4 5 0 1 2 3 4 5, 0 1 2 5 6 7 0 1 2, 3 4 5 0 1 2 3 4 5; no two neighbours are
 equal. The chunk rule leaves an odd tile idle when a chunk boundary falls
-inside a pair, at most one tile a round, so that workload deals its 27 units a
+inside a pair, at most one tile a round, so such a job deals its 27 units a
 chunk in 28 rounds for every 27 (at most 96.4% of the lanes busy).
 
 Slots and the tile's work
@@ -337,7 +337,8 @@ Clocks and resets
 
 ``clk`` drives the hub, the tiles and every memory. ``ring_clk`` drives only
 the ring node, the configuration and status registers and the ring side of the
-crossings. The two are asynchronous.
+crossings. The two are asynchronous, and no crossing depends on the ratio of
+their frequencies.
 
 Crossings
 ---------
@@ -348,11 +349,29 @@ Signal                     Direction      Scheme
 start request              ring to clk    two-flop synchronizer (4-phase)
 job configuration          ring to clk    held data, taken on the request
 start acknowledge          clk to ring    two-flop synchronizer
+compute side ready         clk to ring    two-flop synchronizer
 busy, done                 clk to ring    two-flop synchronizers
 stall counter request      ring to clk    two-flop synchronizer (4-phase)
 stall counter snapshot     clk to ring    held data, read after the acknowledge
 stall counter acknowledge  clk to ring    two-flop synchronizer
 =========================  =============  =====================================
+
+The compute side is ready when it is out of reset, every tile is released,
+and it has seen the start request low since its reset. The node raises a start
+request only while the compute side is ready, and withdraws it unanswered if
+the compute side stops being ready, because that side then takes no request
+until it has seen the request low. The node never drops a request that the
+compute side may still take, not even in a ring reset, so the configuration
+stays unchanged until it has been copied.
+
+At a job's end busy falls and done rises at one edge. They cross as copies in
+which done rises two ``clk`` periods before busy falls, more than the 889 ps
+bound on either path, so the ring side never reads both low. It reads both
+high as busy. At a start both change at once while the open ``START`` already
+reads as busy.
+
+A compute reset clears the stall counter snapshot only while no acknowledge
+is up, so held data never change while the ring side may read them.
 
 Synchronizer stages that bring status into a domain are not cleared by that
 domain's reset, so a ring reset never shows a running job as idle.
@@ -379,7 +398,8 @@ transfer at edges 1 to 3 after the fall is a normal transfer of the job that
 is then aborted.
 
 The compute reset reaches the tiles through a registered pipeline, and no job
-starts until it has released every tile.
+starts until it has released every tile. A ``START`` that the node takes
+during a compute reset is held until then.
 
 A compute reset alone aborts the running job: no further dW beat of it is
 sent, the configuration in the ring domain is kept, and the status reads busy
@@ -390,12 +410,14 @@ the old streams, and the router sends a job's data only after its start write
 has completed on the ring.
 
 A ring reset alone leaves a running job running on its own copy of the
-configuration. The ring node and the start request are cleared, and a packet
-held in the node is lost. The configuration registers are cleared too, except
-while a start handshake is still open: they then keep their values until the
-compute side has dropped its acknowledge, so a job never starts from a partly
-cleared configuration. Status reads during
-and right after a ring reset show the job as it is.
+configuration. The ring node is cleared, and a packet
+held in the node is lost. A start request that is up stays up until the
+compute side has taken it, unless that side is not ready. The configuration
+registers are cleared too, except while a start handshake is still open: they
+then keep their values until the compute side has dropped its acknowledge, and
+afterwards they may be kept or cleared. A job therefore never starts from a
+partly cleared configuration. Status reads during and right after a ring reset
+show the job as it is.
 
 Implementation targets
 ======================
@@ -423,7 +445,31 @@ SRAM power              1.8 mW per macro in all (estimate); the clock-pin
                         energy in the typical-only SRAM views is left out
 Operand latency         4 edges from line-buffer read address to operands, at
                         every tile
+Throughput              48 MACs a cycle (12 tiles of 4 lanes) on at least 90% of
+                        the cycles of the sustained workload
 ======================  ==========================================================
+
+Sustained workload
+------------------
+
+The sustained workload is four jobs run back to back, each started once the
+previous one reads ``DONE``. Every job has unit dilations and at least 12
+items. The first is the 3x3x3 case for which the pairing above is worked.
+
+===  =======================  ====  =====  =====  =====  ===========  =====
+Job  Kernel (K_t, K_h, K_w)   NQ    P_t    P_h    P_w    W, H, T      Items
+===  =======================  ====  =====  =====  =====  ===========  =====
+0    3, 3, 3                  1     2      1      1      32, 4, 3     27
+1    1, 3, 3                  2     0      1      1      32, 4, 2     18
+2    1, 1, 3                  4     0      0      1      32, 4, 2     12
+3    1, 4, 4                  2     0      2      2      32, 4, 2     32
+===  =======================  ====  =====  =====  =====  ===========  =====
+
+The cycles are counted from the first X beat taken to the last dW beat sent,
+both included, with the gaps between jobs in which the ring master waits for
+``DONE`` and starts the next job. The multiply-adds are those of the jobs'
+definition, ``items * 32 * T_out * H_out * W_out`` a job, padded positions
+included, so the utilization is their sum over 48 times the cycles.
 
 RTL freeze
 ==========

@@ -554,6 +554,43 @@ sends, would make the mutant visible at the tile's drain, and the
 specification gives no expected value for it. The survivor stays listed as
 a weakness that no test from the specification can catch.
 
+Ring node crossings
+-------------------
+
+The top-level testbench starts no job during a reset, so the crossings of
+the ring node under resets are tested by the ring unit bench
+(``tests/ring/run.sh``, in CI). It chains three nodes with a stand-in for the
+compute side and runs three times: ``clk`` at 889 ps, ``clk`` at 7.4 ns, and
+``clk`` at 889 ps with ``ring_clk`` starting only after the compute domain
+has left reset (``+late_ring``), with a start request in the node's power-up
+state. ``job_done`` reaches each node 0.8 ns after ``job_busy`` in every run.
+
+=========================================================  ==========================================
+Case                                                       Expected
+=========================================================  ==========================================
+``START`` taken 2 to 23 ``clk`` cycles into a 200-cycle     no response until the tiles are released,
+compute reset (W 8, H 2, T 1, 1x1x1 kernel, ``NQ`` 1)      then one job, the whole configuration
+                                                           copied, response after ``job_start``,
+                                                           ``STATUS`` ``BUSY``
+``START`` held while the tiles are not released, then a    held through the reset, one job after it
+compute reset
+``STATUS`` read every second ring cycle across 100 job     only ``BUSY``, then only ``DONE``
+ends, the end swept over the ring period
+``STALLS`` read acknowledged while its response waits,     the snapshot, between the counts at the
+then a compute reset of 4 to 13 ``clk`` cycles             read and at the reset, never 0
+ring reset one to four ring cycles after a ``START``       a job that starts has the whole
+                                                           configuration
+start request high while ``ring_clk`` stands               no job, before or after the ring reset
+=========================================================  ==========================================
+
+All three runs pass. On the RTL of release 1.3 the first run fails 41 checks:
+every ``START`` during a compute reset is answered without a job, 7 of the
+100 job ends read ``BUSY`` 0 and ``DONE`` 0, and all four ``STALLS`` reads
+return 0. A compute side that never acknowledges during a reset passes the
+first case but fails the ``+late_ring`` run, which then starts a job from the
+power-up request. The bench does not model metastability, and the bound on
+the crossing paths is shown by sign-off's maximum delays, not by the bench.
+
 Surviving mutant of the top
 ---------------------------
 
@@ -571,11 +608,9 @@ The copy takes the same values at both times. Its data are zero while
 Otherwise the data are the ring-domain job registers, which the specification
 (Crossings) holds while the start request is waiting to be taken. A write
 cannot reach them while the node holds the ``START`` packet. A ring reset
-clears them only after it has dropped the request while no acknowledge is
-seen on the ring side, which is no earlier than the second ``ring_clk`` edge
-after the request rose (10 ns). The copy is taken at most about 5.3 ns after
-the request rises: two synchronizer edges, up to three cycles in which
-``tiles_released`` is still low after a compute reset, and the load edge.
+keeps a request that the compute side may still take, and clears the
+registers only once no request is up and no acknowledge is seen on the ring
+side, so they stand until the copy has been taken.
 
 Every other storage element of the ``clk`` domain takes its value at a rising
 edge, so it sees the early copy only at the one rising edge between the two

@@ -28,7 +28,7 @@ Through the clock tree and its repair (SDC read again after the tree, port
 budgets from the mean clock arrival), register-to-register setup closes to
 -0.4 ps and hold to +9.8 ps. The remaining -18 ps are paths from
 ``scan_en`` to the clock gates' SE pins, which the flow times because it
-leaves ``scan_en`` free; sign-off holds it at 0 in ``func`` and gives it
-10 ns in ``shift``. Still open: the tree's skew of 121 ps between gated and
+leaves ``scan_en`` free. Sign-off held it at 0 in ``func`` and at 1 in
+``shift`` at the time, so neither mode timed these paths. Still open: the tree's skew of 121 ps between gated and
 free branches spreads the port registers by about 100 ps, against the 30 ps
 that sign-off allows on ASAP7.

@@ -24,8 +24,8 @@ tree buffer to scan flops. Two faults showed:
 
 With scan_en free in the flow, its paths to the ring's SE pins fell under the
 889 ps bound between ``clk`` and ``ring_clk`` (setup -296 ps). Both sign-off
-modes hold scan_en, so the flow gives those paths the shift period, as it
-does every other shift path.
+modes held scan_en at the time, so the flow gives those paths the shift
+period, as it does every other shift path.
 
 Second and third trees
 ----------------------

@@ -827,7 +827,8 @@ read_sdc $::env(WGE_SDC)
 unset_case_analysis [get_ports scan_en]
 
 # with scan_en free, its paths to the ring's SE pins fall under the 889 ps bound between clk and ring_clk;
-# both sign-off modes hold scan_en, so here they keep the shift period like every other shift path
+# sign-off's shift mode times them against ring_clk, so here they keep the shift period like every other
+# shift path
 set_max_delay 9800 -from [get_ports scan_en] -to [get_clocks ring_clk]
 
 # with both corners loaded, one report would put the fast corner's earliest arrival against the
