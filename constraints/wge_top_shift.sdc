@@ -41,14 +41,15 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 set_input_delay {*}$tester -max 3000 [get_ports {x_data[*] x_valid dy_data[*] dy_valid dw_ready scan_en scan_in[*]}]
 set_input_delay {*}$tester -min 0 [get_ports {x_data[*] x_valid dy_data[*] dy_valid dw_ready scan_en scan_in[*]}]
 
-# scan_en is timed like the other tester inputs, settled 3 ns after a shift edge; it reaches registers of
-# both clocks, so it is given against each, and each of its paths is timed against the clock of the
-# register that it reaches: counted from the other clock's edge, the same tester edge would be taken for
-# a crossing between the domains
-set_input_delay {*}$ring -max 3000 -add_delay [get_ports scan_en]
-set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+# scan_en is timed from clk like the other tester inputs. Its pins on the ring_clk side (the ring flops'
+# SE and the ring clock gates' test enables) are held at 1 instead: seen from ring_clk, the tester's clk
+# edge is a crossing, which sign-off bounds at 889 ps, and a second reference from ring_clk would be
+# crossings back into every clk pin. The synthesized netlist has no SE pins on its flops yet
+set scan_ring_pins [get_pins -of_objects [all_registers -clock ring_clk] -filter "name == SE"]
+foreach gate {held frame kernel channels derived output} {
+  lappend scan_ring_pins [get_pins u_ring.u_${gate}_gate.gate/SE]
+}
+set_case_analysis 1 $scan_ring_pins
 set_output_delay {*}$tester -max 3000 [get_ports {x_ready dy_ready dw_data[*] dw_valid scan_out[*]}]
 set_output_delay {*}$tester -min 0 [get_ports {x_ready dy_ready dw_data[*] dw_valid scan_out[*]}]
 
