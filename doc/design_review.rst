@@ -472,10 +472,13 @@ These cases were worked through the RTL and constraints of release 1.3.
        every SE pin and clock-gate test enable were timed in no sign-off
        mode, although the integration notes give it a 3 ns budget.
      - medium
-     - The shift files time ``scan_en`` with 3 ns of input delay, at the top
-       against both clocks (implementation, Top exceptions).
-     - sign-off's shift mode at both levels in the release run of
-       ``a08f439`` (record ``release_a08f439``)
+     - The shift files time ``scan_en`` from ``clk`` with 3 ns of input
+       delay. At the top its pins on the ``ring_clk`` side stay held at 1,
+       since sign-off takes a path from ``clk`` into them for a crossing
+       (implementation, Top exceptions).
+     - sign-off's shift mode at both levels in the release run (record
+       ``release_6b7477b``); open: the SE pins of the ring's flops and its six
+       clock-gate test enables (``signoff/pending``)
    * - N5
      - A ring reset dropped an accepted start request and cleared the
        configuration two ring edges later, while a ``clk`` slower than

@@ -120,8 +120,8 @@ and into every SI and tile ``scan_in`` pin) 11 compute cycles, 9.8 ns of the
 10 ns shift period, with hold at the same edge. These multicycle paths exist
 only in the flow's own constraint files. Sign-off reads the mode files. The
 functional files hold ``scan_en`` at 0. The shift files time it like the other
-tester inputs, 3 ns after the shift edge, and at the top against both clocks,
-each path against the clock of the register that it reaches.
+tester inputs, 3 ns after the shift edge of ``clk``. At the top its pins on the
+``ring_clk`` side are held at 1 in shift mode and not timed (Top exceptions).
 
 Every file sets 5% derates early and late on cells and nets. The top derates
 the memories a further 10% because their models are typical only. Both top
@@ -169,9 +169,10 @@ pins, no hold check                 only the first stage of their synchronizers
 ``clk`` and ``ring_clk``, no hold   synchronizer or held data qualified by one
 ``set_case_analysis 0`` on          functional mode holds it at 0
 ``scan_en``
-``set_false_path`` through          in shift mode ``scan_en`` is given against both clocks;
-``scan_en`` between the clocks      counted from the other clock's edge, the same tester
-                                    edge would be timed as a crossing
+``set_case_analysis 1`` on the      shift mode; seen from ``ring_clk``, the tester's ``clk``
+SE pins of the ``ring_clk`` flops   edge on ``scan_en`` is a crossing, which sign-off bounds
+and the ring clock gates' test      at 889 ps, and a second reference from ``ring_clk``
+enables                             would make crossings into every ``clk`` pin
 ==================================  ==========================================================
 
 Tile floorplan

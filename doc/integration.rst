@@ -579,10 +579,12 @@ Shift mode
 In shift mode both clocks run at 10 ns. Each input has 3,000 ps of input
 delay and each output 3,000 ps of output delay (30% of the period), with
 minimum delays of 0. The ring ports and ``scan_ring_in`` and
-``scan_ring_out`` count from ``ring_clk``, all other ports from ``clk``.
-``scan_en`` counts from both, each of its paths from the clock of the register
-that it reaches, so it must settle within 3 ns of a shift edge of either clock
-and is not meant to switch at speed. Inputs are driven by a
+``scan_ring_out`` count from ``ring_clk``, all other ports from ``clk``, so
+``scan_en`` must settle within 3 ns of a ``clk`` shift edge and is not meant to
+switch at speed. Its SE pins on the ``ring_clk`` flops and the test enables of
+the ring's six clock gates are held at 1 in shift mode and not timed, so
+``scan_en`` must also settle at least one shift period (10 ns) before the next
+``ring_clk`` edge. Inputs are driven by a
 ``BUFx4_ASAP7_75t_L`` and each output drives 5 fF. The resets and the
 crossings keep their 889 ps maximum delays.
 
