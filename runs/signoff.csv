@@ -7,13 +7,13 @@ wge_tile,cell_area_um2,2846.54
 wge_tile,core_area_um2,4199.04
 wge_tile,die_area_um2,4483.64
 wge_tile,excepted_endpoints,0
-wge_tile,exceptions,2
+wge_tile,exceptions,1
 wge_tile,hold_slack_ns,0.006216
 wge_tile,period_ns,0.889
 wge_tile,power_mw,9.12949
 wge_tile,setup_slack_ns,0.001493
 wge_tile,synth_cells,18039
-wge_tile,timed_endpoints,14074
+wge_tile,timed_endpoints,17590
 wge_tile,wire_length_um,68351.1
 wge_top,bench_cycles,20927
 wge_top,bench_mac_utilization_pct,92.2
