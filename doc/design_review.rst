@@ -459,6 +459,11 @@ These cases were worked through the RTL and constraints of release 1.3.
      - medium
      - The crossing copies hold busy two ``clk`` periods after done rises,
        and the node reads both high as busy (specification, Crossings).
+       The one other pair that the node reads together, the start
+       acknowledge and the compute side's ready, both fall at a compute
+       reset, and either order ends the same way: the response leaves for a
+       job that the reset aborts, or the request is withdrawn and raised
+       again.
      - ring unit bench, ``STATUS`` across 100 job ends
    * - N3
      - A compute reset cleared the ``STALLS`` snapshot while the node was
