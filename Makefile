@@ -157,6 +157,46 @@ top-eco-touchup:
 	cp $(TOP_RESULTS)/6_1_eco.odb $(TOP_RESULTS)/6_1_fill.odb
 	$(TOP) NUM_CORES=$(ECO_ROUTE_THREADS) do-6_report
 
+# the closing pass after a first sign-off of the top, on the routed database: flavour swaps alone again,
+# judged this time on sign-off's own parasitics (one SPEF a corner, min RC at FF) rather than the flow's
+# single extraction, for misses of a picosecond or two that the touch-up above does not see; and the notch
+# keep-out strips taken out of the database, since they only steer the router and sign-off judges wires
+# against them. The release run of 6b7477b read hold -0.6 ps at FF on five endpoints that the touch-up had
+# passed, and one M4 spacing marker of dw_data[78] against a strip (runs/release_6b7477b.rst). Then the
+# top's sign-off and its own checks run again on the new database
+SIGNOFF_SPEF = $(CURDIR)/build/signoff/wge_top/parasitics
+TOP_LOGS = $(WORK)/logs/asap7/wge_top/$(VARIANT)
+.PHONY: top-eco-close top-signoff-close
+top-eco-close:
+	@test -f $(SIGNOFF_SPEF)/FF.spef || { echo "top-eco-close: no sign-off parasitics in $(SIGNOFF_SPEF)"; exit 1; }
+	mkdir -p $(TOP_ECO_SPEF)
+	cp $(SIGNOFF_SPEF)/SS.spef $(TOP_ECO_SPEF)/SS_signoff.spef
+	cp $(SIGNOFF_SPEF)/FF.spef $(TOP_ECO_SPEF)/FF_signoff.spef
+	$(TOP) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=6_3_eco_swap_signoff \
+	  ECO_SPEF_SLOW=$(TOP_ECO_SPEF)/SS_signoff.spef ECO_SPEF_FAST=$(TOP_ECO_SPEF)/FF_signoff.spef ECO_SWAP_HOLD_MARGIN=5
+	cp $(TOP_RESULTS)/6_1_eco.odb $(TOP_RESULTS)/6_1_fill.odb
+	BLOCK_DIR=$(CURDIR)/flow/wge_top KEEPOUT_ODB=$(TOP_RESULTS)/6_1_fill.odb \
+	  openroad -no_splash -exit $(CURDIR)/flow/notch_keepout_remove.tcl > $(TOP_LOGS)/6_4_keepout_remove.log 2>&1 \
+	  || { tail -n 5 $(TOP_LOGS)/6_4_keepout_remove.log; exit 1; }
+	tail -n 1 $(TOP_LOGS)/6_4_keepout_remove.log
+	$(TOP) NUM_CORES=$(ECO_ROUTE_THREADS) do-6_report
+	$(TOP) NUM_CORES=$(ECO_ROUTE_THREADS) do-gds
+top-signoff-close:
+	rm -f $(FAILED)
+	$(call STAMP,closing ECO start)
+	$(MAKE) top-eco-close
+	$(call STAMP,closing ECO end)
+	signoff run signoff/wge_top.toml -j 14 || echo "signoff run signoff/wge_top.toml -j 14" >> $(FAILED)
+	$(call STAMP,top sign-off end)
+	python3 scripts/check_scan.py wge_top --odb $(TOP_RESULTS)/6_final.odb --tile-odb $(TILE_RESULTS)/6_final.odb || echo "python3 scripts/check_scan.py wge_top" >> $(FAILED)
+	python3 scripts/check_vt_share.py $(TOP_RESULTS)/6_final.odb || echo "python3 scripts/check_vt_share.py $(TOP_RESULTS)/6_final.odb" >> $(FAILED)
+	python3 scripts/check_clock_tree.py --odb $(TOP_RESULTS)/6_final.odb \
+	  --spef-ss build/signoff/wge_top/parasitics/SS.spef --spef-ff build/signoff/wge_top/parasitics/FF.spef || echo "scripts/check_clock_tree.py" >> $(FAILED)
+	python3 scripts/check_flat_timing.py || echo "python3 scripts/check_flat_timing.py" >> $(FAILED)
+	python3 scripts/check_ir_sum.py || echo "python3 scripts/check_ir_sum.py" >> $(FAILED)
+	$(call STAMP,closing checks end)
+	@test ! -s $(FAILED) || { echo "top-signoff-close: failed:"; cat $(FAILED); exit 1; }
+
 .PHONY: tile-eco top-eco
 ECO_LOG ?= 6_1_eco
 tile-eco:
