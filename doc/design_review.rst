@@ -482,8 +482,10 @@ These cases were worked through the RTL and constraints of release 1.3.
        since sign-off takes a path from ``clk`` into them for a crossing
        (implementation, Top exceptions).
      - sign-off's shift mode at both levels in the release run (record
-       ``release_6b7477b``); open: the SE pins of the ring's flops and its six
-       clock-gate test enables (``signoff/pending``)
+       ``release_6b7477b``): ``scan_en`` setup +5,960.9 ps at SS and hold
+       +18.0 ps at FF in the tile, +5,256.8 ps and +16.6 ps at the top;
+       open: the SE pins of the ring's flops and its six clock-gate test
+       enables (``signoff/pending``)
    * - N5
      - A ring reset dropped an accepted start request and cleared the
        configuration two ring edges later, while a ``clk`` slower than

@@ -678,10 +678,20 @@ be sent. The configuration registers may be cleared too, so ``FRAME``,
 Status
 ======
 
+Release 1.4 (``make signoff`` of commit ``6b7477b``, record
+``release_6b7477b``) changes the ring node's crossings and times ``scan_en``
+in shift mode. In its build the tile reads ``SIGNOFF PASS``, and the top
+reads ``SIGNOFF FAIL`` on hold at FF (-0.6 ps on five endpoints of the
+ingest) and on one routing marker. Its clock-tree check fails with register
+skew of 131.6 ps at SS and 92.2 ps at FF, and its flat timing on the same
+hold paths. The figures in this document, and the table below, are those of
+the release 1.3 build, which has not been replaced: the top of release 1.4
+was not read again for insertion delay, port slack or views, and its pin
+map is the same. The open items are listed in ``signoff/pending``.
+
 Both levels read ``SIGNOFF PASS`` in the release 1.3 build, one ``make
 signoff`` run from an empty build folder. The project's clock-tree check
-fails, so the block is not signed off. The open items are listed in
-``signoff/pending``.
+fails, so the block is not signed off.
 
 .. list-table::
    :header-rows: 1

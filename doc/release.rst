@@ -2,6 +2,110 @@
 Aeolian-WGE releases
 ====================
 
+Release 1.4
+===========
+
+Release 1.4 delivers ``wge_top``, the 3D convolution weight-gradient engine,
+as one hard block for the compute cluster: twelve hardened ``wge_tile``
+instances, ten line and dY buffers and four accumulator banks under an
+L-shaped top level, on ASAP7 at 1.125 GHz (889 ps). The tile reads ``SIGNOFF PASS``.
+The top reads ``SIGNOFF FAIL`` on hold at FF (-0.6 ps on five endpoints)
+and on one routing marker, and its clock-tree and flat-timing checks fail.
+The design is not signed off, and this release is a step back from release
+1.3 at the top, whose sign-off passed.
+
+Changes from release 1.3:
+
+* The ring node holds a ``START`` that it takes during a compute reset until
+  every tile has left reset, then starts the job and answers. Release 1.3
+  answered it at once and started no job.
+* ``STATUS`` can no longer read ``BUSY`` 0 and ``DONE`` 0 at the end of a
+  job that completed. Busy and done now cross as copies in which done rises
+  two ``clk`` periods before busy falls.
+* A compute reset no longer clears a ``STALLS`` snapshot that the node is
+  waiting to send.
+* A ring reset keeps a start request that the compute side may still take,
+  so the job's copy of the configuration no longer depends on the ratio of
+  the clocks.
+* Sign-off times ``scan_en`` in shift mode at both levels, 3 ns from a
+  ``clk`` shift edge. At the top its pins on the ``ring_clk`` side stay held
+  at 1 and untimed (open item below).
+
+The specification, interface and integration notes state these behaviours,
+and fifteen statements of theirs that were false or left the reader to guess
+are corrected. No power or area work is part of this release.
+
+Run of record
+-------------
+
+The release run is one ``make signoff`` from a clean checkout with an empty
+build folder, on 15 cores and 47 GiB, from 2026-12-26 04:21:53 to 10:12:12
+UTC (5 h 50 min). It started at commit ``a08f439`` and the checkout was
+moved to ``6b7477b`` before the top's flow began. The two commits differ
+only in documents, a comment and the top's shift constraints, which no stage
+had read yet, so every stage read the files of ``6b7477b``. The record file
+``runs/signoff.csv`` was renewed for the figures that the shift constraints
+move (the tile's exceptions and timed endpoints, the top's timed and
+excepted endpoints) by the command's ``--record`` on the same build. The
+run record is ``runs/release_6b7477b.rst``, with the stage times. The tag
+``v1.4`` stands on a later commit that adds the documents and records of
+this run.
+
+Targets
+-------
+
+===========================================  =======================  ==========================================
+Target                                       Limit                    Release 1.4
+===========================================  =======================  ==========================================
+tile sign-off                                ``SIGNOFF PASS``         ``SIGNOFF PASS``, 28 checks
+tile setup and hold, SS and FF               >= 0                     +1.5 ps, +6.2 ps
+tile ``scan_en`` in shift, SS and FF         >= 0                     +5,960.9 ps, +18.0 ps
+top sign-off                                 ``SIGNOFF PASS``         ``SIGNOFF FAIL``, 28 of 30 checks
+top setup, SS                                >= 0                     +4.8 ps
+top hold, FF and TT                          >= 0                     -0.6 ps (open), +4.4 ps
+top ``scan_en`` in shift, SS and FF          >= 0                     +5,256.8 ps, +16.6 ps
+top data slew, SS                            <= 320 ps                311.6 ps
+top port skew, worst corner                  <= 44.45 ps              33.8 ps (SS)
+routing markers at the top                   0                        1 (open)
+IR drop at the top, worst rail               <= 2%                    1.95% (``VDD``)
+IR drop, both levels summed                  <= 3% a rail             2.07% VDD, 1.53% VSS
+throughput, sustained workload               >= 90%                   92.2%
+operand latency, every tile                  4 edges                  4 edges at all twelve tiles
+SLVT share, tile and top                     <= 35%                   3.0%, 3.7%
+scan shift, every chain                      all chains               4 tile chains, 17 top chains
+feeds and channels                           floorplan rules          16 of 16
+E3 to E4 in flat timing, SS and FF           <= 30 ps                 24.6 ps SS, 20.9 ps FF
+flat setup SS and hold FF                    >= 0                     +4.8 ps, -0.6 ps (open)
+register clock skew, SS and FF               <= 60 ps, 40 ps          131.6 ps, 92.2 ps (open)
+hold buffers at the top                      <= 1 a flop              12,169, 1.29 a flop (open)
+release build time                           about 5 h                5 h 50 min
+===========================================  =======================  ==========================================
+
+Every figure is from the release run (``runs/release_6b7477b.rst``).
+
+Open items
+----------
+
+=====================  =========================================  ===================================================
+Item                   Figure                                     Cause
+=====================  =========================================  ===================================================
+top hold at FF         -0.6 ps on five endpoints                  gated registers of the ingest clocked late; the
+                                                                  ECO's views passed the paths, and the cells on
+                                                                  them are LVT with no slower flavour
+routing marker         one, ``dw_data[78]`` on M4                 a wire end at a notch keep-out strip, which only
+                                                                  steers the router (``make top-eco-close`` removes
+                                                                  the strips; no sign-off after it yet)
+register skew          131.6 ps SS, 92.2 ps FF                    the ingest's gated write subtrees built late by the
+                                                                  clock stage, out of the leaf balance's reach
+hold buffers           12,169, 1.29 a flop                        as in release 1.3, paths between clock groups
+``scan_en`` ring side  not timed                                  sign-off takes the tester's ``clk`` edge into a
+                                                                  ``ring_clk`` pin for a crossing
+=====================  =========================================  ===================================================
+
+All stand in ``signoff/pending``. The top's hand-off views, integration
+figures and power split were not made again from this build, and the
+integration notes and power document keep those of release 1.3.
+
 Release 1.3
 ===========
 
