@@ -22,7 +22,7 @@ shift mode. In its build **the tile reads `SIGNOFF PASS` and the top reads
 routing marker, and the clock-tree and flat-timing checks fail. The design
 is **not signed off**, and at the top release 1.4 stands behind release 1.3,
 whose sign-off passed. Every open item stands in `signoff/pending` with its
-figures. Releases 1.0 to 1.2 and the history are
+figures. The notes of every release and the history are
 in `doc/release.rst`.
 
 | Target | Limit | Release 1.3 (`6100a76`) | Release 1.4 (`6b7477b`) |
