@@ -682,7 +682,7 @@ Release 1.4 (``make signoff`` of commit ``6b7477b``, record
 ``release_6b7477b``) changes the ring node's crossings and times ``scan_en``
 in shift mode. In its build the tile reads ``SIGNOFF PASS``, and the top
 reads ``SIGNOFF FAIL`` on hold at FF (-0.6 ps on five endpoints of the
-ingest) and on one routing marker. Its clock-tree check fails with register
+ingest) and on one routing marker, which a closing stage removed. Its clock-tree check fails with register
 skew of 131.6 ps at SS and 92.2 ps at FF, and its flat timing on the same
 hold paths. The figures in this document, and the table below, are those of
 the release 1.3 build, which has not been replaced: the top of release 1.4

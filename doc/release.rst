@@ -10,7 +10,8 @@ as one hard block for the compute cluster: twelve hardened ``wge_tile``
 instances, ten line and dY buffers and four accumulator banks under an
 L-shaped top level, on ASAP7 at 1.125 GHz (889 ps). The tile reads ``SIGNOFF PASS``.
 The top reads ``SIGNOFF FAIL`` on hold at FF (-0.6 ps on five endpoints)
-and on one routing marker, and its clock-tree and flat-timing checks fail.
+and on one routing marker, which a closing stage then removed, and its
+clock-tree and flat-timing checks fail.
 The design is not signed off, and this release is a step back from release
 1.3 at the top, whose sign-off passed.
 
@@ -66,7 +67,7 @@ top hold, FF and TT                          >= 0                     -0.6 ps (o
 top ``scan_en`` in shift, SS and FF          >= 0                     +5,256.8 ps, +16.6 ps
 top data slew, SS                            <= 320 ps                311.6 ps
 top port skew, worst corner                  <= 44.45 ps              33.8 ps (SS)
-routing markers at the top                   0                        1 (open)
+routing markers at the top                   0                        1, 0 after the closing stage
 IR drop at the top, worst rail               <= 2%                    1.95% (``VDD``)
 IR drop, both levels summed                  <= 3% a rail             2.07% VDD, 1.53% VSS
 throughput, sustained workload               >= 90%                   92.2%
@@ -92,9 +93,6 @@ Item                   Figure                                     Cause
 top hold at FF         -0.6 ps on five endpoints                  gated registers of the ingest clocked late; the
                                                                   ECO's views passed the paths, and the cells on
                                                                   them are LVT with no slower flavour
-routing marker         one, ``dw_data[78]`` on M4                 a wire end at a notch keep-out strip, which only
-                                                                  steers the router (``make top-eco-close`` removes
-                                                                  the strips; no sign-off after it yet)
 register skew          131.6 ps SS, 92.2 ps FF                    the ingest's gated write subtrees built late by the
                                                                   clock stage, out of the leaf balance's reach
 hold buffers           12,169, 1.29 a flop                        as in release 1.3, paths between clock groups
@@ -102,7 +100,10 @@ hold buffers           12,169, 1.29 a flop                        as in release 
                                                                   ``ring_clk`` pin for a crossing
 =====================  =========================================  ===================================================
 
-All stand in ``signoff/pending``. The top's hand-off views, integration
+All stand in ``signoff/pending``. The routing marker of the release run,
+a wire end of ``dw_data[78]`` at a notch keep-out strip, is gone once
+``make top-eco-close`` takes the strips out of the database, as a sign-off
+of that database showed. The top's hand-off views, integration
 figures and power split were not made again from this build, and the
 integration notes and power document keep those of release 1.3.
 

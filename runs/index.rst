@@ -74,6 +74,8 @@ tile   release 1.3      GDS, sign-off PASS       +1.5      0         +6.2       
 top    release 1.3      GDS, sign-off PASS       +11.5     0         +5.7       0         0       7,137.2     ``release_6100a76``
 tile   release 1.4      GDS, sign-off PASS       +1.5      0         +6.2       0         0       2,846.5     ``release_6b7477b``
 top    release 1.4      GDS, sign-off FAIL       +4.8      0         -0.6       0         1       7,284.1     ``release_6b7477b``
+top    release 1.4      GDS, sign-off FAIL       +4.8      0         -0.6       0         0       7,284.1     ``release_6b7477b``
+       (closing stage)
 =====  ===============  =======================  ========  ========  =========  ========  ======  ==========  ===================
 
 The stopped detailed route of the top left 13,629 router violations after

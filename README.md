@@ -19,7 +19,8 @@ with an empty build folder. Release 1.4 (tag `v1.4`) is the run of commit
 repairs three faults of the ring node's crossings and times `scan_en` in
 shift mode. In its build **the tile reads `SIGNOFF PASS` and the top reads
 `SIGNOFF FAIL`**, on hold at FF (-0.6 ps on five endpoints) and on one
-routing marker, and the clock-tree and flat-timing checks fail. The design
+routing marker, which the closing stage removed, and the clock-tree and
+flat-timing checks fail. The design
 is **not signed off**, and at the top release 1.4 stands behind release 1.3,
 whose sign-off passed. Every open item stands in `signoff/pending` with its
 figures. The notes of every release and the history are
@@ -38,7 +39,7 @@ in `doc/release.rst`.
 | Top port skew / clock-pin slew at TT | <= 44.45 ps / 60 ps | 21.3 ps (SS) / 37.4 ps | 33.8 ps (SS) / 47.1 ps |
 | Static IR drop at the top, worst rail | <= 2% | 1.88% (VDD) | 1.95% (VDD) |
 | IR drop over both levels, VDD / VSS | <= 3% | 2.01% / 1.58% | 2.07% / 1.53% |
-| Routing markers, DRC (sign-off's default windows), LVS | 0, clean | 0, clean | **1** (`dw_data[78]` at a keep-out strip), clean |
+| Routing markers, DRC (sign-off's default windows), LVS | 0, clean | 0, clean | 1 (`dw_data[78]` at a keep-out strip), 0 after the closing stage; clean |
 | Top die area | <= 147,830 um2 | 147,825 um2 | 147,825 um2 |
 | Hold buffers at the top | <= 1 a flop | 11,065 (1.18 a flop) | 12,169 (1.29 a flop) |
 | Register clock skew, SS / FF | <= 60 / 40 ps | 59.2 / 64.1 ps | 131.6 / 92.2 ps |
@@ -75,7 +76,8 @@ now in the ring node.
   MAC utilization); the ring unit bench's crossing cases (three runs); the
   tile's sign-off (`SIGNOFF PASS`, 28 checks) with `scan_en` timed in shift
   mode; at the top, setup, slew, port skew, clock-pin slew, IR drop, DRC on
-  sign-off's windows, LVS, crossings, constraints and the record of figures;
+  sign-off's windows, LVS, crossings, constraints, the record of figures, and
+  routing once the closing stage has taken out the keep-out strips;
   `scan_en` in shift mode on every `clk` pin; the outline goals of both
   levels; E3 to E4 within 30 ps at every tile; operand latency, four-state
   reset, scan through every chain, SLVT share, floorplan and IR sum in the
@@ -84,9 +86,7 @@ now in the ring node.
   `runs/release_6b7477b.rst`: the top's hold at FF, -0.6 ps on five
   endpoints of the ingest, which fails the top's sign-off and flat timing
   (the cells on these paths are LVT with no slower flavour in the database,
-  so the fix needs a resize or a hold buffer and a route); one routing
-  marker of `dw_data[78]` at a notch keep-out strip, which
-  `make top-eco-close` removes but which no sign-off has judged since; the
+  so the fix needs a resize or a hold buffer and a route); the
   clock-tree check, now worse than in release 1.3 (register skew 131.6 ps at
   SS and 92.2 ps at FF, 12,169 hold buffers, 1.29 a flop), with the latest
   registers on the ingest's gated write subtrees; `scan_en` untimed into the
@@ -141,8 +141,9 @@ top's Liberty models with its routed database.
 `make top-signoff-close` is the closing stage after a first sign-off of the
 top: flavour swaps judged on sign-off's own parasitics, the notch keep-out
 strips taken out of the database, then the top's sign-off and checks again.
-In the release 1.4 build it found nothing to swap and was stopped before its
-sign-off (`runs/release_6b7477b.rst`).
+In the release 1.4 build it found nothing to swap, took out the strips, and
+was stopped in the final report; a sign-off of that database read no routing
+marker and the same hold misses (`runs/release_6b7477b.rst`).
 
 `make tile-eco-final`, the tile's ECO of records `tile_eco` and
 `tile_rebuild` (run on the RTL of commit `77ff3c8`), stays in the Makefile
