@@ -81,7 +81,8 @@ now in the ring node.
   `scan_en` in shift mode on every `clk` pin; the outline goals of both
   levels; E3 to E4 within 30 ps at every tile; operand latency, four-state
   reset, scan through every chain, SLVT share, floorplan and IR sum in the
-  release run; CI (`make ci` in a fresh clone with an empty HOME).
+  release run; CI (`make ci`: 18 passed, 0 failed in a fresh clone of
+  `2e6dabb`, with an empty HOME).
 * **Open,** with figures and causes in `signoff/pending` and
   `runs/release_6b7477b.rst`: the top's hold at FF, -0.6 ps on five
   endpoints of the ingest, which fails the top's sign-off and flat timing
