@@ -157,7 +157,7 @@ was run on that database by hand (``signoff run signoff/wge_top.toml -j 10
 wge_top: 28 passed; failed: routing; open: slack``. The router's marker is
 gone (``router_violations`` 0), and the routing check's one failing item was
 the pending row for that marker, which nothing fails under any more, so the
-row was removed. Every figure of that run equals the release run's but the
+row was removed, and ``--only routing,lock`` then passed both checks. Every figure of that run equals the release run's but the
 marker. A second
 script that turns the D pin's driver on each of sign-off's hold misses one
 flavour slower stopped at once, because the database holds no RVT cells
