@@ -164,7 +164,7 @@ flavour slower stopped at once, because the database holds no RVT cells
 (``BUFx3_ASAP7_75t_R`` not found) and every cell on these paths is already
 LVT. It is not kept. Closing these paths needs a slower or smaller cell of
 another footprint, or a hold buffer, and so a route of the changed nets,
-about an hour at this top, which did not fit the session.
+about an hour at this top, which was not done.
 
 The project's own checks
 ------------------------
