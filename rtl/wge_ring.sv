@@ -149,9 +149,14 @@ module wge_ring (
   // of reset, tiles released, armed), and withdrawn unanswered if the compute
   // side stops being ready, since that side then takes no request until it
   // has seen the request low; the node raises it again once the compute side
-  // is ready. A request that the compute side may still take is never
-  // dropped, a ring reset included, so the configuration stays as the job
-  // copies it whatever the ratio of the clocks.
+  // is ready. A request is raised only while the held packet is the START
+  // itself, so no power-up state of the node's flops raises one before the
+  // ring reset takes hold, and a ring reset clears a request that the compute
+  // side does not report itself ready to take. A request that the compute
+  // side may still take is never dropped, a ring reset included, so the
+  // configuration stays as the job copies it whatever the ratio of the
+  // clocks; the START stays pending through that reset, so STATUS reads BUSY
+  // from the START onward once the job starts.
   logic start_request;
   logic start_open;
   logic start_pending;
@@ -174,7 +179,8 @@ module wge_ring (
   assign start_idle = held_valid & source_start & ~start_open & ~start_request & ~start_ack_sync;
   assign start_accept = start_idle & ~config_error & ~engine_busy;
   assign start_refuse = start_idle & (config_error | engine_busy);
-  assign start_raise = (start_accept | start_open) & ~start_request & ~start_ack_sync & start_ready_sync;
+  assign start_raise = held_valid & source_start & (start_accept | start_open) & ~start_request & ~start_ack_sync
+                       & start_ready_sync;
   assign start_finish = held_valid & source_start & start_open & start_request & start_ack_sync;
   assign start_drop = start_ack_sync ? (~start_open | (move & start_finish)) : ~start_ready_sync;
   assign stall_raise = held_valid & source_stalls & ~stall_request & ~stall_ack_sync;
@@ -184,7 +190,9 @@ module wge_ring (
   assign move = source_valid & output_free & source_done;
 
   always_ff @(posedge ring_clk) begin
-    if (start_request) begin
+    if (ring_reset & ~start_ready_sync) begin
+      start_request <= 1'b0;
+    end else if (start_request) begin
       if (start_drop) begin
         start_request <= 1'b0;
       end
@@ -205,7 +213,9 @@ module wge_ring (
 
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
-      start_pending <= 1'b0;
+      if (~start_request & ~start_ack_sync) begin
+        start_pending <= 1'b0;
+      end
     end else if (start_accept) begin
       start_pending <= 1'b1;
     end else if (~start_open & ~start_request & ~start_ack_sync) begin
