@@ -227,11 +227,12 @@ ci:
 
 # both levels to GDS, each with the ECO it needs, the sign-off command on each, then the project's own
 # checks; takes hours, so it runs outside CI. The tile's base layout passes its sign-off (runs/tile_rebuild.rst),
-# so the tile takes no ECO. Threads are pinned so that every stage repeats exactly: four for the tile, eight
-# for the top's flow, four and twelve for its ECO, six for the tile's sign-off (which runs beside the top's
-# flow) and fourteen for the top's. The simulations and the tile's checks run beside the top's flow; flat
-# timing and the IR sum wait for both levels. Every step runs; the ones that fail are listed at the end and
-# fail the target. Each stage's start and end go into build/signoff_times.txt
+# so the tile takes no ECO. Threads are pinned so that every stage repeats exactly: four for the tile,
+# twelve for the top's flow (eight until release 1.4, whose build took 5 h 50 min, two hours of it the
+# top's detailed route), four and twelve for its ECO, six for the tile's sign-off (which runs beside the
+# top's flow) and fourteen for the top's. The simulations and the tile's checks run beside the top's flow;
+# flat timing and the IR sum wait for both levels. Every step runs; the ones that fail are listed at the
+# end and fail the target. Each stage's start and end go into build/signoff_times.txt
 FAILED = $(CURDIR)/build/signoff_failed.txt
 TIMES = $(CURDIR)/build/signoff_times.txt
 STAMP = echo "$$(date -u '+%F %T') $(1)" >> $(TIMES)
@@ -262,7 +263,7 @@ signoff-tile-checks: signoff-tile-views
 	$(call STAMP,tile checks end)
 signoff-top: signoff-tile-views
 	$(call STAMP,top flow start)
-	$(MAKE) top-final NUM_CORES=8
+	$(MAKE) top-final NUM_CORES=12
 	$(call STAMP,top flow end)
 	$(MAKE) top-eco-final
 	$(call STAMP,top ECO end)
