@@ -149,10 +149,11 @@ module wge_ring (
   // of reset, tiles released, armed), and withdrawn unanswered if the compute
   // side stops being ready, since that side then takes no request until it
   // has seen the request low; the node raises it again once the compute side
-  // is ready. A request is raised only while the held packet is the START
-  // itself, so no power-up state of the node's flops raises one before the
-  // ring reset takes hold, and a ring reset clears a request that the compute
-  // side does not report itself ready to take. A request that the compute
+  // is ready. A request is raised only while the held packet is a START to
+  // this node, so before the ring reset takes hold a power-up state raises
+  // one only if the held register happens to hold such a START with its
+  // valid bit set, and a ring reset clears a request that the compute side
+  // does not report itself ready to take. A request that the compute
   // side may still take is never dropped, a ring reset included, so the
   // configuration stays as the job copies it whatever the ratio of the
   // clocks; the START stays pending through that reset, so STATUS reads BUSY

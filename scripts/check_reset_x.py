@@ -13,10 +13,17 @@ LAST_EDGE_ALLOWED_UNKNOWN = 2
 CONTROLS = ["x_ready", "dy_ready", "dw_valid", "ring_in_ready", "ring_out_valid", "tile_drain_valid"]
 CLOCK = {"ring_in_ready": "ring_clk", "ring_out_valid": "ring_clk"}
 
+# ring requests after the reset, with the address and data of each response
+RING_PACKETS = [("FRAME", 0x04, 0), ("KERNEL", 0x05, 0), ("CHANNELS", 0x06, 0), ("START", 0x01, 0),
+                ("STATUS", 0x02, 0x1)]
+OP_RESPONSE = 3
+
 RELEASE_LINE = re.compile(r"release clk edge (\d+) ring edge (\d+)$")
 END_LINE = re.compile(r"end clk edge (\d+) ring edge (\d+)$")
 CONTROL_LINE = re.compile(r"control (\w+) samples (\d+) unknown (\d+) first (-?\d+) last (-?\d+) final ([01xz])$")
 DATA_LINE = re.compile(r"data (\w+) width (\d+) unknown (\d+)$")
+RING_LINE = re.compile(r"ring (\w+) sent ([01]) answered ([01]) response (\S+)$")
+JOB_LINE = re.compile(r"job starts (\d+)$")
 DONE_LINE = re.compile(r"reset_x done$")
 FINISH_LINE = re.compile(r"\S+:\d+: \$finish called at \d+ \(\S+\)$")
 
@@ -77,6 +84,8 @@ def main():
 
     controls = {}
     data = []
+    ring = {}
+    job_starts = None
     release = end = None
     done = False
     for line in result.stdout.splitlines():
@@ -89,6 +98,14 @@ def main():
         match = DATA_LINE.match(line)
         if match:
             data.append((match.group(1), int(match.group(2)), int(match.group(3))))
+            continue
+        match = RING_LINE.match(line)
+        if match:
+            ring[match.group(1)] = (match.group(2) == "1", match.group(3) == "1", match.group(4))
+            continue
+        match = JOB_LINE.match(line)
+        if match:
+            job_starts = int(match.group(1))
             continue
         match = RELEASE_LINE.match(line)
         if match:
@@ -128,6 +145,30 @@ def main():
         if final not in "01":
             errors.append(f"{name} is {final} at the end of the run")
     print()
+    print("ring request  taken  answered  response      expected")
+    for name, address, value in RING_PACKETS:
+        expected = f"{(OP_RESPONSE << 46) | (address << 32) | value:012x}"
+        if name not in ring:
+            errors.append(f"ring {name} request not reported")
+            continue
+        sent, answered, response = ring[name]
+        print(f"{name:12s}  {'yes' if sent else 'no':5s}  {'yes' if answered else 'no':8s}  {response:12s}  {expected}")
+        if not sent:
+            errors.append(f"ring {name} request never taken by the node")
+        elif not answered:
+            errors.append(f"ring {name} request never answered")
+        elif not re.fullmatch(r"[0-9a-f]{12}", response):
+            errors.append(f"ring {name} response {response} has unknown bits")
+        elif response != expected:
+            errors.append(f"ring {name} response {response}, expected {expected}")
+    if job_starts is None:
+        errors.append("job start count not reported")
+    else:
+        print(f"job starts: {job_starts}")
+        if job_starts != 1:
+            errors.append(f"{job_starts} job starts for one START, expected 1")
+
+    print()
     print("data output (information)  unknown bits at the end")
     for name, width, unknown in data:
         print(f"{name:25s}  {unknown:4d} of {width}")
@@ -137,7 +178,7 @@ def main():
     if errors:
         print(f"RESET_X FAIL ({len(errors)} errors)")
         return 1
-    print("RESET_X PASS: no control output unknown after reset")
+    print("RESET_X PASS: no control output unknown after reset, every ring request answered")
     return 0
 
 

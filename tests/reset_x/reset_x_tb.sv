@@ -2,8 +2,9 @@
 
 module reset_x_tb;
 
-  localparam int RESET_RING_CYCLES = 6;
+  localparam int RESET_RING_CYCLES = 12;
   localparam int RUN_RING_CYCLES = 8;
+  localparam int PACKET_RING_CYCLES = 40;
 
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -26,7 +27,9 @@ module reset_x_tb;
     end
   end
 
-  // top level, every input at its idle value
+  // top level, every input idle except the ring input
+  logic [47:0]  ring_in_data = 48'd0;
+  logic         ring_in_valid = 1'b0;
   logic         x_ready;
   logic         dy_ready;
   logic [127:0] dw_data;
@@ -51,8 +54,8 @@ module reset_x_tb;
     .dw_ready       (1'b1),
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),
-    .ring_in_data   (48'd0),
-    .ring_in_valid  (1'b0),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
     .ring_in_ready  (ring_in_ready),
     .ring_out_data  (ring_out_data),
     .ring_out_valid (ring_out_valid),
@@ -154,6 +157,56 @@ module reset_x_tb;
     return "x";
   endfunction
 
+  // job starts
+  int job_starts = 0;
+
+  always @(posedge clk) begin
+    if (u_top.job_start === 1'b1) job_starts <= job_starts + 1;
+  end
+
+  // one request on the ring port and its response, driven and sampled at
+  // the falling edge of ring_clk
+  task automatic ring_access(input string name, input logic [47:0] request);
+    int waited;
+    logic ready_seen;
+    logic sent;
+    logic answered;
+    logic [47:0] response;
+    sent = 1'b0;
+    answered = 1'b0;
+    response = 48'd0;
+
+    @(negedge ring_clk);
+    ring_in_data = request;
+    ring_in_valid = 1'b1;
+    waited = 0;
+    while (!sent && waited < PACKET_RING_CYCLES) begin
+      ready_seen = (ring_in_ready === 1'b1);
+      @(negedge ring_clk);
+      sent = ready_seen;
+      waited++;
+    end
+    ring_in_valid = 1'b0;
+    ring_in_data = 48'd0;
+
+    waited = 0;
+    while (sent && !answered && waited < PACKET_RING_CYCLES) begin
+      if (ring_out_valid === 1'b1) begin
+        answered = 1'b1;
+        response = ring_out_data;
+      end else begin
+        @(negedge ring_clk);
+        waited++;
+      end
+    end
+
+    if (answered) begin
+      $display("ring %s sent 1 answered 1 response %h", name, response);
+    end else begin
+      $display("ring %s sent %0d answered 0 response none", name, sent);
+    end
+  endtask
+
   logic [5:0] final_value;
 
   initial begin
@@ -164,6 +217,15 @@ module reset_x_tb;
     rst_n = 1'b1;
     tile_rst_n = 1'b1;
     $display("release clk edge %0d ring edge %0d", clk_edge, ring_edge);
+
+    // W 16, H 8, T 3, 3x3x3 kernel, unit dilation, padding 1, one quad
+    ring_access("FRAME", {2'd1, 6'd0, 8'h04, 32'h0003_0810});
+    ring_access("KERNEL", {2'd1, 6'd0, 8'h05, 32'h1111_1333});
+    ring_access("CHANNELS", {2'd1, 6'd0, 8'h06, 32'h0000_0001});
+    ring_access("START", {2'd1, 6'd0, 8'h01, 32'h0000_0001});
+    ring_access("STATUS", {2'd2, 6'd0, 8'h02, 32'd0});
+    $display("job starts %0d", job_starts);
+
     repeat (RUN_RING_CYCLES) @(posedge ring_clk);
     @(negedge ring_clk);
     final_value = {tile_drain_valid, ring_out_valid, ring_in_ready, dw_valid, dy_ready, x_ready};

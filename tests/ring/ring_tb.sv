@@ -48,11 +48,18 @@ module ring_tb;
   bit late_ring = 1'b0;
   bit ring_run = 1'b1;
 
+  // +late_open: ring_clk starts 3.5 us after the compute domain has left
+  // reset, with an accepted START open in the target node's random state and
+  // its request low, so the compute side is armed and ready at the first
+  // ring edge
+  bit late_open = 1'b0;
+
   initial begin
     void'($value$plusargs("clk_half=%f", clk_half));
     void'($value$plusargs("done_skew=%f", done_skew));
     late_ring = $test$plusargs("late_ring");
-    ring_run = !late_ring;
+    late_open = $test$plusargs("late_open");
+    ring_run = !late_ring && !late_open;
   end
 
   always #2.5 ring_clk = ring_run ? ~ring_clk : ring_clk;
@@ -353,6 +360,26 @@ module ring_tb;
     ring_in_reset = 1'b0;
   endtask
 
+  // ring_rst_n low across exactly length rising edges of ring_clk, called at
+  // a falling edge
+  task automatic short_ring_reset(input int length);
+    #1.3;
+    ring_rst_n = 1'b0;
+    fork
+      begin
+        repeat (length) @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+      end
+      begin
+        repeat (3) @(negedge ring_clk);
+        ring_in_reset = 1'b1;
+        repeat (length) @(posedge ring_clk);
+        #0.1;
+        ring_in_reset = 1'b0;
+      end
+    join
+  endtask
+
   logic [47:0] response;
   logic [31:0] value;
   logic [31:0] stalls_before;
@@ -383,6 +410,35 @@ module ring_tb;
       ring_in_reset = 1'b0;
       repeat (20) @(negedge ring_clk);
       check(start_total[TARGET] == 0, "no job once ring_clk runs and its reset has ended");
+    end else if (late_open) begin
+      // START open and request low from power-up
+      force g_node[TARGET].u_ring.start_open = 1'b1;
+      force g_node[TARGET].u_ring.start_request = 1'b0;
+      repeat (20) @(negedge clk);
+      check(core_reset == 1'b1, "compute reset asserted");
+      start_total[TARGET] = 0;
+      repeat (180) @(negedge clk);
+      rst_n = 1'b1;
+      #3500;
+      check(g_node[TARGET].u_ring.start_ready == 1'b1, "compute side armed and ready before ring_clk starts");
+      release g_node[TARGET].u_ring.start_open;
+      release g_node[TARGET].u_ring.start_request;
+      check(g_node[TARGET].u_ring.start_open == 1'b1, "start_open kept from power-up");
+
+      // eight ring cycles of ring reset from the first ring edge
+      ring_run = 1'b1;
+      repeat (3) @(negedge ring_clk);
+      ring_in_reset = 1'b1;
+      repeat (5) @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+      @(posedge ring_clk);
+      @(posedge ring_clk);
+      #0.1;
+      ring_in_reset = 1'b0;
+      repeat (20) @(negedge ring_clk);
+      check(start_total[TARGET] == 0, "no job from a START open in the power-up state");
+      read_check(TARGET, ADDR_STATUS, 32'd0, "STATUS after a late ring_clk with a START open at power-up");
+      check(start_total[TARGET] == 0, "still no job after the first STATUS read");
     end else begin
       // both domains in reset; ports closed
       repeat (4) @(negedge ring_clk);
@@ -714,6 +770,52 @@ module ring_tb;
       end
     end
 
+    // a ring reset of one or two ring cycles zero to two cycles after a
+    // START, with the STATUS read as the first packet behind it
+    // The read is offered from the third ring edge after the fall, one edge
+    // later if the node has already answered the START, because an idle node
+    // takes a packet at that edge and loses it in the reset. Node 0 is used
+    // so that no idle node stands between the source and the START.
+    ready_percent = 100;
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      int delay;
+      int length;
+      delay = attempt % 3;
+      length = 1 + attempt / 3;
+      configure(0);
+      starts = start_total[0];
+      send(packet(OP_WRITE, 0, ADDR_CONTROL, 32'h1));
+      repeat (delay) @(negedge ring_clk);
+      fork
+        short_ring_reset(length);
+        begin
+          repeat (2) @(posedge ring_clk);
+          #0.1;
+          if (link_ready[0]) begin
+            @(posedge ring_clk);
+          end
+          send(packet(OP_READ, 0, ADDR_STATUS, 32'd0));
+        end
+      join
+
+      // the START response leaves only if the handshake closed before the reset
+      receive(response);
+      if (response[39:32] == ADDR_CONTROL) begin
+        check_response(response, ADDR_CONTROL, 32'd0, "START response ahead of STATUS");
+        receive(response);
+      end
+      check_response(response, ADDR_STATUS, BUSY,
+                     $sformatf("first STATUS after a ring reset of %0d cycles %0d cycles after a START", length, delay));
+      repeat (20) @(negedge ring_clk);
+      read_check(0, ADDR_STATUS, BUSY,
+                 $sformatf("STATUS 20 ring cycles later, reset of %0d cycles %0d cycles after a START", length, delay));
+      check(start_total[0] == starts + 1,
+            $sformatf("one job for a START behind a ring reset of %0d cycles %0d cycles after it", length, delay));
+      check(responses.size() == 0, "no response left over");
+      end_job(0);
+    end
+    ready_percent = 70;
+
     // a STALLS read whose response waits behind another meets a compute
     // reset: it returns the snapshot taken at its acknowledge
     for (int attempt = 0; attempt < 4; attempt++) begin
@@ -743,8 +845,8 @@ module ring_tb;
     end
     ready_percent = 70;
 
-    // other nodes never started
-    check(start_total[0] == 0, "only the addressed nodes start");
+    // node 0 started only for its own six STARTs
+    check(start_total[0] == 6, "only the addressed nodes start");
 
     if (errors == 0) begin
       $display("PASS ring_tb");

@@ -11,3 +11,4 @@ verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-SPECIFYIGN 
 "$out/ring_tb"
 "$out/ring_tb" +clk_half=3.7
 "$out/ring_tb" +late_ring
+"$out/ring_tb" +late_open
