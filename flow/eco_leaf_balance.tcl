@@ -81,14 +81,14 @@ proc leaf_balance_group {inst} {
   return ""
 }
 
-# the pads in front of a leaf buffer, nearest first: BUFx2 cells named clock_leaf_* that drive nothing but
-# the next cell
-proc leaf_balance_chain {inst} {
+# the pads in front of a leaf buffer (clock_leaf_*, at its A pin) or a clock gate (clock_pad_*, at its CLK
+# pin), nearest first: BUFx2 cells that drive nothing but the next cell
+proc leaf_balance_chain {inst {pin A} {pattern clock_leaf_*}} {
   set chain {}
-  set input [$inst findITerm A]
+  set input [$inst findITerm $pin]
   while {1} {
     set pad [leaf_balance_driver [$input getNet]]
-    if {$pad eq "" || ![string match clock_leaf_* [$pad getName]]
+    if {$pad eq "" || ![string match $pattern [$pad getName]]
         || [[$pad getMaster] getName] ne $::leaf_balance_pad
         || [llength [[$input getNet] getITerms]] != 2} {
       break
@@ -222,6 +222,93 @@ proc leaf_balance_error {deviation count} {
   return $worst
 }
 
+# clock gates: each gate's group against the median of all leaves. The clock stage pads every group at its
+# head on the placement estimate, and routed, whole groups drift: in the release run of 6b7477b the X and dY
+# write gates' registers read up to 75 ps after the median at SS, behind eight and three pads, and so
+# set both the registers' skew and the five hold misses at FF. Pads are taken out of the chain in front of
+# the gate or added to it by the same measure as a leaf's. Groups that capture from input ports keep
+# their lead, and gates padded on purpose (ECO_CLOCK_PAD) are left alone
+proc leaf_balance_from_port {iterm} {
+  set net [$iterm getNet]
+  for {set step 0} {$net ne "NULL" && $step < 60} {incr step} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return 1
+      }
+    }
+    set source [leaf_balance_driver $net]
+    if {$source eq "" || ![string match BUF* [[$source getMaster] getName]]} {
+      return 0
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  return 0
+}
+set leaf_balance_kept {}
+foreach spec [expr {[info exists ::env(ECO_CLOCK_PAD)] ? $::env(ECO_CLOCK_PAD) : {}}] {
+  dict set leaf_balance_kept [lindex [split $spec :] 0] 1
+}
+set leaf_balance_all {}
+foreach corner $leaf_balance_corners {
+  dict set leaf_balance_all $corner [leaf_balance_median [lmap name [dict keys $leaf_balance_mean] {
+    dict get $leaf_balance_mean $name $corner}]]
+}
+# only groups off by more than half the limits move, since each move shifts every path out of the group
+# and the repair then buffers the ones that lose hold
+set leaf_balance_gate_floor [expr {[info exists ::env(ECO_GATE_FLOOR)] ? $::env(ECO_GATE_FLOOR) : 0.5}]
+set leaf_balance_gate_plan {}
+dict for {group names} $leaf_balance_members {
+  if {$group eq "tree" || [dict exists $leaf_balance_kept $group]} {
+    continue
+  }
+  set gate [$block findInst $group]
+  set ported 0
+  set count 0
+  foreach name $names {
+    foreach iterm [dict get $leaf_balance_pins $name] {
+      incr ported [leaf_balance_from_port [[$iterm getInst] findITerm D]]
+      incr count
+    }
+  }
+  if {2 * $ported > $count} {
+    continue
+  }
+  set deviation {}
+  foreach corner $leaf_balance_corners {
+    dict set deviation $corner [expr {[leaf_balance_median [lmap name $names {dict get $leaf_balance_mean $name $corner}]]
+      - [dict get $leaf_balance_all $corner]}]
+  }
+  set now [leaf_balance_error $deviation 0]
+  if {$now <= $leaf_balance_gate_floor} {
+    continue
+  }
+  # the first pad stays, as at a leaf
+  set chain [leaf_balance_chain $gate CLK clock_pad_*]
+  set best 0
+  set best_error $now
+  for {set step [expr {min(0, 1 - [llength $chain])}]} {$step <= 4} {incr step} {
+    set error [leaf_balance_error $deviation $step]
+    if {$error < $best_error - 0.1} {
+      set best $step
+      set best_error $error
+    }
+  }
+  if {$best == 0} {
+    continue
+  }
+  lappend leaf_balance_gate_plan [list $group $best]
+  foreach name $names {
+    foreach iterm [dict get $leaf_balance_pins $name] {
+      set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      foreach corner $leaf_balance_corners {
+        dict set leaf_balance_shift $pin $corner [expr {$best * [dict get $leaf_balance_steps $corner]}]
+      }
+    }
+  }
+  puts [format "eco: leaf balance, gate %s: %d registers %+.1f ps at SS and %+.1f ps at FF from the median of all leaves, %+d pads (of %d)" \
+    $group $count [dict get $deviation slow] [dict get $deviation fast] $best [llength $chain]]
+}
+
 # a leaf within a quarter of the limits of its group's median keeps its chain; a change must gain a tenth
 set leaf_balance_plan {}
 dict for {group names} $leaf_balance_members {
@@ -237,16 +324,14 @@ dict for {group names} $leaf_balance_members {
     if {$now <= 0.25} {
       continue
     }
-    # the net above the chain keeps its pins and its routed wire: the first pad stays, and a leaf
-    # without pads gets none. Changed, that net would be judged on its placement estimate, which
-    # reads the long tree nets up to 42 ps faster than their routes
+    # the net above the chain keeps its pins and its routed wire where it can: the first pad stays.
+    # Changed, that net is judged on its placement estimate, which reads the long tree nets up to 42 ps
+    # faster than their routes, so a leaf without pads takes pads only when it is early (the lone far
+    # registers' leaves, 45 ps before the median at SS in the release run of 6b7477b)
     set chain [leaf_balance_chain $inst]
-    if {[llength $chain] == 0} {
-      continue
-    }
     set best 0
     set best_error $now
-    for {set count [expr {1 - [llength $chain]}]} {$count <= 4} {incr count} {
+    for {set count [expr {min(0, 1 - [llength $chain])}]} {$count <= 4} {incr count} {
       set error [leaf_balance_error $deviation $count]
       if {$error < $best_error - 0.1} {
         set best $count
@@ -260,7 +345,8 @@ dict for {group names} $leaf_balance_members {
     foreach iterm [dict get $leaf_balance_pins $name] {
       set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       foreach corner $leaf_balance_corners {
-        dict set leaf_balance_shift $pin $corner [expr {$best * [dict get $leaf_balance_steps $corner]}]
+        set shift [expr {[dict exists $leaf_balance_shift $pin $corner] ? [dict get $leaf_balance_shift $pin $corner] : 0.0}]
+        dict set leaf_balance_shift $pin $corner [expr {$shift + $best * [dict get $leaf_balance_steps $corner]}]
       }
     }
     puts [format "eco: leaf balance, %s (%s): %+.1f ps at SS and %+.1f ps at FF from its group's median, %+d pads (of %d)" \
@@ -270,14 +356,22 @@ dict for {group names} $leaf_balance_members {
 
 # the edits, made once the tile lead has read the unchanged parasitics (flow/eco.tcl calls this)
 proc leaf_balance_apply {} {
-  upvar #0 leaf_balance_plan plan leaf_balance_nets nets leaf_balance_pad pad_cell block block dbu_per_um dbu_per_um
+  upvar #0 leaf_balance_plan plan leaf_balance_gate_plan gate_plan leaf_balance_nets nets \
+    leaf_balance_pad pad_cell block block dbu_per_um dbu_per_um
   set added 0
   set removed 0
+  set edits {}
+  foreach entry $gate_plan {
+    lappend edits [concat $entry CLK clock_pad_* clock_gate_eco]
+  }
   foreach entry $plan {
-    lassign $entry name best
+    lappend edits [concat $entry A clock_leaf_* clock_leaf_eco]
+  }
+  foreach entry $edits {
+    lassign $entry name best pin pattern prefix
     set inst [$block findInst $name]
-    set chain [leaf_balance_chain $inst]
-    set input [$inst findITerm A]
+    set chain [leaf_balance_chain $inst $pin $pattern]
+    set input [$inst findITerm $pin]
     if {$best < 0} {
       for {set index 0} {$index < -$best} {incr index} {
         set pad [lindex $chain $index]
@@ -302,8 +396,8 @@ proc leaf_balance_apply {} {
           odb::dbWire_destroy [$net getWire]
         }
         dict set nets [$net getName] 1
-        set pad_name clock_leaf_eco_$added
-        insert_buffer -buffer_cell $pad_cell -net [$net getName] -load_pins [list $name/A] \
+        set pad_name ${prefix}_$added
+        insert_buffer -buffer_cell $pad_cell -net [$net getName] -load_pins [list $name/$pin] \
           -location $location -buffer_name $pad_name -net_name ${pad_name}_net
         [$input getNet] setSigType CLOCK
         dict set nets [[$input getNet] getName] 1
@@ -314,7 +408,8 @@ proc leaf_balance_apply {} {
   if {$added} {
     set held {}
     foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED" && ![string match clock_leaf_eco_* [$inst getName]]} {
+      if {[$inst getPlacementStatus] eq "PLACED" && ![string match clock_leaf_eco_* [$inst getName]]
+          && ![string match clock_gate_eco_* [$inst getName]]} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
       }
@@ -324,5 +419,5 @@ proc leaf_balance_apply {} {
       $inst setPlacementStatus PLACED
     }
   }
-  puts "eco: leaf balance, [llength $plan] leaves changed, $removed pads taken out, $added added, [dict size $nets] clock nets changed"
+  puts "eco: leaf balance, [llength $gate_plan] gates and [llength $plan] leaves changed, $removed pads taken out, $added added, [dict size $nets] clock nets changed"
 }
