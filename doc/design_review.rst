@@ -426,7 +426,8 @@ that build had started. Rows marked open are not covered by a passing run.
 Review of the released ring node
 ================================
 
-These cases were worked through the RTL and constraints of release 1.3.
+These cases were worked through the RTL and constraints of release 1.3. The
+failing cases of rows N6 to N8 are those of the RTL of release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -498,10 +499,45 @@ These cases were worked through the RTL and constraints of release 1.3.
        7.4 ns. The case passes on the release 1.3 RTL too, so it does not
        show the old fault.
    * - N6
-     - With ``rst_n`` released before ``ring_clk`` runs, the node's random
-       state in the first ring edges, before its reset takes hold, could
-       raise a start request that the compute side then takes.
+     - With ``rst_n`` released before ``ring_clk`` runs, the node keeps its
+       power-up state in the first ring edges, before its reset takes hold.
+       A state with only ``start_open`` high raised a start request that the
+       compute side then took, so a job started with no ``START``.
      - low
-     - Integration rule: ``rst_n`` is released only after ``ring_clk`` has
-       run eight edges with ``ring_rst_n`` low (integration notes, Resets).
-     - open: no test, the rule is stated only
+     - The node raises a start request only while its held packet is a
+       ``START`` to itself (specification, Crossings). A power-up state
+       still raises one if the held packet register and its valid bit come
+       up as such a ``START``, a pattern of at least 18 flop bits, and this
+       is not mended.
+     - ring unit bench, ``+late_open`` run (``start_open`` high and the
+       request low at power-up, ``ring_clk`` starting 3.5 us after ``rst_n``
+       rises): no job, ``STATUS`` 0. The RTL of release 1.4 fails 18 checks
+       there. Open: a held ``START`` forced into the power-up state of a
+       copy of the bench still starts a job, and no run covers it.
+   * - N7
+     - ``start_request`` had no reset. In a four-state simulation it stayed
+       unknown after both resets, a ``START`` was then never answered, and
+       the ring stalled behind it.
+     - medium
+     - A ring reset clears the start request whenever the compute side does
+       not report itself ready (specification, Resets).
+     - four-state check with ring traffic after both resets
+       (``scripts/check_reset_x.py``): every request answered with known
+       data, ``STATUS`` ``BUSY``, one job. On the RTL of release 1.4 the
+       ``START`` is never answered and no job starts. The check simulates
+       the RTL, not the netlist.
+   * - N8
+     - With ``clk`` at 7.4 ns and ``ring_clk`` at 5 ns, a ring reset of one
+       or two ring cycles right after a ``START`` cleared the pending
+       ``START`` while its request stayed up. A ``STATUS`` read as the first
+       packet after the reset read ``BUSY`` 0, and the job started
+       afterwards.
+     - medium
+     - A ring reset keeps the ``START`` pending while its request or the
+       synchronized acknowledge is up, so ``STATUS`` reads ``BUSY`` from the
+       ``START`` on (specification, Resets).
+     - ring unit bench, in every run: a ring reset of one or two ring edges
+       zero to two ring cycles after a ``START``, ``STATUS`` read first
+       after the reset and 20 ring cycles later, both ``BUSY``, one job. At
+       ``clk`` 7.4 ns the RTL of release 1.4 fails all six cases, and the
+       889 ps runs pass on it.

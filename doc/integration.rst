@@ -432,16 +432,16 @@ two-flop synchronizer in its domain and is timed only by an 889 ps
 maximum delay from the pin to the synchronizer's first stage. Either may be
 asserted alone, in mid-traffic. At power-up both must be asserted, because
 each clears only its own domain, and each held for at least eight edges of its
-own clock once that clock runs. The clocks may start in either order. If
-``rst_n`` rises before ``ring_clk`` has run, the node's state is random until
-its reset takes hold, four edges after ``ring_clk`` starts, and a start
-request raised from that state in those edges could start a job. To avoid
-this, ``rst_n`` is released only after ``ring_clk`` has run eight edges with
-``ring_rst_n`` low. A request that is merely high while ``ring_clk`` stands
-starts no job. What each does is specified in the
-specification (Clocks and resets) and the interface (Requests that meet). The
-table counts edges as the specification does, edge 1 being the first rising
-edge of the domain's clock that samples the pin at its new level.
+own clock once that clock runs. The clocks may start, and the resets be
+released, in either order. If ``rst_n`` rises before ``ring_clk`` has run,
+the node keeps its power-up state until its reset takes hold, four edges
+after ``ring_clk`` starts. The node raises a start request in those edges
+only if its held packet register has powered up as a valid ``START`` to this
+node, a pattern of at least 18 flop bits, and a request that is merely high
+while ``ring_clk`` stands starts no job. What each reset does is specified in
+the specification (Clocks and resets) and the interface (Requests that meet).
+The table counts edges as the specification does, edge 1 being the first
+rising edge of the domain's clock that samples the pin at its new level.
 
 .. list-table::
    :header-rows: 1
@@ -466,9 +466,10 @@ edge of the domain's clock that samples the pin at its new level.
        after the fall.
      - A running job goes on with its copy of the configuration. The
        node is cleared, and a packet held in the node is lost. A start
-       request that is up stays up until the compute side has taken it. The
-       configuration registers are cleared, unless a start handshake is
-       still open, and afterwards they may be kept or cleared.
+       request that is up stays up while the compute side is ready, and its
+       job starts. Otherwise the reset clears it. The configuration
+       registers are cleared, unless a start handshake is still open, and
+       afterwards they may be kept or cleared.
      - The first packet can be taken at ``ring_clk`` edge 5. Status reads
        show the job as it is.
 
@@ -671,9 +672,16 @@ Around a compute reset software and the router must do the following:
 A ring reset loses a packet held in the node, and a request lost that way
 gets no response, so the ring master must issue it again. A ``START`` lost
 this way may have started its job. Once the ring reset has ended, the ring
-master reads ``STATUS``. ``BUSY`` 1 means that the job runs and its data can
-be sent. The configuration registers may be cleared too, so ``FRAME``,
-``KERNEL`` and ``CHANNELS`` must be written again before the next ``START``.
+master reads ``STATUS``. ``BUSY`` 1 means that the job runs or that its start
+request is still crossing. A compute side that is ready takes the request
+within four ``clk`` cycles, and the first read after a ring reset is
+answered at least three ring cycles after the request rose, so with ``clk``
+at 889 ps ``BUSY`` 1 means that the job runs and its data can be sent. With
+a slower ``clk`` the router sends the job's data no earlier than four ``clk``
+periods after that read, since beats offered before the job starts are
+discarded. The
+configuration registers may be cleared too, so ``FRAME``, ``KERNEL`` and
+``CHANNELS`` must be written again before the next ``START``.
 
 Status
 ======

@@ -139,8 +139,10 @@ Addr     Name          Access  Fields
 
 Unused bits read 0 and ignore writes. A read or write of any other address
 gets a response with data 0 and has no effect. Every register resets to 0 on
-the ring reset, except ``STATUS`` bits 0 and 1, which follow the compute
-domain.
+the ring reset, with two exceptions. ``STATUS`` bits 0 and 1 follow the
+compute domain and a ``START`` whose request outlasts the reset. The
+configuration registers keep their values while a start handshake is open,
+and once it has closed they may be kept or cleared.
 
 Starting a job
 --------------
@@ -201,9 +203,12 @@ response                                          either sends the response (``S
                                                   0 if the reset came first.
 Ring reset during a job                           Job continues; status keeps busy and done.
 Ring reset while a ``START`` waits for its        If its request is up and the compute domain is
-response                                          out of reset, the job starts with the whole
-                                                  configuration and the response is lost.
-                                                  Otherwise the ``START`` is lost.
+response                                          still out of reset with every tile released,
+                                                  the request is kept and the job starts with
+                                                  the whole configuration.
+                                                  ``STATUS`` reads ``BUSY`` from the ``START`` on,
+                                                  and the response is lost. Otherwise the reset
+                                                  clears the request and the ``START`` is lost.
 Beats offered while no job is active              Taken and discarded.
 ================================================  ==============================================
 

@@ -358,11 +358,12 @@ stall counter acknowledge  clk to ring    two-flop synchronizer
 
 The compute side is ready when it is out of reset, every tile is released,
 and it has seen the start request low since its reset. The node raises a start
-request only while the compute side is ready, and withdraws it unanswered if
-the compute side stops being ready, because that side then takes no request
-until it has seen the request low. The node never drops a request that the
-compute side may still take, not even in a ring reset, so the configuration
-stays unchanged until it has been copied.
+request only while it holds a ``START`` to itself and the compute side is
+ready, and withdraws it unanswered if the compute side stops being ready,
+because that side then takes no request until it has seen the request low.
+The node never drops a request that the compute side may still take, not
+even in a ring reset, so the configuration stays unchanged until it has been
+copied.
 
 At a job's end busy falls and done rises at one edge. They cross as copies in
 which done rises two ``clk`` periods before busy falls, more than the 889 ps
@@ -410,14 +411,16 @@ the old streams, and the router sends a job's data only after its start write
 has completed on the ring.
 
 A ring reset alone leaves a running job running on its own copy of the
-configuration. The ring node is cleared, and a packet
-held in the node is lost. A start request that is up stays up until the
-compute side has taken it, unless that side is not ready. The configuration
-registers are cleared too, except while a start handshake is still open: they
-then keep their values until the compute side has dropped its acknowledge, and
-afterwards they may be kept or cleared. A job therefore never starts from a
-partly cleared configuration. Status reads during and right after a ring reset
-show the job as it is.
+configuration. The ring node is cleared, and a packet held in the node is
+lost. A start request that is up stays up while the compute side is ready,
+and its ``START`` stays pending, so status reads busy from the ``START`` on
+and the job starts, but the response is lost. The reset clears a request
+that the compute side is not ready to take, and that ``START`` is lost. The
+configuration registers are cleared too, except while a start handshake is
+still open: they then keep their values until the compute side has dropped
+its acknowledge, and afterwards they may be kept or cleared. A job therefore
+never starts from a partly cleared configuration. Status reads during and
+right after a ring reset show the job as it is.
 
 Implementation targets
 ======================

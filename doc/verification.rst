@@ -142,7 +142,8 @@ Four-state reset
 
 Every flop of the block starts unknown at power-up. The check simulates the
 reset in four-state logic and fails if a control output is still unknown when
-the specification (Clocks and resets) requires it to be low.
+the specification (Clocks and resets) requires it to be low, or if a job
+cannot then be configured and started through the ring.
 
 .. code-block:: none
 
@@ -152,16 +153,23 @@ The script compiles ``tests/reset_x/reset_x_tb.sv`` with the RTL and the
 models in ``tb/models/`` (``iverilog -g2012``) and runs it with ``vvp``. Any
 error or ``sorry`` message of the compiler is a fail and is printed as it
 stands. The bench holds ``wge_top`` and a separate ``wge_tile``. Both resets
-are low from time zero for six ``ring_clk`` cycles (36 ``clk`` edges) with the
-clocks running, and both are then released and the run goes on for eight more
-``ring_clk`` cycles. All inputs stay idle: valid low, ready high,
-``scan_en`` 0, data and scan inputs 0. The tile's ``rst_n`` follows the same
-pattern on ``clk``, with ``op_load``, ``op_stall`` and ``drain_pop`` low.
+are low from time zero for twelve ``ring_clk`` cycles (70 ``clk`` edges) with
+the clocks running, and both are then released. The bench then sends five
+requests to the node through the ring input, one at a time: writes of
+``FRAME``, ``KERNEL`` and ``CHANNELS`` with a valid job, a ``CONTROL`` write
+of ``START``, and a read of ``STATUS``. The run goes on for eight more
+``ring_clk`` cycles after the last response. All other inputs stay idle:
+valid low, ready high, ``scan_en`` 0, data and scan inputs 0. The tile's
+``rst_n`` follows the same pattern on ``clk``, with ``op_load``,
+``op_stall`` and ``drain_pop`` low.
 
 Each control output is sampled after every edge of its own clock, counting the
 first edge after time zero as edge 1. The port flops are cleared at edge 3
 after the pin falls, so an unknown or floating value after edge 2 fails, as
-does an unknown value at the end of the run.
+does an unknown value at the end of the run. Each ring request must be taken
+within 40 ring cycles and answered within 40 more, with a response whose bits
+are all known and equal to the expected one. ``STATUS`` must read
+``c00200000001`` (``BUSY``), and exactly one job must start.
 
 =======================  ============  ==========
 Control output           Clock         Level
@@ -181,7 +189,7 @@ The unknown bits of the data outputs (``dw_data``, ``ring_out_data``,
 Result
 ------
 
-``scripts/check_reset_x.py`` passes on the current RTL in about 3 s. Icarus
+``scripts/check_reset_x.py`` passes on the current RTL in about 3.4 s. Icarus
 compiles every RTL file without an error or ``sorry`` message. It warns that
 the assertions inside ``always_ff`` in ``wge_tile`` cannot be synthesized,
 which does not affect simulation.
@@ -197,14 +205,35 @@ ring_out_valid    0        1                0
 drain_valid       1        2                0
 ================  =======  ===============  ===========
 
-The final values are the idle ones that :doc:`interface` gives: the X and dY
-ports take and discard beats while no job is active. At the end of the run
+==========  =====  ========  ================
+Request     Taken  Answered  Response
+==========  =====  ========  ================
+FRAME       yes    yes       ``c00400000000``
+KERNEL      yes    yes       ``c00500000000``
+CHANNELS    yes    yes       ``c00600000000``
+START       yes    yes       ``c00100000000``
+STATUS      yes    yes       ``c00200000001``
+==========  =====  ========  ================
+
+One job starts. The final values of the control outputs are the ones that
+:doc:`interface` gives while the job waits for its data: the X and dY ports
+are ready and no dW beat is offered. At the end of the run
 ``dw_data`` (128 bits), ``ring_out_data`` (48 bits) and the tile's
 ``drain_data`` (64 bits) are wholly unknown, since none of them is reset and
 none is valid. The scan outputs are tied low in the RTL.
 
 Failure cases
 -------------
+
+On the RTL of release 1.4, whose start request has no reset, the
+``START`` is never answered and the ring stalls behind it:
+
+.. code-block:: none
+
+   error: ring START request never answered
+   error: ring STATUS request never taken by the node
+   error: 0 job starts for one START, expected 1
+   RESET_X FAIL (3 errors)
 
 In a copy of the RTL where ``x_ready`` in ``wge_ingest`` loses its
 ``port_reset`` branch, ``x_ready`` stays unknown until the logic behind it
@@ -220,7 +249,7 @@ unknown value for the whole run:
 
 .. code-block:: none
 
-   error: tile_drain_valid unknown at clk edges 1 to 80 (80 samples), allowed up to edge 2
+   error: tile_drain_valid unknown at clk edges 1 to 209 (209 samples), allowed up to edge 2
    error: tile_drain_valid is x at the end of the run
    RESET_X FAIL (2 errors)
 
@@ -230,11 +259,12 @@ Limits
 Four-state RTL simulation is optimistic, because an ``if`` on an unknown
 condition takes the ``else`` branch. This is why ``ring_out_valid`` is known
 from edge 1: its reset and load conditions are unknown there, and the last
-branch clears it because ``ring_out_ready`` is high. A pass
-here therefore does not prove the netlist free of unknowns after reset. The
-check covers power-up from unknown state only. A reset of one domain in
-mid-traffic, and an access in the first cycle after it, are runs of the
-testbench.
+branch clears it because ``ring_out_ready`` is high. The check simulates the
+RTL only, not the synthesized netlist, so a pass does not prove the netlist
+free of unknowns after reset. It covers power-up from unknown state with
+both resets overlapping, followed by one job's requests on the ring. A reset
+of one domain in mid-traffic, and an access in the first cycle after it, are
+runs of the testbench.
 
 Scan shift
 ==========
@@ -560,10 +590,21 @@ Ring node crossings
 The top-level testbench starts no job during a reset, so the crossings of
 the ring node under resets are tested by the ring unit bench
 (``tests/ring/run.sh``, in CI). It chains three nodes with a stand-in for the
-compute side and runs three times: ``clk`` at 889 ps, ``clk`` at 7.4 ns, and
-``clk`` at 889 ps with ``ring_clk`` starting only after the compute domain
-has left reset (``+late_ring``), with a start request in the node's power-up
-state. ``job_done`` reaches each node 0.8 ns after ``job_busy`` in every run.
+compute side and runs four times, in about 19 s with the Verilator build.
+``job_done`` reaches each node 0.8 ns after ``job_busy`` in every run.
+
+====================  =======  ==========================================================
+Run                   ``clk``  Start of ``ring_clk``
+====================  =======  ==========================================================
+(default)             889 ps   at time zero
+``+clk_half=3.7``     7.4 ns   at time zero
+``+late_ring``        889 ps   after the compute domain has left reset, with a start
+                               request high in the node's power-up state
+``+late_open``        889 ps   3.5 us after ``rst_n`` rises (200 ``clk`` cycles after
+                               time zero), with an accepted ``START`` open and its
+                               request low in the node's power-up state. ``ring_rst_n``
+                               rises eight ring cycles after ``ring_clk`` starts.
+====================  =======  ==========================================================
 
 =========================================================  ==========================================
 Case                                                       Expected
@@ -580,16 +621,36 @@ ends, the end swept over the ring period
 then a compute reset of 4 to 13 ``clk`` cycles             read and at the reset, never 0
 ring reset one to four ring cycles after a ``START``       a job that starts has the whole
                                                            configuration
+ring reset of one or two ring edges, zero to two ring      ``BUSY`` in both reads, exactly one job,
+cycles after a ``START`` to node 0, with ``STATUS`` read   no response left over
+as the first packet after the reset and again 20 ring
+cycles later (six cases in every run)
 start request high while ``ring_clk`` stands               no job, before or after the ring reset
+(``+late_ring``)
+``START`` open with its request low while ``ring_clk``     no job, ``STATUS`` 0
+stands (``+late_open``)
 =========================================================  ==========================================
 
-All three runs pass. On the RTL of release 1.3 the first run fails 41 checks:
-every ``START`` during a compute reset is answered without a job, 7 of the
-100 job ends read ``BUSY`` 0 and ``DONE`` 0, and all four ``STALLS`` reads
-return 0. A compute side that never acknowledges during a reset passes the
-first case but fails the ``+late_ring`` run, which then starts a job from the
-power-up request. The bench does not model metastability, and the bound on
-the crossing paths is shown by sign-off's maximum delays, not by the bench.
+All four runs pass. On the RTL of release 1.4 the ``+late_open`` run fails
+18 checks, the first three because a job starts with no ``START`` and
+``STATUS`` reads ``BUSY``. The ``+clk_half=3.7`` run fails all six cases of
+the short ring reset there, since the first ``STATUS`` reads ``BUSY`` 0, and
+the three runs at 889 ps pass those cases on that RTL. The RTL of release
+1.3 has no ``start_open``, so the bench compiles against it only without its
+``+late_open`` branch. Its first run then fails 41 checks: every ``START``
+during a compute reset is answered without a job, 7 of the 100 job ends read
+``BUSY`` 0 and ``DONE`` 0, and all four ``STALLS`` reads return 0. A compute
+side that never acknowledges during a reset passes the first case but fails
+the ``+late_ring`` run, which then starts a job from the power-up request.
+
+An idle node takes a packet at the third ring edge after ``ring_rst_n``
+falls and loses it in the reset, as the interface allows. When node 0 has
+already answered the ``START``, the short ring reset therefore offers its
+``STATUS`` read only once that edge has passed. A power-up state in which
+the held packet register holds a valid ``START`` to the node still starts a
+job before the ring reset takes hold (design review, row N6), and no run
+covers it. The bench does not model metastability, and the bound on the
+crossing paths is shown by sign-off's maximum delays, not by the bench.
 
 Surviving mutant of the top
 ---------------------------
