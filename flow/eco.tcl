@@ -1021,9 +1021,13 @@ puts "eco: [dict size $touched] nets to route again ($rewired cells in place wit
 # that has wires, and every other net keeps the guide of the routed database. The fourth round, whose
 # starting layout had 122 nets with guides that missed a pin, stopped the incremental router's mode with
 # EST-0104 in hold repair (runs/top_rebuild.rst)
+# Congestion left by the global router is passed on to the detailed route, which takes every net again
+# along its guide and whose result sign-off's routing check judges: a dry run on the routed database of
+# the 6b7477b release, which that release's ECO had already crowded round the x_data pins, stopped here
+# with GRT-0116 (1,058 overflows), with or without the gate balance
 if {$reroute eq "guides"} {
   eco_global_route_setup
-  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
   set missing 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getGuides]] == 0
