@@ -169,7 +169,9 @@ top-eco-touchup:
 # keep-out strips taken out of the database, since they only steer the router and sign-off judges wires
 # against them. The release run of 6b7477b read hold -0.6 ps at FF on five endpoints that the touch-up had
 # passed, and one M4 spacing marker of dw_data[78] against a strip (runs/release_6b7477b.rst). Then the
-# top's sign-off and its own checks run again on the new database
+# top's sign-off and its own checks run again on the new database. It ran on the release 1.4 build of
+# 6b7477b and stays outside make signoff and CI: the touch-up now takes the strips out itself, so on a
+# later database the strip removal stops with "no keep-out strip"
 SIGNOFF_SPEF = $(CURDIR)/build/signoff/wge_top/parasitics
 TOP_LOGS = $(WORK)/logs/asap7/wge_top/$(VARIANT)
 .PHONY: top-eco-close top-signoff-close
