@@ -76,6 +76,11 @@ tile   release 1.4      GDS, sign-off PASS       +1.5      0         +6.2       
 top    release 1.4      GDS, sign-off FAIL       +4.8      0         -0.6       0         1       7,284.1     ``release_6b7477b``
 top    release 1.4      GDS, sign-off FAIL       +4.8      0         -0.6       0         0       7,284.1     ``release_6b7477b``
        (closing stage)
+tile   release 1.5      GDS, sign-off PASS       +1.5      0         +6.2       0         0       2,846.5     ``release_3e33c2c``
+       (layout of 1.4)
+top    release 1.5      GDS, sign-off FAIL       +3.8      0         +9.2       0         0       7,140.6     ``release_3e33c2c``
+       (first run)
+top    release 1.5      GDS, sign-off PASS       +3.8      0         +9.2       0         0       7,140.6     ``release_3e33c2c``
 =====  ===============  =======================  ========  ========  =========  ========  ======  ==========  ===================
 
 The stopped detailed route of the top left 13,629 router violations after
