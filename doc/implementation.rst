@@ -560,7 +560,14 @@ choosing the register per corner, did not see. The stage works as follows:
   stage balanced the tree on the placement estimate, and the routed leaves
   of release 1.2 arrived -31 to +88 ps from it at SS. The first pad of each
   chain stays, so that no tree net changes its pins and loses its routed
-  wire;
+  wire. Whole clock-gate groups are moved too, by the pads in front of the
+  gate, when the group's median is off the median of all leaves by more
+  than half the skew limits (``ECO_GATE_FLOOR``, 0.5). The groups that
+  capture from input ports and the gates of ``ECO_CLOCK_PAD`` keep their
+  pads, and a leaf without pads takes pads when it is early. In release
+  1.4 the X and dY write groups of the ingest came out of the route up to
+  75 ps late at SS and set the register skew and the top's hold misses
+  (record ``release_3e33c2c``);
 * one more pad buffer (BUFx2) in front of the X and dY beat gates
   (``ECO_CLOCK_PAD``), legalized before its nets are estimated. The port
   registers behind those gates read 48 and 42 ps before the mean of all
@@ -581,7 +588,8 @@ choosing the register per corner, did not see. The stage works as follows:
   routed wires (``ECO_SPEF_FAST_ROUTED``), because the shorter wire is not
   always the faster one (review row D6);
 * the touched nets lose their wires and are routed globally
-  (``ECO_REROUTE=guides``), every other net keeping its guide, and the
+  (``ECO_REROUTE=guides``), every other net keeping its guide and any
+  congestion left passed on, and the
   detailed route (``flow/eco_route.tcl``, ``ECO_ROUTE=all``) takes every net
   again along its guide, because the touched nets alone stopped with
   DRT-1231 on an untouched flop's SE pin in every try (records
@@ -592,8 +600,10 @@ choosing the register per corner, did not see. The stage works as follows:
   the combinational cells of each setup path under 3 ps one flavour faster
   and of each hold path under 3 ps one flavour slower, each swap kept only
   if the other check through the cell holds. The flavours of a cell share
-  its layout, so no wire moves; the report extracts again and the GDS is
-  written.
+  its layout, so no wire moves. The notch keep-out strips are then taken
+  out of the database (``flow/notch_keepout_remove.tcl``), since they only
+  steer the router and sign-off judges wires against them; the report
+  extracts again and the GDS is written.
 
 The four rounds that brought the earlier top to its record, and what each
 found, are in record ``top_rebuild``. The stage in its present form, run on

@@ -23,18 +23,21 @@ when the top is built again. Each table names its source, one of these:
    * - Source
      - Run
    * - release top
-     - The routed top of the release 1.3 build (``make signoff`` at commit
-       ``6100a76``, record ``release_6100a76``) after its ECO, read from its
-       database.
+     - The routed top of the release 1.5 build (commit ``3e33c2c``, record
+       ``release_3e33c2c``) after its ECO, read from its database. Its flow
+       ran from the files of ``f7661db`` and its ECO from those of
+       ``3e33c2c``.
    * - release sign-off
-     - The sign-off run of the release top in the same build,
-       ``SIGNOFF PASS`` (see `Status`_).
+     - The sign-off of the release top in the same build (see `Status`_).
+       It was run twice on the same database, and the figures are those of
+       the first run, in which every timing item was met.
    * - timing sessions
      - ``scripts/integration_figures.py`` on the release top with the SS or
        the FF parasitics of the release sign-off and the functional
        constraints, one OpenROAD session a corner.
    * - tile sign-off
-     - The routed tile of the same build, base layout, ``SIGNOFF PASS``.
+     - The routed tile, base layout, as laid out in the release 1.4 build
+       and signed off again in the release 1.5 build, ``SIGNOFF PASS``.
    * - plan
      - The floorplan settings of the top's flow, which the database follows.
 
@@ -270,9 +273,9 @@ of 0.70 V.
 Level     Share  VDD                         VSS                         Source
 ========  =====  ==========================  ==========================  ===========================
 tile      1%     0.12% (0.86 mV)             0.15% (1.04 mV)             tile sign-off
-top       2%     1.88% (13.2 mV) at          1.43% (10.0 mV) at          release sign-off
-                 ``clock_memory_13``         ``clock_memory_10``
-sum       3%     2.01%                       1.58%                       ``scripts/check_ir_sum.py``
+top       2%     1.90% (13.3 mV) at          1.39% (9.7 mV) at           release sign-off
+                 ``clock_memory_11``         ``clock_memory_10``
+sum       3%     2.03%                       1.54%                       ``scripts/check_ir_sum.py``
                                                                          on both sign-off runs
 ========  =====  ==========================  ==========================  ===========================
 
@@ -291,17 +294,17 @@ release sign-off.
 =====================================  ==========  ====================================
 Part                                   Power (mW)  Basis
 =====================================  ==========  ====================================
-top standard cells                     23.8        workload activity
+top standard cells                     22.9        workload activity
 twelve tiles                           109.6       9.129 mW each, from the tile
                                                    sign-off
-fourteen memories, from the models     56.5        clock-pin energy in the kit's memory
-                                                   models (3.17 to 3.19 mW a line or
+fourteen memories, from the models     56.6        clock-pin energy in the kit's memory
+                                                   models (3.17 to 3.20 mW a line or
                                                    dY bank, 6.19 to 6.20 mW an
                                                    accumulator bank)
 fourteen memories, added               25.2        1.8 mW each, the specification's
                                                    figure
-total                                  215.1
-current per rail at 0.70 V             307 mA      ``VDD`` in, the same on ``VSS``
+total                                  214.2
+current per rail at 0.70 V             306 mA      ``VDD`` in, the same on ``VSS``
 =====================================  ==========  ====================================
 
 Note that the memory models are abstract, so each memory figure here is an
@@ -337,7 +340,7 @@ constraints state. The tiles and memories are clocked from the same tree and
 are not counted as registers. A row of port registers holds the registers
 that its ports reach, or that drive its ports, in functional mode. The
 figures are from the release top. The means of all registers agree with
-those of its sign-off at SS and FF (513.9 and 305.3 ps).
+those of its sign-off at SS and FF (476.6 and 284.4 ps).
 
 .. list-table::
    :header-rows: 1
@@ -350,54 +353,55 @@ those of its sign-off at SS and FF (513.9 and 305.3 ps).
      - FF (ps), mean and range
    * - ``clk``
      - all registers
-     - 9,196
-     - 513.9 (485.8 to 544.9)
-     - 305.3 (289.6 to 353.6)
+     - 9,202
+     - 476.6 (451.6 to 520.0)
+     - 284.4 (263.7 to 317.3)
    * - ``clk``
      - X inputs (``x_data``, ``x_valid``)
      - 258
-     - 499.3 (496.8 to 511.9)
-     - 292.5 (290.1 to 302.7)
+     - 454.0 (451.6 to 465.2)
+     - 266.0 (263.9 to 275.2)
    * - ``clk``
      - dY inputs (``dy_data``, ``dy_valid``)
      - 258
-     - 503.8 (501.1 to 511.9)
-     - 296.5 (293.8 to 302.5)
+     - 454.9 (452.2 to 477.2)
+     - 265.9 (263.7 to 276.8)
    * - ``clk``
      - ``dw_ready``
      - 4
-     - 513.9 (507.2 to 517.0)
-     - 301.6 (295.2 to 303.9)
+     - 470.6 (464.8 to 478.0)
+     - 276.7 (273.5 to 280.6)
    * - ``clk``
      - ``x_ready``, ``dy_ready``
      - 2
-     - 511.7 (511.6 to 511.8)
-     - 302.1 (301.9 to 302.4)
+     - 464.7 (463.9 to 465.4)
+     - 274.5 (273.8 to 275.2)
    * - ``clk``
      - dW outputs (``dw_data``, ``dw_valid``)
      - 129
-     - 505.9 (492.5 to 517.0)
-     - 300.5 (291.8 to 304.0)
+     - 470.3 (459.6 to 481.6)
+     - 285.1 (276.3 to 295.7)
    * - ``ring_clk``
      - all registers
-     - 217
-     - 138.3 (128.1 to 143.3)
-     - 81.1 (75.7 to 84.3)
+     - 220
+     - 138.2 (129.2 to 143.0)
+     - 81.2 (76.5 to 84.3)
    * - ``ring_clk``
      - ring inputs
-     - 158
-     - 137.9 (128.1 to 140.6)
-     - 80.8 (75.7 to 82.8)
+     - 159
+     - 138.0 (129.2 to 141.1)
+     - 80.9 (76.5 to 83.4)
    * - ``ring_clk``
      - ring outputs
      - 50
-     - 139.1 (129.2 to 140.3)
-     - 81.7 (76.7 to 82.8)
+     - 139.4 (129.7 to 141.1)
+     - 81.9 (77.0 to 83.4)
 
 Sign-off holds each port register within 5% of the period, or 30 ps, of the
 mean, whichever is larger. The figures are from the sign-off of the ECO
-top. The earliest port register is a dW output register at SS and TT and
-an X beat register at FF.
+top. The port register farthest from the mean is an address generator
+register, late, at SS, an X beat register, early, at TT and a dY beat
+register, early, at FF.
 
 .. list-table::
    :header-rows: 1
@@ -411,16 +415,17 @@ an X beat register at FF.
      - Worst register
    * - ``clk``
      - 44.45
-     - 21.3
-     - 16.6
-     - 15.2
-     - ``u_drain.dw_data[11]``, early (SS and TT);
-       ``u_ingest.x_beat_data[185]``, early (FF)
+     - 25.6
+     - 21.9
+     - 20.7
+     - ``u_addrgen.g_next[7].bank_base[2]``, late (SS);
+       ``u_ingest.x_beat_data[184]``, early (TT);
+       ``u_ingest.dy_beat_data[203]``, early (FF)
    * - ``ring_clk``
      - 250
-     - 10.2
-     - 7.1
-     - 5.4
+     - 9.0
+     - 6.1
+     - 4.7
      - ``u_ring.stall_request``, early
 
 Resets
@@ -558,20 +563,20 @@ Measured port slack
 
 Setup is given at SS and hold at FF, the corners at which each is worst, on
 the release top in functional mode, from the timing sessions. The output hold of
-the dW port agrees with its sign-off (33.8 ps at FF, 72.1 ps at SS).
+the dW port agrees with its sign-off (37.1 ps at FF, 74.4 ps at SS).
 
 ==========================  ===========  ======================================  =========
 Ports                       Setup, SS    Worst setup endpoint                    Hold, FF
 ==========================  ===========  ======================================  =========
-X inputs                    103.5 ps     ``u_ingest.x_ready`` register           8.6 ps
-dY inputs                   173.1 ps     ``u_ingest.dy_ready`` register          11.5 ps
-``dw_ready``                70.9 ps      enable of the dW output clock gate      21.4 ps
-``x_ready``, ``dy_ready``   101.0 ps     ``dy_ready``                            146.1 ps
-dW outputs                  168.8 ps     ``dw_data[110]``                        33.8 ps
-ring inputs                 2,242.5 ps   enable of the frame register's          13.6 ps
+X inputs                    76.3 ps      ``u_ingest.x_ready`` register           10.3 ps
+dY inputs                   204.0 ps     ``u_ingest.dy_ready`` register          9.2 ps
+``dw_ready``                77.1 ps      enable of the dW output clock gate      18.7 ps
+``x_ready``, ``dy_ready``   181.3 ps     ``dy_ready``                            97.7 ps
+dW outputs                  215.5 ps     ``dw_data[113]``                        37.1 ps
+ring inputs                 2,288.2 ps   enable of the channels register's       14.4 ps
                                          clock gate
-ring outputs                2,830.9 ps   ``ring_out_data[30]``                   49.4 ps
-resets, maximum delay       776.9 ps     first stage of ``u_rst_sync``           not checked
+ring outputs                2,824.0 ps   ``ring_out_data[12]``                   49.8 ps
+resets, maximum delay       801.6 ps     first stage of ``u_rst_sync``           not checked
 ==========================  ===========  ======================================  =========
 
 Shift mode
@@ -597,8 +602,8 @@ so each stage inverts and a chain of even length reads true). The top stitches t
 ``clk`` flops into 16 chains and its ``ring_clk`` flops into one more. Each
 ``clk`` chain holds three tile chains and a share of the top's flops. No
 chain ends on a synchronizer's first stage. The tester shifts at 100 MHz on
-both clocks with ``scan_en`` at 1, so filling the longest chain takes 3,164
-cycles (31.6 us).
+both clocks with ``scan_en`` at 1, so filling the longest chain takes 3,166
+cycles (31.7 us).
 
 The lengths and polarities below are those of ``scripts/check_scan.py``,
 which traced and simulated all chains of the release top and of the tile
@@ -625,14 +630,14 @@ the scan input after the chain has filled.
      - ``scan_in[15]``, ``scan_out[15]``
      - ``clk``
      - three tile chains and top flops
-     - 3,160
+     - 3,166
      - true
    * - top, ring
      - ``scan_ring_in``, ``scan_ring_out``
      - ``ring_clk``
      - top flops
-     - 217
-     - inverted
+     - 220
+     - true
    * - tile, 0 to 3
      - ``scan_in[k]``, ``scan_out[k]``
      - ``clk``
@@ -640,7 +645,7 @@ the scan input after the chain has filled.
      - 863
      - inverted
 
-The top holds 9,413 scan flops outside the tiles, 217 of them on
+The top holds 9,422 scan flops outside the tiles, 220 of them on
 ``ring_clk``, and each tile 3,452.
 A capture cycle, with ``scan_en`` at 0, is covered by the functional
 timing. No test patterns or fault coverage have been produced.
@@ -686,20 +691,23 @@ configuration registers may be cleared too, so ``FRAME``, ``KERNEL`` and
 Status
 ======
 
-Release 1.4 (``make signoff`` of commit ``6b7477b``, record
-``release_6b7477b``) changes the ring node's crossings and times ``scan_en``
-in shift mode. In its build the tile reads ``SIGNOFF PASS``, and the top
-reads ``SIGNOFF FAIL`` on hold at FF (-0.6 ps on five endpoints of the
-ingest) and on one routing marker, which a closing stage removed. Its clock-tree check fails with register
-skew of 131.6 ps at SS and 92.2 ps at FF, and its flat timing on the same
-hold paths. The figures in this document, and the table below, are those of
-the release 1.3 build, which has not been replaced: the top of release 1.4
-was not read again for insertion delay, port slack or views, and its pin
-map is the same. The open items are listed in ``signoff/pending``.
+Release 1.5 is the build of commit ``3e33c2c`` (record
+``release_3e33c2c``). Its top was laid out again on the ring node of
+``af6160e``, with the flow on the files of ``f7661db`` and the ECO on those
+of ``3e33c2c``. The tile's RTL, constraints and flow files are the same as
+in release 1.4, so the tile keeps the layout of the release 1.4 build, and
+its sign-off was run again. The figures in this document, and the table
+below, are those of the release 1.5 build, and the pin map is unchanged.
+The open items are listed in ``signoff/pending``.
 
-Both levels read ``SIGNOFF PASS`` in the release 1.3 build, one ``make
-signoff`` run from an empty build folder. The project's clock-tree check
-fails, so the block is not signed off.
+The tile reads ``SIGNOFF PASS`` in the release 1.5 build. The first sign-off
+of the top met every timing item and read ``SIGNOFF FAIL`` on two pending
+rows of release 1.4's hold misses, under which nothing failed any more, and
+on the levels check, which found a comment in ``rtl/wge_ring.sv`` changed
+after the tile's sign-off. The second sign-off of the same database read
+``SIGNOFF PASS``, 30 checks. The build is not one ``make signoff`` run from an empty
+build folder, because the tile was not laid out again. The project's
+clock-tree check and flat timing fail, so the block is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -713,26 +721,31 @@ fails, so the block is not signed off.
      - pass
      - ``SIGNOFF PASS``, 28 checks, setup +1.5 ps at SS, hold +6.2 ps at FF
      - tile sign-off
-   * - top sign-off
-     - pass
-     - ``SIGNOFF PASS``, 30 checks: setup +11.5 ps at SS, hold +5.7 ps at FF,
-       slew 318.6 ps at SS (limit 320 ps), clock-pin slew 37.4 ps at TT,
-       port skew 21.3 ps at SS, IR drop 1.88% (``VDD``), DRC, LVS and
-       routing clean
+   * - top sign-off, first run
+     - fail
+     - ``SIGNOFF FAIL``, 28 checks passed. The slack check failed only on
+       the two pending rows and the levels check on the tile's report.
+       Setup +3.8 ps at SS, hold +9.2 ps at FF, slew 278.2 ps at SS (limit
+       320 ps), clock-pin slew 45.2 ps at TT, port skew 25.6 ps at SS, IR
+       drop 1.90% (``VDD``), DRC, LVS and routing clean
      - release sign-off
+   * - top sign-off, second run
+     - pass
+     - ``SIGNOFF PASS``, 30 checks, on the same database
+     - release sign-off, second run
    * - clock tree
      - open
-     - register skew 59.2 ps at SS and 64.1 ps at FF (limits 60 ps and
-       40 ps), 11,065 hold buffers, 1.18 a flop (limit 1.0)
+     - register skew 68.4 ps at SS and 53.6 ps at FF (limits 60 ps and
+       40 ps), 9,605 hold buffers, 1.02 a flop (limit 1.0)
      - ``scripts/check_clock_tree.py`` on the release top
    * - flat timing with the tiles' netlists
-     - pass
-     - setup +11.5 ps at SS, hold +4.1 ps at FF, E3 to E4 skew at most
-       20.9 ps at SS (tile 3) and 13.3 ps at FF (tile 10), limit 30 ps
+     - open
+     - setup +3.8 ps at SS, hold +5.7 ps at FF, E3 to E4 skew at most
+       26.4 ps at SS and 39.2 ps at FF, both at tile 2, limit 30 ps
      - ``scripts/check_flat_timing.py`` on the release top
    * - IR drop over both levels
      - pass
-     - ``VDD`` 2.01%, ``VSS`` 1.58% (limit 3%)
+     - ``VDD`` 2.03%, ``VSS`` 1.54% (limit 3%)
      - ``scripts/check_ir_sum.py`` on the release top
    * - feeds and channels
      - pass
@@ -799,10 +812,10 @@ output wire), against a 5 ps tolerance, so the check failed on that top. On the 
 the ``make signoff`` run of ``b9fc8db`` (record ``release_1_1``; ``make handoff`` and ``make
 handoff-check`` in that build), every arc is within 1.8 ps at SS and 1.5 ps
 at FF without derating, and 1.9 and 1.6 ps with it (``dw_valid``, clock to
-output): ``port model: PASS``. On the release 1.3 top (``make handoff``
-and ``make handoff-check`` in the release build) the check gave 1.8 ps at SS
-and 1.5 ps at FF without derating, and 1.9 and 1.6 ps with it, at the same
-arc.
+output): ``port model: PASS``. On the release 1.5 top (``make handoff-top``
+and ``make handoff-check`` in the release build) the check gave 2.3 ps at SS
+and 1.9 ps at FF without derating, and 2.5 and 2.0 ps with it, at the same
+arc, and passed.
 
 The kit's technology LEF has no overlap layer, so the top's abstract gives
 the bounding box as its size and obstructs the notch on all routing layers.

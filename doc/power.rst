@@ -41,7 +41,7 @@ matches by name. The scope is ``power_bench/bench/dut`` for the top and
 Level     Pins     From SAIF  Clock pins, see below  Not annotated
 ========  =======  =========  =====================  ===============
 wge_tile  69,692   67,766     1,926                  0
-wge_top   163,938  153,883    10,055                 0
+wge_top   162,021  153,257    8,764                  0
 ========  =======  =========  =====================  ===============
 
 OpenSTA gives a clock pin that its activity propagation never reaches the
@@ -105,7 +105,8 @@ instead of simulating again, and needs that run's ``run.log`` beside it.
 
 The script runs ``scripts/power_report.tcl`` in one OpenROAD session for each
 level and corner. A tile session reads the SAIF file once for each of the
-twelve scopes. At most two threads are used. The simulation takes 20 to
+twelve scopes. ``--threads`` (2 by default) sets how many sessions run at
+once and the simulation's build jobs. The simulation takes 20 to
 30 minutes, mostly to compile, and the four sessions 5 to 7 minutes.
 
 ====================  ===============================================================
@@ -134,13 +135,13 @@ Results
 The figures come from ``python3 scripts/power_report.py --top-odb
 build/flow/results/asap7/wge_top/base/6_final.odb --top-spef
 'build/signoff/wge_top/parasitics/{corner}.spef' --out build/power
---threads 2``, run on 2026-12-25 on the release top of the ``make signoff``
-run of ``6100a76`` (record ``release_6100a76``), with the SPEF files that
-its sign-off extracted. The workload simulation ran on the routed netlists
-of that build. The tile is the tile of the same build
-(``build/flow/results/asap7/wge_tile/base/6_final.odb`` with its sign-off's
-SPEF). The extraction gives one set of parasitics for every corner, so SS
-and TT differ in their cells only.
+--threads 4``, run on 2026-12-26 on the release top of the build of
+``3e33c2c`` (record ``release_3e33c2c``, release 1.5), with the SPEF files
+that its first sign-off extracted. The workload simulation ran on the routed
+netlists of that build. The tile is the release 1.4 layout that this build
+took over (``build/flow/results/asap7/wge_tile/base/6_final.odb``), with the
+SPEF files of its sign-off run again in this build. The extraction gives one
+set of parasitics for every corner, so SS and TT differ in their cells only.
 
 The tile, as the mean of its twelve instances:
 
@@ -156,7 +157,7 @@ total                   7.68     9.14     20,602
 ======================  =======  =======  =========
 
 The instances range from 7.53 to 7.78 mW at SS and from 8.95 to 9.26 mW at
-TT.
+TT. Every figure of the tile is the same as in release 1.3.
 
 The top:
 
@@ -164,32 +165,37 @@ The top:
 Class                   SS, mW   TT, mW   Instances
 ======================  =======  =======  =========
 tiles                   92.20    109.67   12
-logic                   4.19     4.81     27,267
-flops, data and output  1.26     1.28     9,413
-flops, clock pins       4.40     5.39     9,413
-clock tree              9.53     11.65    4,989
-hold buffers            0.33     0.31     11,065
+logic                   4.31     4.92     28,059
+flops, data and output  1.26     1.28     9,422
+flops, clock pins       4.41     5.40     9,422
+clock tree              8.79     10.72    4,581
+hold buffers            0.28     0.26     9,605
 memories (estimate)     25.20    25.20    14
-total                   137.12   158.32
+total                   136.45   157.45
 ======================  =======  =======  =========
 
-Outside the tiles the top draws 44.91 mW at SS and 48.65 mW at TT, and its
-own cells 19.71 and 23.45 mW. Clock power (tree and flop clock pins) is 73%
-of the top's own cells at TT: 4,989 tree cells, with the leaf pads and the
-far registers' own leaves, against 2,203 in the earlier top of record
-(``top_rebuild``, 7.90 mW of tree at TT). The top has 11,065 hold buffers
-(1.18 a flop), against 12,088 in the release 1.2 top, because its ECO sets
-the clock again on the routed parasitics before the repair, which then finds
-less hold to repair, as described in the implementation (ECO). They are 21%
-of the top's cells but draw 0.31 mW, since their outputs change on few
-cycles.
-The closure rebuild's top (record ``top_closure``, 4,466 tree cells and
-10,863 hold buffers) read 157.33 mW at TT in the same split.
+Outside the tiles the top draws 44.25 mW at SS and 47.79 mW at TT, and its
+own cells 19.05 and 22.59 mW. Clock power (tree and flop clock pins) is 71%
+of the top's own cells at TT. The tree has 4,581 cells, with the leaf pads
+and the far registers' own leaves, against 2,203 in the earlier top of
+record ``top_rebuild`` (7.90 mW of tree at TT). The top has 9,605 hold
+buffers (1.02 a flop), against 11,065 in release 1.3 and 12,169 in release
+1.4. Its clock stage put 8,008 (9,102 in release 1.4). Its ECO, which also
+moves whole clock-gate groups toward the median of all leaves, as described
+in the implementation (ECO), brought the register spread to 74.0 ps at SS
+and 57.2 ps at FF before the repair (125.3 and 82.9 ps in release 1.4), and
+the repair then found 1,509 hold endpoints instead of 1,688. The hold
+buffers are 19% of the top's cells but draw 0.26 mW, since their outputs
+change on few cycles.
+The release 1.3 top (record ``release_6100a76``, 4,989 tree cells and
+11,065 hold buffers) read 158.32 mW at TT in the same split, and the closure
+rebuild's top (record ``top_closure``, 4,466 tree cells and 10,863 hold
+buffers) 157.33 mW.
 
 The top's figure at sign-off
 ============================
 
-The sign-off power check reports 215.1 mW for the top at TT, more than the
+The sign-off power check reports 214.2 mW for the top at TT, more than the
 twelve tiles together (109.6 mW at its 9.129 mW per tile). The difference is
 the memories. Their Liberty views are not empty. Every clock pin carries an
 internal energy of 1.345 pJ a transition, and every macro 128.9 uW of
@@ -197,7 +203,7 @@ leakage. The memory clocks come from the ungated part of the tree, so that
 energy is charged on every ``clk`` edge, whether or not a bank is enabled.
 It gives 3.03 mW of internal power for each ``fakeram_256x64`` and 6.05 mW
 for each ``fakeregfile_128x64``, which has a read and a write clock. With the
-leakage and the switching of the read data that is 56.5 mW in all. Sign-off
+leakage and the switching of the read data that is 56.6 mW in all. Sign-off
 adds the 1.8 mW estimate to it, as the specification (Implementation
 targets) places the estimate beyond the views' clock-pin energy.
 
@@ -205,20 +211,20 @@ targets) places the estimate beyond the views' clock-pin energy.
 Part of the top at TT                           This script mW
 ==============================================  ==============
 twelve tiles                                    109.67
-memory views, clock-pin energy and leakage      56.53
+memory views, clock-pin energy and leakage      56.56
 memory estimate, 1.8 mW per macro               25.20
-the top's own cells                             23.45
-total                                           214.85
+the top's own cells                             22.59
+total                                           214.02
 ==============================================  ==============
 
-Sign-off's total for the same database is 215.09 mW. So 81.7 mW of the
-105.2 mW outside the tiles are the 14 memories, counted once from the
+Sign-off's total for the same database is 214.24 mW. So 81.8 mW of the
+104.3 mW outside the tiles are the 14 memories, counted once from the
 views' fixed energy at the full clock rate and once more as the estimate.
-The top's own cells draw 21.4% of what the tiles draw; neither the clock
-tree (11.7 mW) nor the hold buffers (0.3 mW) explain the figure. With the
-estimate alone, as in the tables above, the top is 158.3 mW at TT. The
+The top's own cells draw 20.6% of what the tiles draw, and neither the clock
+tree (10.7 mW) nor the hold buffers (0.3 mW) explains the figure. With the
+estimate alone, as in the tables above, the top is 157.5 mW at TT. The
 memory figure thus rests on an assumption rather than on the layout, and for
-the same run it lies between 25.2 and 81.7 mW. In this run ``ce_in`` of the
+the same run it lies between 25.2 and 81.8 mW. In this run ``ce_in`` of the
 line and dY banks is high for 27.9% of the time, and ``ren_in`` and
 ``wen_in`` of the accumulator banks for 15.2%, while the views charge their
 clock-pin energy on every cycle.

@@ -2,6 +2,98 @@
 Aeolian-WGE releases
 ====================
 
+Release 1.5
+===========
+
+Release 1.5 delivers ``wge_top``, the 3D convolution weight-gradient engine,
+as one hard block for the compute cluster: twelve hardened ``wge_tile``
+instances, ten line and dY buffers and four accumulator banks under an
+L-shaped top level, on ASAP7 at 1.125 GHz (889 ps). Both levels read
+``SIGNOFF PASS``. The project's clock-tree check fails on register skew and
+hold buffers per flop, and its flat timing on E3 to E4 at one tile, so the
+design is not signed off.
+
+Changes from release 1.4:
+
+* The ring node raises a start request only while a ``START`` to itself is
+  held, so a power-up state with ``ring_clk`` starting after ``rst_n``
+  starts no job from one flop, and the rule on the order of the resets is
+  withdrawn.
+* A ring reset clears a start request that the compute side is not ready
+  to take, so the request is known after reset and a ``START`` sent after
+  both resets is answered.
+* A ring reset keeps a ``START`` pending while its request or acknowledge
+  is up, so ``STATUS`` reads ``BUSY`` from the ``START`` on at any clock
+  ratio.
+* The top's ECO balances whole clock-gate groups on the routed parasitics,
+  which closes the top's hold at FF and halves the register skew of
+  release 1.4. Its touch-up takes the notch keep-out strips out of the
+  database.
+
+Run of record
+-------------
+
+The top was laid out again from an empty top folder in a clean checkout, on
+15 cores and 47 GiB, on 2026-12-26 from 12:44:20 UTC: its flow on the files
+of ``f7661db`` and its ECO, from 14:51:27, on those of ``3e33c2c``, which
+differ from ``f7661db`` in the ECO's scripts, tests, documents and a comment
+of the RTL. The tile is the layout of the release 1.4 build, whose RTL,
+constraints and flow files are unchanged, and its sign-off and checks ran
+again in this build. The top reached its first sign-off in 4 h 05 min. The
+run record is ``runs/release_3e33c2c.rst``, with the stage times. The tag
+``v1.5`` stands on a later commit that adds the documents and records of
+this run.
+
+Targets
+-------
+
+===========================================  =======================  ==========================================
+Target                                       Limit                    Release 1.5
+===========================================  =======================  ==========================================
+tile sign-off                                ``SIGNOFF PASS``         ``SIGNOFF PASS``, 28 checks
+tile setup and hold, SS and FF               >= 0                     +1.5 ps, +6.2 ps
+tile ``scan_en`` in shift, SS and FF         >= 0                     +5,960.9 ps, +18.0 ps
+top sign-off                                 ``SIGNOFF PASS``         ``SIGNOFF PASS``, 30 checks
+top setup, SS                                >= 0                     +3.8 ps
+top hold, FF and TT                          >= 0                     +9.2 ps, +12.4 ps
+top ``scan_en`` in shift, SS and FF          >= 0                     +5,163.8 ps, +39.7 ps
+top data slew, SS                            <= 320 ps                278.2 ps
+top port skew, worst corner                  <= 44.45 ps              25.6 ps (SS)
+routing markers at the top                   0                        0
+IR drop at the top, worst rail               <= 2%                    1.90% (``VDD``)
+IR drop, both levels summed                  <= 3% a rail             2.03% VDD, 1.54% VSS
+throughput, sustained workload               >= 90%                   92.2%
+operand latency, every tile                  4 edges                  4 edges at all twelve tiles
+SLVT share, tile and top                     <= 35%                   3.0%, 3.5%
+scan shift, every chain                      all chains               4 tile chains, 17 top chains
+feeds and channels                           floorplan rules          16 of 16
+E3 to E4 in flat timing, SS and FF           <= 30 ps                 26.4 ps SS, 39.2 ps FF at tile 2 (open)
+flat setup SS and hold FF                    >= 0                     +3.8 ps, +5.7 ps
+register clock skew, SS and FF               <= 60 ps, 40 ps          68.4 ps, 53.6 ps (open)
+hold buffers at the top                      <= 1 a flop              9,605, 1.02 a flop (open)
+===========================================  =======================  ==========================================
+
+Every figure is from the release run (``runs/release_3e33c2c.rst``).
+
+Open items
+----------
+
+=====================  =========================================  ===================================================
+Item                   Figure                                     Cause
+=====================  =========================================  ===================================================
+register skew          68.4 ps SS, 53.6 ps FF                     one leaf of ``u_shuffle.g_word[9]`` late, and the
+                                                                  port groups' deliberate lead at SS
+hold buffers           9,605, 1.02 a flop                         paths between clock groups that share only the
+                                                                  first tree buffers
+E3 to E4, tile 2       39.2 ps at FF                              the tile lead keeps the first of the tile's pads
+``scan_en`` ring side  not timed                                  sign-off takes the tester's ``clk`` edge into a
+                                                                  ``ring_clk`` pin for a crossing
+=====================  =========================================  ===================================================
+
+All stand in ``signoff/pending``. The top's hand-off views, the integration
+figures and the power split were made from this build; the tile's views are
+those of the release 1.4 build, whose layout the tile keeps.
+
 Release 1.4
 ===========
 
