@@ -76,13 +76,13 @@ threads.
   model; the RTL at full size; the testbench (nine runs bit for bit, 92.2%
   MAC utilization); the ring unit bench's four runs; the four-state check
   with a job started through the ring; the tile's sign-off (`SIGNOFF PASS`,
-  28 checks); the top's sign-off (`SIGNOFF PASS`, 30 checks), with setup and hold in
-  both modes at SS, TT and FF, slew, port skew, clock-pin slew, IR drop, DRC
+  28 checks); the top's sign-off (`SIGNOFF PASS`, 30 checks), with setup
+  and hold in both modes at SS, TT and FF, slew, port skew, clock-pin slew, IR drop, DRC
   on sign-off's windows, LVS, crossings, constraints, routing and the record
   of figures; `scan_en` in shift mode on every `clk` pin; operand latency,
   four-state reset, scan through every chain, SLVT share, floorplan and IR
-  sum in the release run; CI (`make ci`: 18 passed, 0 failed in a fresh
-  clone of `3e33c2c`, with an empty HOME).
+  sum in the release run; CI (`make ci`: 18 passed, 0 failed in fresh
+  clones of `3e33c2c` and `125873c`, with an empty HOME).
 * **Open,** with figures and causes in `signoff/pending` and
   `runs/release_3e33c2c.rst`: the clock-tree check (register skew 68.4 ps
   at SS and 53.6 ps at FF, 1.02 hold buffers a flop; better than release
@@ -95,7 +95,10 @@ threads.
   power-up state whose held packet register holds a valid `START` to the
   node (about 18 flop bits) still raises a start request before the ring
   reset takes hold (review row N6). The four-state check simulates the RTL,
-  not the synthesized netlist. Also open, as before: the surviving mutant
+  not the synthesized netlist. The release 1.5 build is not one
+  `make signoff` from an empty build folder: the tile keeps the layout of
+  the release 1.4 build, and the top's stages were started one by one in
+  `make signoff`'s order. Also open, as before: the surviving mutant
   at the configuration-copy gate of the top and control mutant 109 of the
   tile (`doc/verification.rst`); review rows C7, C8, H1 and C13
   (`doc/design_review.rst`); the flow's `6_final.sdc`, which keeps the port
