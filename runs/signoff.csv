@@ -19,7 +19,7 @@ wge_top,bench_cycles,20927
 wge_top,bench_mac_utilization_pct,92.2
 wge_top,bench_workload_end_ns,18537
 wge_top,bench_workload_start_ns,155.1
-wge_top,cell_area_um2,7267.26
+wge_top,cell_area_um2,7140.6
 wge_top,core_area_um2,146169
 wge_top,die_area_um2,147825
 wge_top,excepted_endpoints,564
@@ -27,8 +27,8 @@ wge_top,exceptions,14
 wge_top,hold_slack_ns,0.002899
 wge_top,max_delays_ns,0.889
 wge_top,period_ns,0.889
-wge_top,power_mw,215.479
+wge_top,power_mw,214.244
 wge_top,setup_slack_ns,0.009031
-wge_top,synth_cells,32081
+wge_top,synth_cells,32198
 wge_top,timed_endpoints,54562
-wge_top,wire_length_um,713455
+wge_top,wire_length_um,725369
