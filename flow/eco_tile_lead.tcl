@@ -8,13 +8,24 @@
 # the mean of its pair's feed registers (as scripts/check_clock_tree.py reads it) and the register that
 # launches its op_load pin (the path that scripts/check_flat_timing.py reads). Pads are then taken out of
 # the tile's lead chain or added to it, the count that gives the smallest of the four offsets' largest
-# magnitude. Sourced at global level; leaves the nets it changes in tile_lead_nets.
+# magnitude. The whole chain may go, the driver then taking the pair's net, since the ECO routes every net
+# again: in the release run of 3e33c2c the first pad stayed and tile 2, behind the corner buffer of the L,
+# could not come nearer than 33.6 ps (flat timing read 39.2 ps at FF). The op_load figure is read against
+# the tile's mean clock latency, where flat timing reads the register inside that captures op_load: in
+# that run flat timing read E3 to E4 7 to 10 ps above this figure at SS and 2 to 5 ps above it at FF, at
+# every tile, so the figure takes those offsets (ECO_TILE_LEAD_OP_BIAS, by default 8 ps at SS and 3 ps at
+# FF). Sourced at global level; leaves the nets it changes in tile_lead_nets.
 
 set tile_lead_nets {}
 set tile_lead_pad BUFx2_ASAP7_75t_L
 # a tile whose largest offset is within this many ps keeps its chain
 set tile_lead_keep [expr {[info exists ::env(ECO_TILE_LEAD_PS)] ? $::env(ECO_TILE_LEAD_PS) : 12.0}]
 set tile_lead_corners {slow fast}
+set tile_lead_op_bias {slow 8.0 fast 3.0}
+if {[info exists ::env(ECO_TILE_LEAD_OP_BIAS)]} {
+  lassign $::env(ECO_TILE_LEAD_OP_BIAS) bias_slow bias_fast
+  set tile_lead_op_bias [dict create slow $bias_slow fast $bias_fast]
+}
 source /opt/signoff/sdc.tcl
 
 proc tile_lead_pin {iterm} {
@@ -131,7 +142,7 @@ proc tile_lead_offsets {} {
     foreach corner $::tile_lead_corners {
       set e4 [expr {[dict get $clock $corner] + [dict get $latency $corner]}]
       dict set offsets $tile $corner [list [expr {$e4 - [dict get $means [expr {$tile / 2}] $corner]}] \
-        [expr {$e4 - [dict get $launch $corner]}]]
+        [expr {$e4 - [dict get $launch $corner] + [dict get $::tile_lead_op_bias $corner]}]]
     }
   }
   return $offsets
@@ -209,17 +220,24 @@ set tile_lead_added {}
 foreach tile [lsort -integer [dict keys $tile_lead_tiles]] {
   set chain [tile_lead_chain $tile]
   set now [tile_lead_error $tile_lead_before $tile $tile_lead_steps 0]
-  # the pair's net keeps its pins and its routed wire: the chain's first pad stays
   if {[llength $chain] == 0} {
     error "eco: tile $tile has no pads in front of its driver"
   }
+  # the count of least error, the smallest change among counts within 1 ps of it; a change must gain 3 ps
+  set least $now
+  for {set count [expr {-[llength $chain]}]} {$count <= 6} {incr count} {
+    set least [expr {min($least, [tile_lead_error $tile_lead_before $tile $tile_lead_steps $count])}]
+  }
   set best 0
   set best_error $now
-  for {set count [expr {1 - [llength $chain]}]} {$count <= 6} {incr count} {
-    set error [tile_lead_error $tile_lead_before $tile $tile_lead_steps $count]
-    if {$error < $best_error - 3.0} {
-      set best $count
-      set best_error $error
+  if {$least < $now - 3.0} {
+    set best ""
+    for {set count [expr {-[llength $chain]}]} {$count <= 6} {incr count} {
+      set error [tile_lead_error $tile_lead_before $tile $tile_lead_steps $count]
+      if {$error <= $least + 1.0 && ($best eq "" || abs($count) < abs($best))} {
+        set best $count
+        set best_error $error
+      }
     }
   }
   if {$now <= $tile_lead_keep || $best == 0} {
