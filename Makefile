@@ -113,8 +113,9 @@ tile-eco-final:
 # any repair, the clock is set again on the routed parasitics, since the clock stage balanced it on the
 # placement estimate and the routed leaves arrive -31 to +88 ps from it at SS (runs/top_tile_lead.rst): the
 # register tree's leaves toward their group's median by the pads in front of each leaf
-# (flow/eco_leaf_balance.tcl), and each tile's lead over its pair's feed registers by the pads in front of
-# its driver (flow/eco_tile_lead.tcl)
+# (flow/eco_leaf_balance.tcl), whole gate groups toward the median of all leaves, every leaf later than
+# the latest padless leaf trimmed back to it, and each tile's lead over its pair's feed registers by the
+# pads in front of its driver, the whole chain if need be (flow/eco_tile_lead.tcl)
 TOP_ECO_SPEF = $(CURDIR)/build/eco_spef/top
 ECO_THREADS ?= 4
 ECO_ROUTE_THREADS ?= 12

@@ -558,16 +558,23 @@ choosing the register per corner, did not see. The stage works as follows:
   at SS and FF, by pads taken out of or added to the chains that the clock
   stage put in front of the leaf buffers and the tile drivers. The clock
   stage balanced the tree on the placement estimate, and the routed leaves
-  of release 1.2 arrived -31 to +88 ps from it at SS. The first pad of each
-  chain stays, so that no tree net changes its pins and loses its routed
-  wire. Whole clock-gate groups are moved too, by the pads in front of the
+  of release 1.2 arrived -31 to +88 ps from it at SS. In the leaf pass the
+  first pad of each chain stays, so that no tree net changes its pins and
+  loses its routed wire. Whole clock-gate groups are moved too, by the pads in front of the
   gate, when the group's median is off the median of all leaves by more
   than half the skew limits (``ECO_GATE_FLOOR``, 0.5). The groups that
   capture from input ports and the gates of ``ECO_CLOCK_PAD`` keep their
   pads, and a leaf without pads takes pads when it is early. In release
   1.4 the X and dY write groups of the ingest came out of the route up to
   75 ps late at SS and set the register skew and the top's hold misses
-  (record ``release_3e33c2c``);
+  (record ``release_3e33c2c``). A last pass trims the late edge: every leaf
+  planned after the latest leaf without pads gives up pads, whole chains
+  included, while it stays after the earliest 1% of registers; in release
+  1.5 one leaf of ``u_shuffle.g_word[9]`` behind a single pad read 10 ps
+  after every other register and set the register skew at SS. A tile's
+  whole lead chain may go, and its ``op_load`` figure takes the offset
+  that flat timing reads above it (``ECO_TILE_LEAD_OP_BIAS``, 8 ps at SS
+  and 3 ps at FF);
 * one more pad buffer (BUFx2) in front of the X and dY beat gates
   (``ECO_CLOCK_PAD``), legalized before its nets are estimated. The port
   registers behind those gates read 48 and 42 ps before the mean of all

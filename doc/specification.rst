@@ -590,9 +590,14 @@ in release 1.2 the routed leaves arrived -31 to +88 ps from the estimate at
 SS. So the ECO, before any repair, compares each leaf with the median of its
 group's leaves on the routed database's extraction, at SS and FF, and takes
 pads out of the chain in front of the leaf or adds them, with the same
-weighing by the corners' skew limits. The first pad of each chain stays, so
-that the tree net above keeps its routed wire (``flow/eco_leaf_balance.tcl``,
-record ``top_tile_lead``).
+weighing by the corners' skew limits. The first pad of each chain stays in
+that pass, so that the tree net above keeps its routed wire
+(``flow/eco_leaf_balance.tcl``, record ``top_tile_lead``). Since both passes
+measure against medians, a leaf late in a late group can stay after every
+other register; a last pass sets each leaf's planned arrival against the
+latest leaf that has no pad to give up and takes pads out of every later
+leaf, latest first and whole chains included, while the leaf stays after
+the early edge of the registers (the arrival that 1% of them precede).
 
 A memory's leaf buffer sits on the nearest ground strap of the channel
 beside the memory's clock pins. Placed just past the memory's halo, it drew
@@ -615,7 +620,12 @@ and is checked at both corners in flat timing. The ECO sets each lead again
 on the routed database's extraction, against both the mean of the pair's
 feed registers and the register that launches the tile's ``op_load`` pin, by
 pads taken out of or added to the chain in front of the tile's driver
-(``flow/eco_tile_lead.tcl``). Because the tile and the feed
+(``flow/eco_tile_lead.tcl``). The whole chain may go, the driver then taking
+the pair's net: tiles 2 and 3 sit behind the corner repeater and have few
+pads. The ``op_load`` figure is read against the tile's mean insertion
+delay, where flat timing reads the register inside that captures
+``op_load``; it takes the offset that flat timing showed against it at all
+twelve tiles of release 1.5 (8 ps at SS, 3 ps at FF). Because the tile and the feed
 registers part at the port, the derate applies to both whole clock paths,
 so a tile clocked late is worse for hold than one clocked early. Where the
 branch is slower than the lead, the register tree's roots are padded
