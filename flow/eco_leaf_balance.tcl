@@ -370,100 +370,106 @@ proc leaf_balance_predicted {name} {
     expr {$time + ([dict exists $::leaf_balance_shift $pin_name $corner]
       ? [dict get $::leaf_balance_shift $pin_name $corner] : 0.0)}}]
 }
-set leaf_balance_counts {}
-foreach entry $leaf_balance_plan {
-  dict set leaf_balance_counts [lindex $entry 0] [lindex $entry 1]
-}
-set leaf_balance_low {}
-set leaf_balance_edge {}
-foreach corner $leaf_balance_corners {
-  set weighted [lsort -real -index 0 [lmap name [dict keys $leaf_balance_mean] {
-    list [dict get [leaf_balance_predicted $name] $corner] [llength [dict get $leaf_balance_pins $name]]}]]
-  set total [tcl::mathop::+ {*}[lmap entry $weighted {lindex $entry 1}]]
-  set seen 0
-  foreach entry $weighted {
-    incr seen [lindex $entry 1]
-    if {$seen >= 0.01 * $total} {
-      dict set leaf_balance_low $corner [lindex $entry 0]
-      break
-    }
+# a proc, so that none of its names meets the globals of flow/eco.tcl, which sources this file
+proc leaf_balance_late_edge {} {
+  global leaf_balance_plan leaf_balance_mean leaf_balance_pins leaf_balance_shift leaf_balance_corners \
+    leaf_balance_steps leaf_balance_limits block
+  set leaf_balance_counts {}
+  foreach entry $leaf_balance_plan {
+    dict set leaf_balance_counts [lindex $entry 0] [lindex $entry 1]
   }
-  set edge ""
-  foreach name [dict keys $leaf_balance_mean] {
-    if {[llength [leaf_balance_chain [$block findInst $name]]] == 0} {
-      set time [dict get [leaf_balance_predicted $name] $corner]
-      if {$edge eq "" || $time > [lindex $edge 0]} {
-        set edge [list $time $name]
+  set leaf_balance_low {}
+  set leaf_balance_edge {}
+  foreach corner $leaf_balance_corners {
+    set weighted [lsort -real -index 0 [lmap name [dict keys $leaf_balance_mean] {
+      list [dict get [leaf_balance_predicted $name] $corner] [llength [dict get $leaf_balance_pins $name]]}]]
+    set total [tcl::mathop::+ {*}[lmap entry $weighted {lindex $entry 1}]]
+    set seen 0
+    foreach entry $weighted {
+      incr seen [lindex $entry 1]
+      if {$seen >= 0.01 * $total} {
+        dict set leaf_balance_low $corner [lindex $entry 0]
+        break
       }
     }
+    set edge ""
+    foreach name [dict keys $leaf_balance_mean] {
+      if {[llength [leaf_balance_chain [$block findInst $name]]] == 0} {
+        set time [dict get [leaf_balance_predicted $name] $corner]
+        if {$edge eq "" || $time > [lindex $edge 0]} {
+          set edge [list $time $name]
+        }
+      }
+    }
+    dict set leaf_balance_edge $corner [lindex $edge 0]
+    puts [format "eco: leaf balance late edge, at %s 1%% of %d registers before %.1f ps; latest leaf without pads %s at %.1f ps" \
+      $corner $total [dict get $leaf_balance_low $corner] [lindex $edge 1] [lindex $edge 0]]
   }
-  dict set leaf_balance_edge $corner [lindex $edge 0]
-  puts [format "eco: leaf balance late edge, at %s 1%% of %d registers before %.1f ps; latest leaf without pads %s at %.1f ps" \
-    $corner $total [dict get $leaf_balance_low $corner] [lindex $edge 1] [lindex $edge 0]]
-}
-set leaf_balance_stuck {}
-set leaf_balance_edge_moves 0
-for {set round 0} {$round < 200} {incr round} {
-  set worst ""
-  set worst_excess 0.0
-  foreach name [dict keys $leaf_balance_mean] {
-    if {[dict exists $leaf_balance_stuck $name]} {
+  set leaf_balance_stuck {}
+  set leaf_balance_edge_moves 0
+  for {set round 0} {$round < 200} {incr round} {
+    set worst ""
+    set worst_excess 0.0
+    foreach name [dict keys $leaf_balance_mean] {
+      if {[dict exists $leaf_balance_stuck $name]} {
+        continue
+      }
+      set excess 0.0
+      dict for {corner time} [leaf_balance_predicted $name] {
+        set over [expr {($time - [dict get $leaf_balance_edge $corner] - 1.0) / [dict get $leaf_balance_limits $corner]}]
+        set excess [expr {max($excess, $over)}]
+      }
+      if {$excess > $worst_excess} {
+        set worst $name
+        set worst_excess $excess
+      }
+    }
+    if {$worst eq ""} {
+      break
+    }
+    set chain [leaf_balance_chain [$block findInst $worst]]
+    set count [expr {[dict exists $leaf_balance_counts $worst] ? [dict get $leaf_balance_counts $worst] : 0}]
+    set before [leaf_balance_predicted $worst]
+    set allowed [expr {$count - 1 >= -[llength $chain]}]
+    foreach corner $leaf_balance_corners {
+      if {[dict get $before $corner] - [dict get $leaf_balance_steps $corner] < [dict get $leaf_balance_low $corner]} {
+        set allowed 0
+      }
+    }
+    if {!$allowed} {
+      puts [format "eco: leaf balance late edge, %s stays at %.1f ps at SS and %.1f ps at FF (%d pads, %+d planned)" \
+        $worst [dict get $before slow] [dict get $before fast] [llength $chain] $count]
+      dict set leaf_balance_stuck $worst 1
       continue
     }
-    set excess 0.0
-    dict for {corner time} [leaf_balance_predicted $name] {
-      set over [expr {($time - [dict get $leaf_balance_edge $corner] - 1.0) / [dict get $leaf_balance_limits $corner]}]
-      set excess [expr {max($excess, $over)}]
+    dict set leaf_balance_counts $worst [expr {$count - 1}]
+    foreach iterm [dict get $leaf_balance_pins $worst] {
+      set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      foreach corner $leaf_balance_corners {
+        set shift [expr {[dict exists $leaf_balance_shift $pin $corner] ? [dict get $leaf_balance_shift $pin $corner] : 0.0}]
+        dict set leaf_balance_shift $pin $corner [expr {$shift - [dict get $leaf_balance_steps $corner]}]
+      }
     }
-    if {$excess > $worst_excess} {
-      set worst $name
-      set worst_excess $excess
-    }
+    incr leaf_balance_edge_moves
+    puts [format "eco: leaf balance late edge, %s at %.1f ps at SS and %.1f ps at FF: %+d pads (of %d)" \
+      $worst [dict get $before slow] [dict get $before fast] [expr {$count - 1}] [llength $chain]]
   }
-  if {$worst eq ""} {
-    break
-  }
-  set chain [leaf_balance_chain [$block findInst $worst]]
-  set count [expr {[dict exists $leaf_balance_counts $worst] ? [dict get $leaf_balance_counts $worst] : 0}]
-  set before [leaf_balance_predicted $worst]
-  set allowed [expr {$count - 1 >= -[llength $chain]}]
-  foreach corner $leaf_balance_corners {
-    if {[dict get $before $corner] - [dict get $leaf_balance_steps $corner] < [dict get $leaf_balance_low $corner]} {
-      set allowed 0
+  set leaf_balance_plan {}
+  dict for {name count} $leaf_balance_counts {
+    if {$count != 0} {
+      lappend leaf_balance_plan [list $name $count]
     }
   }
-  if {!$allowed} {
-    puts [format "eco: leaf balance late edge, %s stays at %.1f ps at SS and %.1f ps at FF (%d pads, %+d planned)" \
-      $worst [dict get $before slow] [dict get $before fast] [llength $chain] $count]
-    dict set leaf_balance_stuck $worst 1
-    continue
+  set leaf_balance_late [lsort -real -decreasing -index 1 [lmap name [dict keys $leaf_balance_mean] {
+    list $name [dict get [leaf_balance_predicted $name] slow] [dict get [leaf_balance_predicted $name] fast]}]]
+  foreach entry [lrange $leaf_balance_late 0 4] {
+    puts [format "eco: leaf balance late edge, planned latest: %s %.1f ps at SS, %.1f ps at FF" {*}$entry]
   }
-  dict set leaf_balance_counts $worst [expr {$count - 1}]
-  foreach iterm [dict get $leaf_balance_pins $worst] {
-    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    foreach corner $leaf_balance_corners {
-      set shift [expr {[dict exists $leaf_balance_shift $pin $corner] ? [dict get $leaf_balance_shift $pin $corner] : 0.0}]
-      dict set leaf_balance_shift $pin $corner [expr {$shift - [dict get $leaf_balance_steps $corner]}]
-    }
-  }
-  incr leaf_balance_edge_moves
-  puts [format "eco: leaf balance late edge, %s at %.1f ps at SS and %.1f ps at FF: %+d pads (of %d)" \
-    $worst [dict get $before slow] [dict get $before fast] [expr {$count - 1}] [llength $chain]]
+  puts [format "eco: leaf balance late edge, %d pads taken out; planned leaves from %.1f to %.1f ps at SS and %.1f to %.1f ps at FF" \
+    $leaf_balance_edge_moves [dict get $leaf_balance_low slow] [lindex $leaf_balance_late 0 1] \
+    [dict get $leaf_balance_low fast] [tcl::mathfunc::max {*}[lmap entry $leaf_balance_late {lindex $entry 2}]]]
 }
-set leaf_balance_plan {}
-dict for {name count} $leaf_balance_counts {
-  if {$count != 0} {
-    lappend leaf_balance_plan [list $name $count]
-  }
-}
-set leaf_balance_late [lsort -real -decreasing -index 1 [lmap name [dict keys $leaf_balance_mean] {
-  list $name [dict get [leaf_balance_predicted $name] slow] [dict get [leaf_balance_predicted $name] fast]}]]
-foreach entry [lrange $leaf_balance_late 0 4] {
-  puts [format "eco: leaf balance late edge, planned latest: %s %.1f ps at SS, %.1f ps at FF" {*}$entry]
-}
-puts [format "eco: leaf balance late edge, %d pads taken out; planned leaves from %.1f to %.1f ps at SS and %.1f to %.1f ps at FF" \
-  $leaf_balance_edge_moves [dict get $leaf_balance_low slow] [lindex $leaf_balance_late 0 1] \
-  [dict get $leaf_balance_low fast] [tcl::mathfunc::max {*}[lmap entry $leaf_balance_late {lindex $entry 2}]]]
+leaf_balance_late_edge
 
 # the edits, made once the tile lead has read the unchanged parasitics (flow/eco.tcl calls this)
 proc leaf_balance_apply {} {
