@@ -81,6 +81,8 @@ tile   release 1.5      GDS, sign-off PASS       +1.5      0         +6.2       
 top    release 1.5      GDS, sign-off FAIL       +3.8      0         +9.2       0         0       7,140.6     ``release_3e33c2c``
        (first run)
 top    release 1.5      GDS, sign-off PASS       +3.8      0         +9.2       0         0       7,140.6     ``release_3e33c2c``
+top    late edge (ECO   GDS, sign-off (part)     +4.7      0         +8.0       0         --      --          ``top_eco_late_edge``
+       on 1.5's flow)
 =====  ===============  =======================  ========  ========  =========  ========  ======  ==========  ===================
 
 The stopped detailed route of the top left 13,629 router violations after
