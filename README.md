@@ -83,6 +83,15 @@ threads.
   four-state reset, scan through every chain, SLVT share, floorplan and IR
   sum in the release run; CI (`make ci`: 18 passed, 0 failed in fresh
   clones of `3e33c2c` and `125873c`, with an empty HOME).
+* **Since release 1.5, not yet released:** the top's ECO trims every
+  clock leaf planned after the latest leaf without pads and may take a
+  tile's whole lead chain out, with its `op_load` figure read as flat timing
+  reads it (`87e3a04`). Run on the top flow's database of the release 1.5
+  build (`runs/top_eco_late_edge.rst`, sign-off's parasitics, slack,
+  clocks and routing only), it gave register skew 57.0 ps at SS and
+  49.0 ps at FF with 9,615 hold buffers (1.02 a flop), flat timing passing
+  (E3 to E4 at most 28.6 ps, tile 2 at FF), setup +4.7 ps and hold
+  +8.0 ps. No release build of this commit is recorded here.
 * **Open,** with figures and causes in `signoff/pending` and
   `runs/release_3e33c2c.rst`: the clock-tree check (register skew 68.4 ps
   at SS and 53.6 ps at FF, 1.02 hold buffers a flop; better than release
