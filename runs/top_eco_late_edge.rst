@@ -77,7 +77,7 @@ with the tile of the release 1.5 build:
 Figure                                 release 1.5             this run
 =====================================  ======================  ======================
 setup SS / hold FF / hold TT           +3.8 / +9.2 / +12.4 ps  +4.7 / +8.0 / +13.3 ps
-port skew / clock-pin slew             25.6 / 45.2 ps          32.0 / 44.1 ps
+port skew (SS, func) / clock-pin slew  25.6 / 45.2 ps          25.2 / 44.1 ps
 routing markers, wire                  0, 725,369 um           0, 726,212 um
 register skew, SS (limit 60 ps)        68.4 ps                 57.0 ps, pass
 register skew, FF (limit 40 ps)        53.6 ps                 49.0 ps, fail
