@@ -335,19 +335,24 @@ that build had started. Rows marked open are not covered by a passing run.
      - No change: the tree builder's leaves are taken as they come, and
        hold repair covers the paths.
      - open: register skew at FF, item 1 of the clock-tree check, reads
-       64.1 ps against 40 ps in the release run of ``6100a76`` (record
-       ``release_6100a76``), after the ECO's leaf balance on the routed
-       parasitics; the ten latest registers are on one leaf that kept one
-       of its pads, and the gated registers alone read 32.7 ps
+       49.0 ps against 40 ps in the release run of ``87e3a04`` (record
+       ``release_87e3a04``), after the ECO's leaf balance and late edge on
+       the routed parasitics; the latest register is the lone far register
+       ``u_ingest.dy_write_address[0]`` at 311.9 ps, 7.4 ps after the next,
+       and the ungated registers alone read 23.8 ps. Release 1.3 read
+       64.1 ps and release 1.5 53.6 ps
    * - C9
      - ``ICGx1`` into 23 fF takes 61.1 ps at FF and 133.7 ps at SS, so gated
        groups drift at SS from a balance set at FF.
      - low
      - No change; the drift was expected to stay within the SS skew limit.
      - register skew at SS, item 1 of the clock-tree check, passes in the
-       release run of ``6100a76`` (record ``release_6100a76``) with 59.2 ps
-       against 60 ps, the gated registers reading 59.2 ps and the ungated
-       ones 54.0 ps
+       release run of ``87e3a04`` (record ``release_87e3a04``) with 57.0 ps
+       against 60 ps, the gated registers reading 57.0 ps and the ungated
+       ones 33.8 ps; the latest are padless gated groups of ``u_addrgen``
+       and ``u_drain`` at 507.9 ps, the earliest the ingest's X and dY beat
+       registers, early on purpose. Release 1.5 read 68.4 ps, with one
+       late leaf of ``u_shuffle.g_word[9]``
    * - C10
      - Shift mode: nothing states that ``clk`` and ``ring_clk`` stay
        asynchronous.
@@ -366,10 +371,11 @@ that build had started. Rows marked open are not covered by a passing run.
        stage and the ECO. The global route stage repairs setup alone
        (implementation, Global route).
      - ``scripts/check_clock_tree.py`` item 4 (at most one hold buffer per
-       flop); open: 11,065 hold buffers, 1.18 a flop, in the release run of
-       ``6100a76`` (record ``release_6100a76``), 8,933 from the clock stage
-       and 2,132 from the ECO once its clock balance had brought the routed
-       leaves back. The clock stage's buffers lie mostly on paths between
+       flop); open: 9,615 hold buffers, 1.02 a flop, in the release run of
+       ``87e3a04`` (record ``release_87e3a04``), 8,008 from the clock stage
+       and the rest from the ECO once its clock balance had brought the
+       routed leaves back; release 1.5 had 9,605 and release 1.3 11,065
+       (1.18 a flop, record ``release_6100a76``). The clock stage's buffers lie mostly on paths between
        clock groups that share only the first tree buffers (record
        ``top_tile_lead``). Release 1.2 had 12,088, 1.28 a flop (record
        ``release_6abb23e``). With hold repaired at global route as
@@ -418,10 +424,10 @@ that build had started. Rows marked open are not covered by a passing run.
        toward its pair's feed registers, by the pads of the clock stage's
        chains (specification, Leaves and Tiles).
      - ``scripts/check_clock_tree.py`` and ``scripts/check_flat_timing.py``
-       in the release run of ``6100a76`` (record ``release_6100a76``): skew
-       59.2 ps at SS passes, E3 to E4 and flat timing pass; open: skew
-       64.1 ps at FF on one leaf whose first pad stays (record
-       ``top_tile_lead``)
+       in the release run of ``87e3a04`` (record ``release_87e3a04``): skew
+       57.0 ps at SS passes, E3 to E4 and flat timing pass (at most 28.6 ps,
+       tile 2 at FF, whose lead chain the ECO took out whole); open: skew
+       49.0 ps at FF (record ``top_eco_late_edge``)
 
 Review of the released ring node
 ================================

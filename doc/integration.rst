@@ -23,21 +23,21 @@ when the top is built again. Each table names its source, one of these:
    * - Source
      - Run
    * - release top
-     - The routed top of the release 1.5 build (commit ``3e33c2c``, record
-       ``release_3e33c2c``) after its ECO, read from its database. Its flow
-       ran from the files of ``f7661db`` and its ECO from those of
-       ``3e33c2c``.
+     - The routed top of the release 1.6 build (commit ``87e3a04``, record
+       ``release_87e3a04``) after its ECO, read from its database. The build
+       was one ``make signoff`` from an empty build folder, and the flow and
+       the ECO ran from the files of that commit.
    * - release sign-off
-     - The sign-off of the release top in the same build (see `Status`_).
-       It was run twice on the same database, and the figures are those of
-       the first run, in which every timing item was met.
+     - The sign-off of the release top in the same build (see `Status`_),
+       run once.
    * - timing sessions
      - ``scripts/integration_figures.py`` on the release top with the SS or
        the FF parasitics of the release sign-off and the functional
        constraints, one OpenROAD session a corner.
    * - tile sign-off
-     - The routed tile, base layout, as laid out in the release 1.4 build
-       and signed off again in the release 1.5 build, ``SIGNOFF PASS``.
+     - The routed tile, base layout, as laid out and signed off in the
+       release 1.6 build, ``SIGNOFF PASS``. Its layout is that of releases
+       1.4 and 1.5.
    * - plan
      - The floorplan settings of the top's flow, which the database follows.
 
@@ -340,7 +340,7 @@ constraints state. The tiles and memories are clocked from the same tree and
 are not counted as registers. A row of port registers holds the registers
 that its ports reach, or that drive its ports, in functional mode. The
 figures are from the release top. The means of all registers agree with
-those of its sign-off at SS and FF (476.6 and 284.4 ps).
+those of its sign-off at SS and FF (476.3 and 284.2 ps).
 
 .. list-table::
    :header-rows: 1
@@ -354,33 +354,33 @@ those of its sign-off at SS and FF (476.6 and 284.4 ps).
    * - ``clk``
      - all registers
      - 9,202
-     - 476.6 (451.6 to 520.0)
-     - 284.4 (263.7 to 317.3)
+     - 476.3 (451.4 to 508.3)
+     - 284.2 (263.2 to 312.1)
    * - ``clk``
      - X inputs (``x_data``, ``x_valid``)
      - 258
-     - 454.0 (451.6 to 465.2)
-     - 266.0 (263.9 to 275.2)
+     - 454.0 (451.6 to 464.1)
+     - 265.9 (263.6 to 274.9)
    * - ``clk``
      - dY inputs (``dy_data``, ``dy_valid``)
      - 258
-     - 454.9 (452.2 to 477.2)
-     - 265.9 (263.7 to 276.8)
+     - 454.1 (451.4 to 477.0)
+     - 265.5 (263.2 to 276.7)
    * - ``clk``
      - ``dw_ready``
      - 4
-     - 470.6 (464.8 to 478.0)
-     - 276.7 (273.5 to 280.6)
+     - 470.2 (463.9 to 478.5)
+     - 276.5 (273.2 to 281.0)
    * - ``clk``
      - ``x_ready``, ``dy_ready``
      - 2
-     - 464.7 (463.9 to 465.4)
-     - 274.5 (273.8 to 275.2)
+     - 464.0 (463.6 to 464.3)
+     - 274.2 (273.4 to 274.9)
    * - ``clk``
      - dW outputs (``dw_data``, ``dw_valid``)
      - 129
-     - 470.3 (459.6 to 481.6)
-     - 285.1 (276.3 to 295.7)
+     - 470.1 (459.6 to 481.3)
+     - 285.1 (275.9 to 295.6)
    * - ``ring_clk``
      - all registers
      - 220
@@ -389,19 +389,18 @@ those of its sign-off at SS and FF (476.6 and 284.4 ps).
    * - ``ring_clk``
      - ring inputs
      - 159
-     - 138.0 (129.2 to 141.1)
+     - 138.0 (129.2 to 141.2)
      - 80.9 (76.5 to 83.4)
    * - ``ring_clk``
      - ring outputs
      - 50
-     - 139.4 (129.7 to 141.1)
-     - 81.9 (77.0 to 83.4)
+     - 139.5 (129.7 to 141.2)
+     - 82.0 (77.0 to 83.4)
 
 Sign-off holds each port register within 5% of the period, or 30 ps, of the
 mean, whichever is larger. The figures are from the sign-off of the ECO
 top. The port register farthest from the mean is an address generator
-register, late, at SS, an X beat register, early, at TT and a dY beat
-register, early, at FF.
+register, late, at SS and a dY beat register, early, at TT and FF.
 
 .. list-table::
    :header-rows: 1
@@ -415,12 +414,11 @@ register, early, at FF.
      - Worst register
    * - ``clk``
      - 44.45
-     - 25.6
-     - 21.9
-     - 20.7
+     - 25.2
+     - 22.2
+     - 20.9
      - ``u_addrgen.g_next[7].bank_base[2]``, late (SS);
-       ``u_ingest.x_beat_data[184]``, early (TT);
-       ``u_ingest.dy_beat_data[203]``, early (FF)
+       ``u_ingest.dy_beat_data[191]``, early (TT and FF)
    * - ``ring_clk``
      - 250
      - 9.0
@@ -563,20 +561,20 @@ Measured port slack
 
 Setup is given at SS and hold at FF, the corners at which each is worst, on
 the release top in functional mode, from the timing sessions. The output hold of
-the dW port agrees with its sign-off (37.1 ps at FF, 74.4 ps at SS).
+the dW port agrees with its sign-off (36.8 ps at FF, 71.7 ps at SS).
 
 ==========================  ===========  ======================================  =========
 Ports                       Setup, SS    Worst setup endpoint                    Hold, FF
 ==========================  ===========  ======================================  =========
-X inputs                    76.3 ps      ``u_ingest.x_ready`` register           10.3 ps
-dY inputs                   204.0 ps     ``u_ingest.dy_ready`` register          9.2 ps
-``dw_ready``                77.1 ps      enable of the dW output clock gate      18.7 ps
-``x_ready``, ``dy_ready``   181.3 ps     ``dy_ready``                            97.7 ps
-dW outputs                  215.5 ps     ``dw_data[113]``                        37.1 ps
-ring inputs                 2,288.2 ps   enable of the channels register's       14.4 ps
+X inputs                    75.9 ps      ``u_ingest.x_ready`` register           10.8 ps
+dY inputs                   201.9 ps     ``u_ingest.dy_ready`` register          9.9 ps
+``dw_ready``                80.1 ps      enable of the dW output clock gate      19.2 ps
+``x_ready``, ``dy_ready``   180.9 ps     ``dy_ready``                            96.6 ps
+dW outputs                  208.4 ps     ``dw_data[113]``                        36.8 ps
+ring inputs                 2,290.0 ps   enable of the channels register's       14.2 ps
                                          clock gate
-ring outputs                2,824.0 ps   ``ring_out_data[12]``                   49.8 ps
-resets, maximum delay       801.6 ps     first stage of ``u_rst_sync``           not checked
+ring outputs                2,820.5 ps   ``ring_out_data[12]``                   49.9 ps
+resets, maximum delay       803.8 ps     first stage of ``u_rst_sync``           not checked
 ==========================  ===========  ======================================  =========
 
 Shift mode
@@ -691,65 +689,50 @@ configuration registers may be cleared too, so ``FRAME``, ``KERNEL`` and
 Status
 ======
 
-Release 1.5 is the build of commit ``3e33c2c`` (record
-``release_3e33c2c``). Its top was laid out again on the ring node of
-``af6160e``, with the flow on the files of ``f7661db`` and the ECO on those
-of ``3e33c2c``. The tile's RTL, constraints and flow files are the same as
-in release 1.4, so the tile keeps the layout of the release 1.4 build, and
-its sign-off was run again. The figures in this document, and the table
-below, are those of the release 1.5 build, and the pin map is unchanged.
-The open items are listed in ``signoff/pending``.
+Release 1.6 is the build of commit ``87e3a04`` (record
+``release_87e3a04``), made by one ``make signoff`` run from an empty build
+folder in a clean checkout. Both levels were laid out again. The tile's
+layout is the same as that of releases 1.4 and 1.5, with the same netlist,
+extraction, abstract and timing views, so its figures are unchanged. The
+top's ECO changed the clock tree. It trimmed the late edge of the tree,
+taking pads off the latest register leaves, and took the lead chains of
+tiles 2 and 3 out whole. The figures in this document, and the table below,
+are those of the release 1.6 build, and the pin map is unchanged. The open
+items are listed in ``signoff/pending``.
 
-The tile reads ``SIGNOFF PASS`` in the release 1.5 build. The first sign-off
-of the top met every timing item and read ``SIGNOFF FAIL`` on two pending
-rows of release 1.4's hold misses, under which nothing failed any more, and
-on the levels check, which found a comment in ``rtl/wge_ring.sv`` changed
-after the tile's sign-off. The second sign-off of the same database read
-``SIGNOFF PASS``, 30 checks. The build is not one ``make signoff`` run from an empty
-build folder, because the tile was not laid out again. The project's
-clock-tree check and flat timing fail, so the block is not signed off.
+Each level was signed off in one run and reads ``SIGNOFF PASS``. The
+project's clock-tree check fails, so the block is not signed off.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 12 44 20
+   :widths: 26 52 22
 
    * - Item
-     - State
-     - Figure
+     - Result
      - Source
    * - tile sign-off
-     - pass
      - ``SIGNOFF PASS``, 28 checks, setup +1.5 ps at SS, hold +6.2 ps at FF
      - tile sign-off
-   * - top sign-off, first run
-     - fail
-     - ``SIGNOFF FAIL``, 28 checks passed. The slack check failed only on
-       the two pending rows and the levels check on the tile's report.
-       Setup +3.8 ps at SS, hold +9.2 ps at FF, slew 278.2 ps at SS (limit
-       320 ps), clock-pin slew 45.2 ps at TT, port skew 25.6 ps at SS, IR
-       drop 1.90% (``VDD``), DRC, LVS and routing clean
+   * - top sign-off
+     - ``SIGNOFF PASS``, 30 checks. Setup +4.7 ps at SS, hold +8.0 ps at
+       FF, slew 280.5 ps at SS (limit 320 ps), clock-pin slew 44.1 ps at
+       TT, port skew 25.2 ps at SS, IR drop 1.90% (``VDD``),
+       DRC, LVS and routing clean
      - release sign-off
-   * - top sign-off, second run
-     - pass
-     - ``SIGNOFF PASS``, 30 checks, on the same database
-     - release sign-off, second run
    * - clock tree
-     - open
-     - register skew 68.4 ps at SS and 53.6 ps at FF (limits 60 ps and
-       40 ps), 9,605 hold buffers, 1.02 a flop (limit 1.0)
+     - Open. Register skew 57.0 ps at SS, within its 60 ps limit, and
+       49.0 ps at FF against a limit of 40 ps. 9,615 hold buffers, 1.02 a
+       flop (limit 1.0)
      - ``scripts/check_clock_tree.py`` on the release top
    * - flat timing with the tiles' netlists
-     - open
-     - setup +3.8 ps at SS, hold +5.7 ps at FF, E3 to E4 skew at most
-       26.4 ps at SS and 39.2 ps at FF, both at tile 2, limit 30 ps
+     - Pass. Setup +4.7 ps at SS, hold +2.5 ps at FF, E3 to E4 skew at most
+       7.3 ps at SS (tile 8) and 28.6 ps at FF (tile 2), limit 30 ps
      - ``scripts/check_flat_timing.py`` on the release top
    * - IR drop over both levels
-     - pass
-     - ``VDD`` 2.03%, ``VSS`` 1.54% (limit 3%)
+     - Pass. ``VDD`` 2.02%, ``VSS`` 1.54% (limit 3%)
      - ``scripts/check_ir_sum.py`` on the release top
    * - feeds and channels
-     - pass
-     - 16 of 16
+     - Pass. 16 of 16
      - ``scripts/check_floorplan.tcl`` on the release top's placement
 
 The open items do not change the block's pins, and the pin map and port
@@ -812,10 +795,10 @@ output wire), against a 5 ps tolerance, so the check failed on that top. On the 
 the ``make signoff`` run of ``b9fc8db`` (record ``release_1_1``; ``make handoff`` and ``make
 handoff-check`` in that build), every arc is within 1.8 ps at SS and 1.5 ps
 at FF without derating, and 1.9 and 1.6 ps with it (``dw_valid``, clock to
-output): ``port model: PASS``. On the release 1.5 top (``make handoff-top``
-and ``make handoff-check`` in the release build) the check gave 2.3 ps at SS
-and 1.9 ps at FF without derating, and 2.5 and 2.0 ps with it, at the same
-arc, and passed.
+output): ``port model: PASS``. On the release 1.6 top (``make handoff-top``
+and ``make handoff-check`` in the release build) the check gave 2.4 ps
+at SS and 2.0 ps at FF without derating, and 2.5 and 2.1 ps
+with it (``dw_valid``, clock to output), and passed.
 
 The kit's technology LEF has no overlap layer, so the top's abstract gives
 the bounding box as its size and obstructs the notch on all routing layers.

@@ -2,6 +2,96 @@
 Aeolian-WGE releases
 ====================
 
+Release 1.6
+===========
+
+Release 1.6 delivers ``wge_top``, the 3D convolution weight-gradient engine,
+as one hard block for the compute cluster: twelve hardened ``wge_tile``
+instances, ten line and dY buffers and four accumulator banks under an
+L-shaped top level, on ASAP7 at 1.125 GHz (889 ps). It is the first release
+built by one ``make signoff`` since release 1.4: both levels were laid out
+from an empty build folder in a clean checkout of one commit, and both read
+``SIGNOFF PASS``. Flat timing passes again, and the register skew at SS is
+within its limit again. The project's clock-tree check still fails on the
+register skew at FF and on hold buffers per flop, so the design is not
+signed off.
+
+Changes from release 1.5:
+
+* The top's ECO trims the late edge of the clock tree: every register leaf
+  planned after the latest leaf that has no pad left gives up pads, whole
+  chains included. In release 1.5 one leaf of ``u_shuffle.g_word[9]``,
+  behind a single pad that the leaf pass had to keep, set the register skew
+  at SS.
+* The ECO's tile lead may take a tile's whole lead chain out, and reads its
+  ``op_load`` figure with the offset at which flat timing reads it. Tiles 2
+  and 3, behind the corner repeater of the L, have three pads; with the
+  first one kept, tile 2's E3 to E4 read 39.2 ps at FF in release 1.5.
+* The record of sign-off figures takes the top's area, wire, power and cell
+  count of release 1.5.
+
+No RTL, constraint or flow setting of either level changed; the tile's
+layout equals release 1.4's (same netlist, extraction, abstract and
+timing views), and the top's flow repeats release 1.5's to the ECO.
+
+Run of record
+-------------
+
+The release run is one ``make signoff`` from a clean checkout of ``87e3a04``
+with an empty build folder, on 15 cores and 47 GiB, from 2026-12-26
+19:41:27 to 2026-12-27 01:46:41 UTC (6 h 05 min). It ended with the
+clock-tree check as its only failed step. The run record is
+``runs/release_87e3a04.rst``, with the stage times. The tag ``v1.6`` stands
+on a later commit that adds the documents and records of this run.
+
+Targets
+-------
+
+===========================================  =======================  ==========================================
+Target                                       Limit                    Release 1.6
+===========================================  =======================  ==========================================
+tile sign-off                                ``SIGNOFF PASS``         ``SIGNOFF PASS``, 28 checks
+tile setup and hold, SS and FF               >= 0                     +1.5 ps, +6.2 ps
+top sign-off                                 ``SIGNOFF PASS``         ``SIGNOFF PASS``, 30 checks
+top setup, SS                                >= 0                     +4.7 ps
+top hold, FF and TT                          >= 0                     +8.0 ps, +13.3 ps
+top shift mode, setup SS and hold FF         >= 0                     +657.6 ps, +8.0 ps
+top data slew, SS                            <= 320 ps                280.5 ps
+top port skew, worst corner                  <= 44.45 ps              25.2 ps (SS)
+routing markers at the top                   0                        0
+IR drop at the top, worst rail               <= 2%                    1.90% (``VDD``)
+IR drop, both levels summed                  <= 3% a rail             2.02% VDD, 1.54% VSS
+throughput, sustained workload               >= 90%                   92.2%
+operand latency, every tile                  4 edges                  4 edges at all twelve tiles
+SLVT share, tile and top                     <= 35%                   3.0%, 3.5%
+scan shift, every chain                      all chains               4 tile chains, 17 top chains
+feeds and channels                           floorplan rules          16 of 16
+E3 to E4 in flat timing, SS and FF           <= 30 ps                 7.3 ps SS (tile 8), 28.6 ps FF (tile 2)
+flat setup SS and hold FF                    >= 0                     +4.7 ps, +2.5 ps
+register clock skew, SS and FF               <= 60 ps, 40 ps          57.0 ps, 49.0 ps (open at FF)
+hold buffers at the top                      <= 1 a flop              9,615, 1.02 a flop (open)
+===========================================  =======================  ==========================================
+
+Every figure is from the release run (``runs/release_87e3a04.rst``).
+
+Open items
+----------
+
+=====================  =========================================  ===================================================
+Item                   Figure                                     Cause
+=====================  =========================================  ===================================================
+register skew at FF    49.0 ps                                    the lone far register
+                                                                  ``u_ingest.dy_write_address[0]`` 7.4 ps after the
+                                                                  rest, and the port groups' deliberate lead
+hold buffers           9,615, 1.02 a flop                         paths between clock groups that share only the
+                                                                  first tree buffers
+``scan_en`` ring side  not timed                                  sign-off takes the tester's ``clk`` edge into a
+                                                                  ``ring_clk`` pin for a crossing
+=====================  =========================================  ===================================================
+
+All stand in ``signoff/pending``. The hand-off views of both levels, the
+integration figures and the power split were made from this build.
+
 Release 1.5
 ===========
 

@@ -741,17 +741,18 @@ to E4 skew of more than 30 ps at either corner, on a tile count other than
 twelve, and on any path it cannot read. It reads the netlists and parasitics
 that the sign-off runs of both levels leave under ``build/signoff``.
 
-Run on both levels of the release run of ``6100a76`` (record
-``release_6100a76``), it passes. Setup reads +11.5 ps at SS and hold
-+4.1 ps at FF. E3 to E4 lies within -5.2 to +20.9 ps at SS and within -1.0
-to +13.3 ps at FF, and hold into every tile is at least +26.9 ps at FF. The
-ECO of that run set each tile's lead again on the routed parasitics (record
-``top_tile_lead``). In the release run of ``6abb23e`` (record
-``release_6abb23e``), whose ECO did not, the check had failed on the skew
-alone, with +46.1 ps at SS and +30.2 ps at FF at tile 8. After the third
-round of the ECO of record ``top_rebuild`` (``runs/top_flat_timing.txt``) it
-had also failed setup (-3.2 ps at SS) and hold (-25.3 ps at FF). The only
-row left in ``signoff/pending`` is ``check_clock_tree``.
+Run on both levels of the release run of ``87e3a04`` (record
+``release_87e3a04``), it passes. Setup reads +4.7 ps at SS and hold
++2.5 ps at FF. E3 to E4 lies within -6.7 to +7.3 ps at SS and within +1.1
+to +28.6 ps at FF, the largest at tile 2, and hold into every tile is at
+least +11.8 ps at FF. The ECO of that run set each tile's lead again on the
+routed parasitics and took the whole lead chain of tiles 2 and 3 out (record
+``top_eco_late_edge``). In the release run of ``3e33c2c`` (record
+``release_3e33c2c``), whose ECO kept the first pad of every chain, the check
+failed on tile 2 at FF with 39.2 ps; in that of ``6abb23e`` (record
+``release_6abb23e``), whose ECO did not set the leads again, it failed with
++46.1 ps at SS and +30.2 ps at FF at tile 8. The project rows left in
+``signoff/pending`` are ``check_clock_tree`` and ``scan_en_ring``.
 
 Failure case: ``tests/flat_probe/slow_tile_clock.py`` copies the tile's
 sign-off netlist and parasitics with eight times the capacitance on every

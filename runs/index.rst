@@ -83,6 +83,8 @@ top    release 1.5      GDS, sign-off FAIL       +3.8      0         +9.2       
 top    release 1.5      GDS, sign-off PASS       +3.8      0         +9.2       0         0       7,140.6     ``release_3e33c2c``
 top    late edge (ECO   GDS, sign-off (part)     +4.7      0         +8.0       0         --      --          ``top_eco_late_edge``
        on 1.5's flow)
+tile   release 1.6      GDS, sign-off PASS       +1.5      0         +6.2       0         0       2,846.5     ``release_87e3a04``
+top    release 1.6      GDS, sign-off PASS       +4.7      0         +8.0       0         0       7,140.6     ``release_87e3a04``
 =====  ===============  =======================  ========  ========  =========  ========  ======  ==========  ===================
 
 The stopped detailed route of the top left 13,629 router violations after

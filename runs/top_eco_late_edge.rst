@@ -84,7 +84,7 @@ register skew, FF (limit 40 ps)        53.6 ps                 49.0 ps, fail
 hold buffers (limit 1 a flop)          9,605, 1.02 a flop      9,615, 1.02 a flop, fail
 E3 to E4, clock-tree check, SS / FF    -9.2..+27.1 /           -12.4..+8.9 /
                                        -0.2..+23.5 ps          -2.7..+15.9 ps
-flat E3 to E4, worst SS / FF           26.4 / 39.2 ps (tile 2) 7.3 (tile 8) /
+flat E3 to E4, worst SS / FF           26.4 / 39.2 ps, tile 2  7.3 (tile 8) /
                                                                28.6 ps (tile 2), pass
 flat setup SS / hold FF                +3.8 / +5.7 ps          +4.7 / +2.5 ps
 =====================================  ======================  ======================
