@@ -135,12 +135,13 @@ Results
 The figures come from ``python3 scripts/power_report.py --top-odb
 build/flow/results/asap7/wge_top/base/6_final.odb --top-spef
 'build/signoff/wge_top/parasitics/{corner}.spef' --out build/power
---threads 4``, run on 2026-12-26 on the release top of the build of
-``3e33c2c`` (record ``release_3e33c2c``, release 1.5), with the SPEF files
-that its first sign-off extracted. The workload simulation ran on the routed
-netlists of that build. The tile is the release 1.4 layout that this build
-took over (``build/flow/results/asap7/wge_tile/base/6_final.odb``), with the
-SPEF files of its sign-off run again in this build. The extraction gives one
+--threads 4``, run on 2026-12-27 on the release top of the build of
+``87e3a04`` (record ``release_87e3a04``, release 1.6), with the SPEF files
+that its sign-off extracted. The workload simulation ran on the routed
+netlists of that build. The tile was laid out in the same build
+(``build/flow/results/asap7/wge_tile/base/6_final.odb``), with the same
+netlist and extraction as in releases 1.4 and 1.5, and the SPEF files of its
+sign-off. The extraction gives one
 set of parasitics for every corner, so SS and TT differ in their cells only.
 
 The tile, as the mean of its twelve instances:
@@ -165,26 +166,27 @@ The top:
 Class                   SS, mW   TT, mW   Instances
 ======================  =======  =======  =========
 tiles                   92.20    109.67   12
-logic                   4.31     4.92     28,059
+logic                   4.31     4.93     28,059
 flops, data and output  1.26     1.28     9,422
 flops, clock pins       4.41     5.40     9,422
-clock tree              8.79     10.72    4,581
-hold buffers            0.28     0.26     9,605
+clock tree              8.78     10.71    4,571
+hold buffers            0.28     0.26     9,615
 memories (estimate)     25.20    25.20    14
 total                   136.45   157.45
 ======================  =======  =======  =========
 
-Outside the tiles the top draws 44.25 mW at SS and 47.79 mW at TT, and its
-own cells 19.05 and 22.59 mW. Clock power (tree and flop clock pins) is 71%
-of the top's own cells at TT. The tree has 4,581 cells, with the leaf pads
+Outside the tiles the top draws 44.24 mW at SS and 47.78 mW at TT, and its
+own cells 19.04 and 22.58 mW. Clock power (tree and flop clock pins) is 71%
+of the top's own cells at TT. The tree has 4,571 cells, with the leaf pads
 and the far registers' own leaves, against 2,203 in the earlier top of
-record ``top_rebuild`` (7.90 mW of tree at TT). The top has 9,605 hold
-buffers (1.02 a flop), against 11,065 in release 1.3 and 12,169 in release
-1.4. Its clock stage put 8,008 (9,102 in release 1.4). Its ECO, which also
-moves whole clock-gate groups toward the median of all leaves, as described
-in the implementation (ECO), brought the register spread to 74.0 ps at SS
-and 57.2 ps at FF before the repair (125.3 and 82.9 ps in release 1.4), and
-the repair then found 1,509 hold endpoints instead of 1,688. The hold
+record ``top_rebuild`` (7.90 mW of tree at TT). The top has 9,615 hold
+buffers (1.02 a flop), against 9,605 in release 1.5, 11,065 in release 1.3
+and 12,169 in release 1.4. Its clock stage put 8,008 (9,102 in release 1.4).
+Its ECO, which also moves whole clock-gate groups toward the median of all
+leaves and trims the late leaves, as described in the implementation (ECO),
+brought the register spread to 62.3 ps at SS and 44.0 ps at FF before the
+repair (74.0 and 57.2 ps in release 1.5), and the repair then found 1,502
+hold endpoints (1,509 in release 1.5). The hold
 buffers are 19% of the top's cells but draw 0.26 mW, since their outputs
 change on few cycles.
 The release 1.3 top (record ``release_6100a76``, 4,989 tree cells and
@@ -213,7 +215,7 @@ Part of the top at TT                           This script mW
 twelve tiles                                    109.67
 memory views, clock-pin energy and leakage      56.56
 memory estimate, 1.8 mW per macro               25.20
-the top's own cells                             22.59
+the top's own cells                             22.58
 total                                           214.02
 ==============================================  ==============
 
